@@ -1,0 +1,453 @@
+Bluefin-BGCAL interface
+=======================
+
+This page gives every port, register and packet field of ``bgcal`` and of its
+lane partition ``bgcal_lane``, and the outcome wherever two requests can meet
+on one address or resource. Numbers and formats are those of
+:doc:`specification`.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - description
+   * - ``sclk``
+     - in
+     - 1
+     - west
+     -
+     - sample clock, 1.0 GHz
+   * - ``srst_n``
+     - in
+     - 1
+     - west
+     - async
+     - sample-domain reset, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - west
+     - ``sclk``
+     - the vector on ``adc_data`` is valid
+   * - ``adc_data``
+     - in
+     - 96
+     - west
+     - ``sclk``
+     - phase p at ``[12p+11:12p]``, phase 0 the earliest
+   * - ``dfe_valid``
+     - out
+     - 1
+     - east
+     - ``sclk``
+     - corrected vector valid, 16 cycles after ``adc_valid``
+   * - ``dfe_data``
+     - out
+     - 112
+     - east
+     - ``sclk``
+     - phase p at ``[14p+13:14p]``; zero while ``dfe_valid`` is low
+   * - ``cclk``
+     - in
+     - 1
+     - east
+     -
+     - configuration clock, 400 MHz
+   * - ``crst_n``
+     - in
+     - 1
+     - east
+     - async
+     - configuration-domain reset, active low
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_ready``
+     - in, in, out
+     - 1, 32, 1
+     - east
+     - ``cclk``
+     - request stream; a word moves when valid and ready are both high
+   * - ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_ready``
+     - out, out, in
+     - 1, 32, 1
+     - east
+     - ``cclk``
+     - response stream; ``cfg_out_valid`` and ``cfg_out_data`` hold until
+       accepted
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - south
+     - static
+     - held at 0 in ``func`` and at 1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 35, 35
+     - south
+     - see below
+     - chains 0 and 1 are the top's ``sclk`` chains, chain 2 its ``cclk``
+       chain, and chains ``4p+3`` to ``4p+6`` are lane p's
+
+Lane ports
+----------
+
+Every lane port is registered inside the lane. ``upd_grant``,
+``upd_sign_valid``, ``skew_step`` and ``reg_valid`` are the lane's own. The
+others are shared along the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``sclk``
+     - in
+     - 1
+     - sample clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized sample-domain reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - the sample is valid
+   * - ``smp_prev``, ``smp_cur``, ``smp_next``
+     - in
+     - 12 each
+     - ``x[p-1]``, ``x[p]``, ``x[p+1]`` after edge substitution
+   * - ``cor_valid``, ``cor_data``
+     - out
+     - 1, 14
+     - corrected sample, 11 cycles after the inputs
+   * - ``upd_grant``
+     - in
+     - 1
+     - update slot for the sample on the sample inputs in the same cycle
+   * - ``upd_sign_valid``, ``upd_sign``
+     - in
+     - 1, 1
+     - error sign for the update in flight (1 when the word was below the
+       replica), 15 cycles after its grant
+   * - ``upd_enable``
+     - in
+     - 1
+     - adaptation allowed
+   * - ``skew_step``
+     - in
+     - 2
+     - ``01`` steps ``tau`` up, ``11`` steps it down, ``00`` holds it
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 11, 32
+     - register request; ``reg_valid`` is a one-cycle pulse
+   * - ``reg_ready``
+     - out
+     - 1
+     - the lane can take a request (out of reset, clear done, no request
+       pending)
+   * - ``reg_rvalid``, ``reg_rdata``
+     - out
+     - 1, 32
+     - one-cycle completion pulse of a request, with read data (zero for a
+       write, and zero in every other cycle)
+   * - ``lane_ready``
+     - out
+     - 1
+     - the table clear after reset is done
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains
+
+The top sends a lane at most one request until that lane's ``reg_rvalid`` has
+returned, and only while that lane's ``reg_ready`` is high.
+
+Packets
+-------
+
+A request packet starts with a header word. A write packet has exactly one
+data word after the header, and every other packet is the header alone.
+
+.. list-table:: Request header
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - 31:28
+     - opcode
+     - 1 write, 2 read; any other value is answered with status 1
+   * - 27:24
+     - target
+     - 0 to 7 lane, 8 top, 15 all lanes (writes only); any other value is
+       answered with status 1
+   * - 23:11
+     - reserved
+     - ignored
+   * - 10:0
+     - address
+     - register address in the target
+
+Every request is answered by a two-word response.
+
+.. list-table:: Response
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 31:28
+     - opcode of the request
+   * - 0
+     - 27:24
+     - target of the request
+   * - 0
+     - 23:20
+     - status
+   * - 0
+     - 19:11
+     - zero
+   * - 0
+     - 10:0
+     - address of the request
+   * - 1
+     - 31:0
+     - read data for a read with status 0, else zero
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+   * - 0
+     - OK
+     - the request was carried out
+   * - 1
+     - bad request
+     - unknown opcode or target, an unmapped address, or a read to all lanes
+   * - 2
+     - timeout
+     - the data word of a write did not arrive within 256 ``cclk`` cycles of the
+       header; the packet is discarded and the next word is taken as a header
+   * - 3
+     - aborted
+     - the sample domain was not ready when the packet was complete, or its
+       ready fell before the request was acknowledged
+
+``cfg_in_ready`` is low while ``crst_n`` is asserted. A header is accepted only
+while the synchronized sample-side ready is high, which needs the sample domain
+out of reset and every lane's table clear done. A write's data word is accepted
+whenever the parser waits for it. ``cfg_in_ready`` is low from the acceptance of
+a packet's last word until the last word of its response has been accepted.
+
+Lane registers
+--------------
+
+Lane addresses are 11 bits. Table accumulators sit at 0x000 to 0x3FF with the
+address ``{sgn, seg, k}`` (``k`` = 0 to 3 for ``h0`` to ``h3``). A table read
+returns the 32-bit accumulator from the accumulator bank. A table write sets the
+accumulator and writes ``wdata[31:16]`` into coefficient ``k`` of the
+coefficient bank word, with the other three coefficients masked. Registers
+start at 0x400.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x400
+     - ``OFFSET_ACC``
+     - RW
+     - 0x0000_0000
+     - offset accumulator; the coefficient is bits 31:16
+   * - 0x401
+     - ``GAIN_ACC``
+     - RW
+     - 0x4000_0000
+     - gain accumulator (gain 1.0)
+   * - 0x402
+     - ``C2_ACC``
+     - RW
+     - 0
+     - ``c2`` accumulator
+   * - 0x403
+     - ``C3_ACC``
+     - RW
+     - 0
+     - ``c3`` accumulator; reads 0 and ignores writes when ``CORR_ORDER`` is 2
+   * - 0x404
+     - ``C4_ACC``
+     - RW
+     - 0
+     - ``c4`` accumulator; reads 0 and ignores writes unless ``CORR_ORDER`` is 4
+   * - 0x405
+     - ``TAU``
+     - RW
+     - 0
+     - bits 15:0, ``tau``
+   * - 0x406
+     - ``STEP_A``
+     - RW
+     - 0x1F1F_1F1F
+     - step exponents: ``mu_offset`` 4:0, ``mu_gain`` 12:8, ``mu_c2`` 20:16,
+       ``mu_c3`` 28:24
+   * - 0x407
+     - ``STEP_B``
+     - RW
+     - 0x1F1F_1F1F
+     - ``mu_c4`` 4:0, ``mu_h0`` 12:8, ``mu_h1`` 20:16, ``mu_h2`` 28:24
+   * - 0x408
+     - ``STEP_C``
+     - RW
+     - 0x0000_001F
+     - ``mu_h3`` 4:0, ``tau_shift`` 10:8
+   * - 0x409
+     - ``GRANTS_TAKEN``
+     - RO
+     - 0
+     - accepted grants, 32 bits, wrapping
+   * - 0x40A
+     - ``GRANTS_DROPPED``
+     - RO
+     - 0
+     - dropped grants, 32 bits, wrapping
+   * - 0x40B
+     - ``UPDATES_DONE``
+     - RO
+     - 0
+     - updates applied, 32 bits, wrapping
+   * - 0x40C
+     - ``LANE_STATUS``
+     - RO
+     - 0
+     - bit 0 table clear done, bit 1 update in flight
+
+Fields not listed read as zero and ignore writes. Addresses 0x40D to 0x7FF are
+unmapped: the top answers them with status 1 and does not send them to a lane.
+Every register resets with ``srst_n`` and is kept through ``crst_n``.
+
+Top registers
+-------------
+
+Top registers are in the sample domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4243_0001
+     - block identifier and version
+   * - 0x001
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 calibration window open, bit 1 adaptation enabled, bit 2 skew
+       estimator enabled, bit 3 tone loop running
+   * - 0x002
+     - ``UPD_PERIOD``
+     - RW
+     - 4
+     - bits 7:0, cycles between update slots; a value below 4 is stored as 4
+   * - 0x003
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 tone loop locked, bit 1 every lane ready, bit 2 ``upd_enable``,
+       bits 15:8 ``lane_ready`` of lanes 0 to 7
+   * - 0x010 to 0x03F
+     - tone loop
+     -
+     -
+     - see Tone-replica loop registers
+   * - 0x040 to 0x04F
+     - skew estimator
+     -
+     -
+     - see Skew estimator registers
+   * - 0x050
+     - ``SLOTS_GRANTED``
+     - RO
+     - 0
+     - grants issued by the scheduler, 32 bits, wrapping
+   * - 0x051
+     - ``SIGNS_SENT``
+     - RO
+     - 0
+     - signs sent with ``upd_sign_valid`` high, 32 bits, wrapping
+
+Other top addresses are unmapped and answered with status 1.
+
+Resets
+------
+
+A reset of ``srst_n`` alone returns the lanes, ingress, egress, error path,
+scheduler, estimator and tone loop to their reset state and starts a table
+clear in every lane. ``dfe_valid`` stays low, and headers are refused, until
+every lane reports the clear done (about 260 cycles after the synchronized
+reset ends). A request outstanding when the sample side falls out of ready is
+answered with status 3. Samples are accepted from the first edge after the
+synchronized reset ends (the third ``sclk`` edge after ``srst_n`` rises).
+
+A reset of ``crst_n`` alone discards a partly received packet and any response
+not yet sent, and holds the sample side of the crossing in reset. The sample
+domain keeps running and keeps every coefficient. A request that the sample
+domain was carrying out is completed there, but its response is discarded. A
+header is accepted in the first ``cclk`` cycle in which ``cfg_in_ready`` is high
+after the reset ends.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read and write of one coefficient bank word on one edge
+     - the read returns the old word
+   * - configuration write and LMS update of one coefficient register on one
+       edge
+     - the configuration write wins for that register; the update's other
+       coefficients are applied
+   * - configuration write of ``tau`` and a skew step on one edge
+     - the configuration write wins
+   * - table access while an update is in flight
+     - the access waits until the update's write (G+17) and then sees its
+       result
+   * - grant while a table access holds the accumulator port
+     - the grant is dropped and counted in ``GRANTS_DROPPED``
+   * - grant while ``smp_valid`` or ``upd_enable`` is low
+     - the grant is dropped and counted in ``GRANTS_DROPPED``
+   * - write to all lanes
+     - each lane carries it out in its own time; the response comes once all
+       eight are done
+   * - read to all lanes
+     - status 1, nothing is sent to a lane
+   * - ``srst_n`` while a request is outstanding
+     - status 3
+   * - ``crst_n`` while a request is outstanding
+     - no response; the next request starts afresh

@@ -401,6 +401,139 @@ Top registers are in the sample domain.
 
 Other top addresses are unmapped and answered with status 1.
 
+Tone-replica loop registers
+---------------------------
+
+The tone-replica loop's registers are at top addresses 0x010 to 0x02F in the
+sample domain. Signed fields read back sign-extended to 32 bits. A write to
+``TONE_FREQ`` or ``TONE_AMP`` on the edge on which the loop updates that
+accumulator wins, and a read returns the value held before the edge of the
+read. The other addresses from 0x010 to 0x03F are unmapped. Formats and rules
+are those of :doc:`specification` (Tone-replica loop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x010
+     - ``TONE_FREQ``
+     - RW
+     - 0
+     - frequency accumulator ``F``, 2^31 is ``w_f`` = 1.0
+   * - 0x011
+     - ``TONE_AMP``
+     - RW
+     - 0
+     - amplitude accumulator ``A``, 2^31 is ``w_a - 1`` = 1.0
+   * - 0x012
+     - ``TONE_INIT``
+     - RW
+     - 0x0000_8000
+     - bits 19:0, ``x1`` while the loop is stopped (2^16 is full scale)
+   * - 0x013
+     - ``TONE_GAIN``
+     - RW
+     - 0x6B0A_0B0A
+     - shifts ``KP`` 4:0, ``KI`` 12:8, ``KAP`` 20:16, ``KAI`` 28:24 (31 turns
+       a path off), detector low-pass ``LP`` 31:29
+   * - 0x014
+     - ``TONE_LOCK``
+     - RW
+     - 0x0200_0100
+     - ``LOCK_LEVEL`` 15:0 and ``UNLOCK_LEVEL`` 31:16, mean ``|e|`` in half
+       ``y`` LSBs
+   * - 0x015
+     - ``TONE_LOCK_TIME``
+     - RW
+     - 0x0006_0400
+     - ``LOCK_COUNT`` 15:0 in valid slots, averaging shift ``LSH`` 19:16,
+       ``GEAR`` 23:20
+   * - 0x016
+     - ``TONE_STATUS``
+     - RO
+     - 0
+     - bit 0 lock, bit 1 tracking gains, bit 2 running, bit 3 polarity,
+       bits 24:8 quiet count
+   * - 0x017
+     - ``TONE_ERROR``
+     - RO
+     - 0x00FF_FFFF
+     - bits 23:0, average of ``|e|`` (2^8 is one half ``y`` LSB)
+   * - 0x018
+     - ``TONE_X1``
+     - RO
+     - 0x0000_8000
+     - oscillator state ``x1``, 20 bits
+   * - 0x019
+     - ``TONE_X2``
+     - RO
+     - 0
+     - oscillator state ``x2``, 20 bits
+   * - 0x01A
+     - ``TONE_WF``
+     - RO
+     - 0
+     - frequency word ``w_f`` in use, 18 bits
+   * - 0x01B
+     - ``TONE_WA``
+     - RO
+     - 0x0002_0000
+     - amplitude word ``w_a`` in use, 18 bits unsigned
+   * - 0x020, 0x021
+     - ``TONE_ROT_C0``, ``TONE_ROT_D0``
+     - RO
+     - 0x0000_8000, 0
+     - phase 0's constants, fixed
+   * - 0x020 + 2p, 0x021 + 2p
+     - ``TONE_ROT_Cp``, ``TONE_ROT_Dp`` (p = 1 to 7)
+     - RW
+     - 0x0000_8000, 0
+     - bits 17:0, rotation constants ``c_p`` and ``d_p`` of phase p (2^15 is
+       1.0)
+
+Skew estimator registers
+------------------------
+
+The skew estimator's registers are at top addresses 0x040 to 0x043 in the
+sample domain, and 0x044 to 0x04F are unmapped. A write to ``SKEW_WINDOW``
+applies to the window being counted, which closes once its count reaches the
+new length. Formats and rules are those of :doc:`specification` (Skew
+estimator).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x040
+     - ``SKEW_WINDOW``
+     - RW
+     - 0x0001_0000
+     - bits 19:0, vectors per window (0 and 1 both close a window on every
+       vector)
+   * - 0x041
+     - ``SKEW_THRESH``
+     - RW
+     - 0x0000_8000
+     - dead band for ``D_p``, unsigned
+   * - 0x042
+     - ``SKEW_WINDOWS``
+     - RO
+     - 0
+     - windows closed while enabled, 32 bits, wrapping
+   * - 0x043
+     - ``SKEW_LAST``
+     - RO
+     - 0
+     - bits 15:0, the ``skew_step`` word of the last closed window
+
 Resets
 ------
 

@@ -344,10 +344,330 @@ delay, and ``tau`` is held while a calibration window is open, so the table's
 Tone-replica loop
 -----------------
 
-The tone-replica loop sits in the west strip and locks to lane 0's raw
-samples, so the replica does not depend on the coefficients that the LMS
-adapts. It gives the error path the replica ``r`` (in ``y`` units, 15 bits)
-for every granted sample.
+The tone-replica loop sits in the west strip and locks to lane 0's raw samples
+(phase 0 of the aligned vector, before edge substitution), so the replica does
+not depend on the coefficients that the LMS adapts, and lane 0 is the
+reference for gain and timing. It gives the error path the replica ``r`` (in
+``y`` units, 15 bits) of the sample granted in each slot. The loop follows
+Section III of "A PLL-Based Digital Technique for Orthogonal Correction of ADC
+Non-Linearity": a digital waveguide oscillator with a frequency word ``w_f``
+and an amplitude word ``w_a``, a phase detector with a proportional-integral
+filter for phase and frequency, and a second loop of the same form for
+amplitude. Its registers are listed in :doc:`interface` (Tone-replica loop
+registers).
+
+Setting up a tone
+~~~~~~~~~~~~~~~~~
+
+The oscillator steps once a slot, every ``P = max(4, UPD_PERIOD)`` cycles, so
+one step spans ``8 P`` samples. For a tone at ``f`` the angle per sample is
+``theta = 2 pi f / 8 GHz``, and the step angle ``Theta`` is ``8 P theta``
+folded into [0, 2 pi). The oscillator only knows ``w_f = cos(Theta)``, so its
+state turns by ``theta0 = arccos(w_f)``, forward when ``Theta`` lies in
+(0, pi) (``sigma = +1``) and backward when it lies in (pi, 2 pi)
+(``sigma = -1``). The loop locks in both cases, and the sign only enters the
+rotation constants.
+
+To calibrate with a tone of amplitude ``a`` (a fraction of full scale):
+
+#. Clear the run bit (``CTRL`` bit 3) and choose ``P`` so that the tone lies
+   in the band below.
+#. Write ``TONE_FREQ = round(2^31 cos(Theta))``, ``TONE_AMP = 0``,
+   ``TONE_INIT = round(2^16 a)``, ``TONE_GAIN`` and the rotation constants of
+   phases 1 to 7.
+#. Set the run bit and wait for lock (``STATUS`` bit 0). Adaptation starts
+   only once lock is asserted.
+#. If ``f`` is known to worse than about 1 ppm, read ``TONE_FREQ`` after lock
+   and write the rotation constants again, computed from the frequency that
+   the loop found.
+
+The functions ``configuration`` and ``refined_constants`` of the model's tone
+module (``model/tone.py``) compute every value above. ``UPD_PERIOD`` sets the
+step angle, so you clear the run bit before you change it and set the loop up
+again. ``TONE_INIT`` must be
+within a factor of four of the tone's amplitude, because the loop gains scale
+with the product of both amplitudes.
+
+Tone band
+~~~~~~~~~
+
+The tone must give ``|w_f| <= 15/17``, that is ``theta0`` between 28.07 and
+151.93 degrees, or ``frac(P f / 1 GHz)`` within [0.078, 0.422] or
+[0.578, 0.922]. At the band edges the state scaling ``g0 = cot(theta0 / 2)``,
+the ratio of the amplitudes of ``x2`` and ``x1``, reaches 4 or 1/4, which sets
+the headroom of ``x2`` and the range of the rotation constants. Outside the
+band lane 0 can still lock while the replica of other phases is wrong by
+hundreds of LSBs. A tone at 3.5 GHz gives ``Theta = 0`` (``w_f = +1``) for
+every even ``P`` and ``Theta = pi`` (``w_f = -1``) for every odd ``P``, so it
+cannot be used at all. You should also keep ``Theta`` away from
+``2 pi m / n`` with ``n`` up to 8, because harmonic ``n - 1`` or ``n + 1`` of
+lane 0's distortion then folds onto the tone in the decimated loop.
+
+Rotation constants
+~~~~~~~~~~~~~~~~~~
+
+Software writes the constants, and phase 0 is fixed at ``(2^15, 0)``. For
+phase ``p`` the replica is ``c_p x1 + d_p x2`` with
+
+.. code-block:: text
+
+   c_p = sat(round(2^15 cos(p theta)), 18)
+   d_p = sat(round(-sigma 2^15 sin(p theta) tan(theta0 / 2)), 18)
+
+The factor ``tan(theta0 / 2) = 1 / g0`` undoes the unequal scaling of the two
+state words, and ``sigma`` turns the rotation round for a state that turns
+backward. After lock the loop's own word gives ``theta0 = arccos(TONE_FREQ /
+2^31)``, and ``theta = (2 pi m + Theta) / 8 P`` with the whole turns ``m``
+taken from the nominal frequency.
+
+Fixed-point definition
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - ``x1``, ``x2`` (state)
+     - 20
+     - 8 per ``y`` LSB, full scale is 2^16
+   * - ``w_f``
+     - 18, signed
+     - 2^17 is 1.0
+   * - ``w_a``
+     - 18, unsigned
+     - 2^17 is 1.0, held within 1 +- 1/16
+   * - ``e``
+     - 16
+     - half ``y`` LSBs
+   * - ``q``, ``i``
+     - 12
+     - 2^8 state LSBs
+   * - ``pd``, ``ad``, ``pdf``, ``adf``
+     - 28
+     - ``e`` times ``q`` or ``i``
+   * - ``F``, ``A`` (``TONE_FREQ``, ``TONE_AMP``)
+     - 32
+     - 2^31 is 1.0 of ``w_f`` and of ``w_a - 1``
+   * - ``c_p``, ``d_p``
+     - 18
+     - 2^15 is 1.0
+
+One step of the oscillator is
+
+.. code-block:: text
+
+   t   = rnd(w_f * (x1 + x2), 17)
+   x1' = sat(t - x2, 20)
+   x2' = sat(rnd(w_a * (t + x1), 17), 20)
+
+While the run bit is clear the state is held at ``x1 = TONE_INIT``,
+``x2 = 0``, and the words are loaded from the filter every cycle. In each
+slot, with lane 0's sample ``x0`` and the state before that slot's step:
+
+.. code-block:: text
+
+   u   = 32 * x0, negated while the polarity bit is set
+   e   = sat(rnd(u - x1, 2), 16)
+   q   = sat(rnd(x2, 8), 12)
+   i   = sat(rnd(u + x1, 8), 12)
+   pd  = e * q                               phase detector
+   ad  = e * i                               power detector, (2 x0)^2 - r0^2
+
+A slot whose ``x0_valid`` is low leaves the low-pass filters, the
+accumulators, the vote and the lock counter alone and gives ``pf = pa = 0``.
+On every other slot, with ``pdf`` and ``adf`` taken before their own update:
+
+.. code-block:: text
+
+   pdf' = pdf + ((pd - pdf) >>> LP)          LP = TONE_GAIN[31:29]
+   adf' = adf + ((ad - adf) >>> LP)
+   F'   = sat(F + ((pdf * 2^8) >>> KI), 32)
+   A'   = sat(A + ((adf * 2^8) >>> KAI), 32)
+   pf   = sat(rnd(pdf * 2^14, KP), 32)
+   pa   = sat(rnd(adf * 2^14, KAP), 32)
+
+A shift of 31 turns its path off, and ``rnd(v, 0) = v``. The words for a later
+step are dithered by first-order error feedback, with 14-bit residues ``rf``
+and ``ra`` that start at 0:
+
+.. code-block:: text
+
+   s    = F + pf + rf,   w_f = sat(s >>> 14, 18),   rf = s mod 2^14
+   s    = A + pa + ra,   w_a = clamp(2^17 + (s >>> 14), 2^17 - 2^13, 2^17 + 2^13),
+                         ra = s mod 2^14
+
+The replica of the slot's phase ``p``, from the same state as ``e``, is
+
+.. code-block:: text
+
+   r       = rnd(c_p * x1 + d_p * x2, 18), negated while the polarity bit is set
+   replica = sat(r, 15)
+
+The clamp on ``w_a`` limits the amplitude to about 3% per step, so that one
+step can never empty the state, which would stop the oscillator for good. The
+low-pass filter removes the ripple at twice the tone that the detectors carry
+while the loop acquires. Without it that ripple reaches ``w_f`` through the
+proportional path and holds the loop away from lock at some step angles.
+
+Loop gains
+~~~~~~~~~~
+
+With ``a`` the tone's amplitude as a fraction of full scale, the gains per
+step are
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - gain
+     - reset shift
+   * - phase, proportional (rad per rad)
+     - ``a^2 g0 2^(4 - KP) / sin(theta0)``
+     - 10
+   * - phase, integral
+     - ``a^2 g0 2^(-2 - KI) / sin(theta0)``
+     - 11
+   * - amplitude, proportional (relative)
+     - ``a^2 2^(4 - KAP)``
+     - 10
+   * - amplitude, integral
+     - ``a^2 2^(-2 - KAI)``
+     - 11
+
+The function ``loop_gains`` of the model's tone module sets both proportional
+gains near 2^-6 and both integral gains near 2^-13, which gives a damping
+factor near 0.7. Once the loop tracks (see Lock), every proportional shift
+grows by ``GEAR`` and every integral shift by ``2 GEAR``, up to 30, with a
+shift of 31 left off. ``GEAR`` is 0 at reset, because the low-pass filter
+already keeps the per-phase bias of the replica below 0.1 LSB and narrower
+gains let the oscillator's rounding wander near ``theta0 = 150`` degrees.
+
+Lock
+~~~~
+
+The loop averages ``|e|`` over the valid slots in a 24-bit register that
+starts at ``2^24 - 1`` whenever the run bit is clear:
+
+.. code-block:: text
+
+   avg'  = avg + (((|e| * 2^8) - avg) >>> LSH)
+   level = avg >>> 8
+
+On each valid slot a level at or above ``UNLOCK_LEVEL`` clears the quiet count,
+the tracking gains and lock. A level below ``LOCK_LEVEL`` adds one to the count
+(which stops at 2^17 - 1), turns the tracking gains on once the count reaches
+``LOCK_COUNT`` and asserts lock once it reaches ``2 LOCK_COUNT``. A level in
+between holds all three. The count, the tracking gains and lock clear while
+the run bit is clear.
+
+A sinusoidal detector can hang near 180 degrees, so the loop also votes, on
+each valid slot, whether ``u`` and ``x1`` have the same sign. After 64 votes
+it toggles the polarity bit if fewer than 16 agreed and the tracking gains
+are off, and starts the next 64. The polarity bit negates ``u`` and the
+replica, so the state need not jump. It clears while the run bit is clear.
+
+In the model, tones across the band reach the tracking gains 5,000 to 8,000
+cycles after the run bit is set, and lock follows 4,096 cycles later (P = 4,
+``LOCK_COUNT`` = 1024), about 10 us after the start. After lock the replica differs from
+the tone's fundamental by 0.5 to 1.1 ``y`` LSB rms, with a per-phase bias
+below 0.1 LSB.
+
+Timing
+~~~~~~
+
+Edges are counted from A, the edge on which the scheduler registers the slot
+strobe with the aligned vector.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - A+1
+     - input register: ``slot``, ``slot_lane``, ``x0``, ``x0_valid``, ``run``
+   * - A+2
+     - oscillator step and load of ``w_f`` and ``w_a``; ``e``, ``q``, ``i``,
+       the sign vote and the rotation operands from the state before the step
+   * - A+3
+     - ``pd``, ``ad``, ``|e|``, vote count and polarity; ``c_p * x1`` in two
+       halves
+   * - A+4
+     - ``pdf``, ``adf``, ``F``, ``A``, ``pf``, ``pa``, ``|e|`` against the
+       average; ``d_p * x2``
+   * - A+5
+     - next ``w_f`` and ``w_a``; ``avg``
+   * - A+6
+     - quiet count, tracking gains, lock; replica value
+   * - A+9
+     - replica value held
+   * - A+13
+     - ``replica`` updated, held until the next slot's A+13
+
+The sample of slot k first changes the oscillator's step from state k+3 to
+state k+4: one slot in the low-pass filter, one in the filter and words, and
+one because a word loaded on a step serves the step after. With this delay and
+the low-pass filter the phase loop at the reset gains (2^-6 and 2^-13, ``LP``
+= 3) crosses over at 0.017 rad per step with a phase margin of 55 degrees and
+a gain margin of 26 dB. At four times both gains the margin falls to 28
+degrees, so ``loop_gains`` stays at 2^-6. ``lock`` changes on edge A+6 of a
+slot.
+
+The oscillator's registers ``x1``, ``x2``, ``w_f`` and ``w_a``
+(``u_tone/u_osc/x1_q``, ``x2_q``, ``wf_q``, ``wa_q``) load only on a step or
+while the loop is stopped. Two multiplies and two additions lie between them
+and ``x1_q`` and ``x2_q``, about 3.6 ns at SS, so that path is timed as a
+four-cycle multicycle path (setup 4, hold 3). A step never follows a load of
+these registers within three cycles: a settle counter skips a step that would
+(only the first slot after the run bit is set can), and a concurrent
+assertion in ``bgcal_tone_osc`` checks the rule in every simulation.
+
+Skew estimator
+--------------
+
+The skew estimator runs on the corrected vector at the spine register before
+the egress (``y_valid``, edge e+15) while the estimator is enabled (``CTRL``
+bit 2) and no calibration window is open (``CTRL`` bit 0). It keeps the top eight bits of every word,
+``t_p = y_p >>> 6``. For each vector whose predecessor arrived, valid, in the
+cycle before, it adds the product of each adjacent pair to a 36-bit sum:
+``t_p t_(p+1)`` for pairs 0 to 6 and, for pair 7, lane 7 of the predecessor
+times lane 0 of the vector. The first vector of a window loads the sums
+instead. When ``SKEW_WINDOW`` vectors have been added the window closes, and
+for lanes 1 to 7
+
+.. code-block:: text
+
+   D_p = S_p - S_(p-1)
+   step = +1 (01) if D_p > SKEW_THRESH, -1 (11) if D_p < -SKEW_THRESH, else 0 (00)
+
+Lane 0 always gets 00. A lane that samples late sits closer to its right
+neighbour than to its left one, so its pair with the right neighbour
+correlates more, ``D_p`` is positive, and ``tau`` grows, which is the sign
+that the lane's ``y = ... - tau * d`` needs. Because lane 0 is never stepped,
+the loop settles where every lane matches lane 0.
+
+If V is the edge on which the spine register presents the window's last
+vector, the estimator registers it on V+1, the products on V+2 and the sums
+on V+3, and ``skew_step`` is a one-cycle pulse from edge V+4. The sums are
+read on the edge on which the next window's first vector loads them, so no
+vector is lost between windows. Clearing ``enable`` clears the vector count
+and suppresses the pulse, so a window that a calibration window interrupts
+starts again from zero.
+
+For a tone of amplitude ``A_t`` (in ``t`` LSBs, 128 at full scale) and angular
+frequency ``w``, a lane late by ``dt`` gives ``D = A_t^2 w sin(w T) dt`` per
+vector, with ``T`` = 125 ps. One step of ``tau`` by ``2^tau_shift`` moves the
+lane by ``2^tau_shift 2 sin(w T) / (2^15 w)``, so you should set
+``SKEW_THRESH`` near half of ``SKEW_WINDOW A_t^2 2 sin(w T)^2 2^tau_shift /
+2^15``. For example, 0.8 of full scale at 1.1 GHz with ``tau_shift`` = 3 gives
+about 3 per vector per step, so a window of 4000 vectors wants a threshold
+near 6000. The truncation needs the input to dither it: a test tone whose
+samples repeat within a few vectors (``f`` a ratio of small integers to
+8 GHz) gives ``D`` a fixed bias. ``D`` also carries the gain difference of a
+lane's two neighbours, so the lanes' gains should have converged before the
+estimator runs. A step reaches ``tau`` some 20 cycles later, which a window of
+thousands of vectors does not notice.
 
 Configuration
 -------------

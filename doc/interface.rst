@@ -227,6 +227,11 @@ Every request is answered by a two-word response.
      - 31:0
      - read data for a read with status 0, else zero
 
+When a request has several faults, status 1 wins over status 3. A write with a
+bad header still takes its data word, and is answered with status 2 if that
+word never comes. A write to a read-only register is ignored and answered with
+status 0.
+
 .. list-table:: Status codes
    :header-rows: 1
 
@@ -248,7 +253,9 @@ Every request is answered by a two-word response.
      - the sample domain was not ready when the packet was complete, or its
        ready fell before the request was acknowledged
 
-``cfg_in_ready`` is low while ``crst_n`` is asserted. A header is accepted only
+``cfg_in_ready`` is low from the second ``cclk`` edge after ``crst_n`` falls
+until after the reset ends, because every register behind it has a synchronous
+reset. A header is accepted only
 while the synchronized sample-side ready is high, which needs the sample domain
 out of reset and every lane's table clear done. A write's data word is accepted
 whenever the parser waits for it. ``cfg_in_ready`` is low from the acceptance of
@@ -551,6 +558,9 @@ domain keeps running and keeps every coefficient. A request that the sample
 domain was carrying out is completed there, but its response is discarded. A
 header is accepted in the first ``cclk`` cycle in which ``cfg_in_ready`` is high
 after the reset ends.
+
+Each reset must be held low for at least 10 ns (four ``cclk`` cycles), so that
+both sides of the request crossing see it.
 
 Collisions
 ----------

@@ -319,7 +319,9 @@ Scheduler and error path
 
 The scheduler counts slots of ``upd_period`` cycles (values below 4 are held
 at 4) while the tone loop runs, and slot k belongs to lane ``k mod 8``. The
-tone-replica oscillator steps once a slot. The grant travels with the aligned
+tone-replica oscillator steps once a slot. Slot numbering starts again at lane 0
+whenever the tone loop is stopped, and the first slot strobe comes one cycle
+after the run bit is seen. The grant travels with the aligned
 vector, and it is issued only if ``upd_enable`` is high and that vector and
 both neighbours of the granted phase are valid. Otherwise the slot passes
 unused. ``upd_enable`` is high when the calibration window is open, adaptation
@@ -707,3 +709,248 @@ request crossing in reset. In ``scan_mode`` the synchronizer outputs are
 bypassed by the reset ports, so that the tester controls reset. Every other
 register has a synchronous reset or none, because the kit's scan flops have no
 asynchronous reset.
+
+Adaptation performance
+----------------------
+
+The reference model in ``model/`` follows the lanes and the top bit for bit in
+the sample domain. It does not model the configuration domain cycle by cycle:
+packets, ``cclk`` and the request crossing are left out, and a register access
+lands on a chosen ``sclk`` edge. The script ``model/calibrate.py`` runs a
+calibration on the modelled converter of ``model/adc.py`` and made every figure
+in this section (``python3 model/calibrate.py --delays 0 10 32 64 128 256 512
+768 1024 1536 2048``). It takes about five minutes on four cores.
+
+The modelled converter has gain mismatch up to 1.5%, offsets up to 4 LSB,
+timing skews from -1.8 to +1.5 ps, a second-order term near 1e-3 and a
+third-order term of -3e-3 of full scale on every phase, an INL pattern of
+about 0.5 LSB and 0.5 LSB rms noise. The tone is 0.9 of full scale at
+977.5 MHz, coherent with a record of 8192 samples. ``CORR_ORDER`` is 3 and
+``UPD_PERIOD`` is 4.
+
+Default settings
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - ``mu_offset``, ``mu_gain``
+     - 15
+   * - ``mu_c2``, ``mu_c3``
+     - 16
+   * - ``mu_c4`` (not exercised at order 3)
+     - 17
+   * - ``mu_h0``, ``mu_h1``
+     - 20
+   * - ``mu_h2``, ``mu_h3``
+     - 31 (frozen)
+   * - ``tau_shift``
+     - 3
+   * - ``STEP_A``, ``STEP_B``, ``STEP_C``
+     - 0x1010_0F0F, 0x1F14_1411, 0x0000_031F
+   * - skew estimator window and threshold
+     - 4096 vectors, 0x4000
+
+``h2`` and ``h3`` stay frozen by default, because their ``d`` terms take up
+skew that the estimator is there to correct. With both at 20
+(``--set h2=20 h3=20``) the same sequence ended 3 dB lower in SFDR and 1 dB
+lower in SINAD. Table steps of 18 (``--set h0=18 h1=18``) cost 0.5 dB of SINAD,
+because each table entry is updated rarely and its dither does not average
+out.
+
+Convergence
+~~~~~~~~~~~
+
+Skew dominates the error until ``tau`` is set, and the sign of that error then
+weights the other updates towards the peaks of the tone. Calibration windows
+and estimator runs therefore alternate, starting with a short window that
+settles gain and offset for the estimator. Each figure below is taken from the
+last 1024 vectors of corrected output of its phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - SFDR (dB)
+     - SINAD (dB)
+   * - reset coefficients
+     - 50,000
+     - 41.2
+     - 38.5
+   * - window
+     - 100,000
+     - 49.4
+     - 43.6
+   * - estimator
+     - 200,000
+     - 64.2
+     - 58.2
+   * - window
+     - 200,000
+     - 68.3
+     - 62.0
+   * - estimator
+     - 100,000
+     - 72.6
+     - 64.3
+   * - window
+     - 400,000
+     - 74.3
+     - 64.8
+   * - held (window closed)
+     - 50,000
+     - 74.8
+     - 64.8
+
+The remaining SINAD is mostly set by the converter's noise, quantization and
+INL.
+
+.. list-table:: Per-lane results at the end
+   :header-rows: 1
+
+   * - lane
+     - gain
+     - gain band (LSB)
+     - gain ratio to lane 0, model / mismatch
+     - ``tau``
+     - ``tau`` for the skew
+     - ``tau`` error (ps)
+   * - 0
+     - 16357
+     - 6
+     - 1.00000 / 1.00000
+     - 0
+     - 0
+     - 0.00
+   * - 1
+     - 16167
+     - 6
+     - 0.98838 / 0.98814
+     - 224
+     - 217
+     - 0.05
+   * - 2
+     - 16506
+     - 6
+     - 1.00911 / 1.00908
+     - -136
+     - -145
+     - 0.06
+   * - 3
+     - 16259
+     - 7
+     - 0.99401 / 0.99404
+     - 128
+     - 116
+     - 0.08
+   * - 4
+     - 16453
+     - 7
+     - 1.00587 / 1.00604
+     - -240
+     - -261
+     - 0.15
+   * - 5
+     - 16113
+     - 6
+     - 0.98508 / 0.98522
+     - 88
+     - 72
+     - 0.11
+   * - 6
+     - 16596
+     - 7
+     - 1.01461 / 1.01523
+     - 176
+     - 174
+     - 0.01
+   * - 7
+     - 16308
+     - 7
+     - 0.99700 / 0.99701
+     - -88
+     - -87
+     - -0.01
+
+The gain band is the peak-to-peak gain over the last 200,000 cycles of the
+final window. Every lane's gain settles within 8 LSB peak to peak (0.05%), and
+its ratio to lane 0's gain is within 0.07% of the modelled mismatch, so the
+common gain does not drift. The ``tau`` for the skew is the value that cancels
+a lane's skew against lane 0 at the tone frequency,
+``2^15 w (skew_p - skew_0) / (2 sin(w Ts))`` with ``w = 2 pi f`` and
+``Ts = 125 ps``, about 145 per ps. Every
+``tau`` has the sign of its lane's skew and ends within 0.15 ps of it. With
+``UPD_PERIOD`` at 4, the scheduler sent 174,991 signs with
+``upd_sign_valid``, and the lanes applied 174,991 updates, each in the lane
+granted 13 edges before its sign.
+
+Update loop delay
+~~~~~~~~~~~~~~~~~
+
+The model can lengthen the sign path by a number of cycles and then lets
+updates of one lane overlap, each adding its step to the accumulators as they
+stand when it retires. Each row below is one 600,000-cycle window from reset
+coefficients, with ``tau`` set as above, and gives the mean figures of the last
+four records of 1024 vectors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - update latency (cycles)
+     - SFDR (dB)
+     - SINAD (dB)
+     - gain band (LSB)
+   * - 8 (hardware)
+     - 74.9
+     - 64.8
+     - 8
+   * - 18 (limit)
+     - 74.9
+     - 64.9
+     - 8
+   * - 40
+     - 74.8
+     - 64.8
+     - 8
+   * - 72
+     - 74.7
+     - 64.8
+     - 8
+   * - 136
+     - 74.3
+     - 64.7
+     - 8
+   * - 264
+     - 74.8
+     - 64.5
+     - 10
+   * - 520
+     - 73.6
+     - 64.0
+     - 16
+   * - 776
+     - 71.1
+     - 62.5
+     - 17
+   * - 1032
+     - 68.0
+     - 60.9
+     - 22
+   * - 1544
+     - 59.0
+     - 56.3
+     - 17
+   * - 2056
+     - 60.2
+     - 55.7
+     - 13
+
+Up to a latency of 24 cycles an update is in use before the lane's next
+granted sample, 32 cycles after the last, reaches stage L3, so no update is
+stale and the result is that of the hardware. With the default steps the loop tolerates
+about 500 cycles of update latency, within 1.5 dB of SFDR and 1 dB of SINAD,
+and it loses 3 dB of SFDR near 750 cycles. The 8 cycles of the design and the
+limit of 18 are far inside that bound.

@@ -719,7 +719,7 @@ packets, ``cclk`` and the request crossing are left out, and a register access
 lands on a chosen ``sclk`` edge. The script ``model/calibrate.py`` runs a
 calibration on the modelled converter of ``model/adc.py`` and made every figure
 in this section (``python3 model/calibrate.py --delays 0 10 32 64 128 256 512
-768 1024 1536 2048``). It takes about five minutes on four cores.
+768 1024 1536 2048``). It takes about eight minutes on four cores.
 
 The modelled converter has gain mismatch up to 1.5%, offsets up to 4 LSB,
 timing skews from -1.8 to +1.5 ps, a second-order term near 1e-3 and a
@@ -750,15 +750,16 @@ Default settings
      - 3
    * - ``STEP_A``, ``STEP_B``, ``STEP_C``
      - 0x1010_0F0F, 0x1F14_1411, 0x0000_031F
-   * - skew estimator window and threshold
-     - 4096 vectors, 0x4000
+   * - ``SKEW_WINDOW``, ``SKEW_THRESH``
+     - 4096 vectors, 0x1900
 
-``h2`` and ``h3`` stay frozen by default, because their ``d`` terms take up
-skew that the estimator is there to correct. With both at 20
-(``--set h2=20 h3=20``) the same sequence ended 3 dB lower in SFDR and 1 dB
-lower in SINAD. Table steps of 18 (``--set h0=18 h1=18``) cost 0.5 dB of SINAD,
-because each table entry is updated rarely and its dither does not average
-out.
+``SKEW_THRESH`` is half the signal of one ``tau`` step over the window, as
+Skew estimator gives it. ``h2`` and ``h3`` stay frozen by default, because
+their ``d`` terms take up skew that the estimator is there to correct. With
+both at 20 (``--set h2=20 h3=20``) the same sequence ended 0.5 dB lower in
+SFDR and in SINAD. Table steps of 18 (``--set h0=18 h1=18``) ended 1.5 dB lower
+in SFDR and 1.3 dB lower in SINAD, because each table entry is updated rarely
+and its dither does not average out.
 
 Convergence
 ~~~~~~~~~~~
@@ -787,23 +788,23 @@ last 1024 vectors of corrected output of its phase.
    * - estimator
      - 200,000
      - 64.2
-     - 58.2
+     - 58.8
    * - window
      - 200,000
-     - 68.3
-     - 62.0
+     - 73.4
+     - 63.9
    * - estimator
      - 100,000
-     - 72.6
-     - 64.3
+     - 70.1
+     - 64.2
    * - window
      - 400,000
-     - 74.3
-     - 64.8
+     - 73.7
+     - 64.7
    * - held (window closed)
      - 50,000
-     - 74.8
-     - 64.8
+     - 74.1
+     - 64.7
 
 The remaining SINAD is mostly set by the converter's noise, quantization and
 INL.
@@ -826,66 +827,65 @@ INL.
      - 0
      - 0.00
    * - 1
-     - 16167
+     - 16166
      - 6
-     - 0.98838 / 0.98814
-     - 224
+     - 0.98832 / 0.98814
+     - 216
      - 217
-     - 0.05
+     - -0.01
    * - 2
-     - 16506
-     - 6
-     - 1.00911 / 1.00908
-     - -136
+     - 16503
+     - 8
+     - 1.00893 / 1.00908
+     - -152
      - -145
-     - 0.06
+     - -0.05
    * - 3
      - 16259
-     - 7
-     - 0.99401 / 0.99404
-     - 128
-     - 116
-     - 0.08
-   * - 4
-     - 16453
-     - 7
-     - 1.00587 / 1.00604
-     - -240
-     - -261
-     - 0.15
-   * - 5
-     - 16113
      - 6
-     - 0.98508 / 0.98522
-     - 88
-     - 72
-     - 0.11
-   * - 6
-     - 16596
+     - 0.99401 / 0.99404
+     - 104
+     - 116
+     - -0.08
+   * - 4
+     - 16456
+     - 5
+     - 1.00605 / 1.00604
+     - -272
+     - -261
+     - -0.08
+   * - 5
+     - 16112
      - 7
-     - 1.01461 / 1.01523
+     - 0.98502 / 0.98522
+     - 64
+     - 72
+     - -0.06
+   * - 6
+     - 16598
+     - 7
+     - 1.01473 / 1.01523
      - 176
      - 174
      - 0.01
    * - 7
-     - 16308
+     - 16307
      - 7
-     - 0.99700 / 0.99701
-     - -88
+     - 0.99694 / 0.99701
+     - -80
      - -87
-     - -0.01
+     - 0.05
 
 The gain band is the peak-to-peak gain over the last 200,000 cycles of the
 final window. Every lane's gain settles within 8 LSB peak to peak (0.05%), and
-its ratio to lane 0's gain is within 0.07% of the modelled mismatch, so the
+its ratio to lane 0's gain is within 0.05% of the modelled mismatch, so the
 common gain does not drift. The ``tau`` for the skew is the value that cancels
 a lane's skew against lane 0 at the tone frequency,
 ``2^15 w (skew_p - skew_0) / (2 sin(w Ts))`` with ``w = 2 pi f`` and
-``Ts = 125 ps``, about 145 per ps. Every
-``tau`` has the sign of its lane's skew and ends within 0.15 ps of it. With
-``UPD_PERIOD`` at 4, the scheduler sent 174,991 signs with
-``upd_sign_valid``, and the lanes applied 174,991 updates, each in the lane
-granted 13 edges before its sign.
+``Ts = 125 ps``, about 145 per ps. Every ``tau`` has the sign of its lane's
+skew and ends within 0.08 ps of it. With ``UPD_PERIOD`` at 4, the scheduler
+sent 174,991 signs with ``upd_sign_valid``, and the lanes applied 174,991
+updates, each in the lane granted 13 edges before its sign.
 
 Update loop delay
 ~~~~~~~~~~~~~~~~~
@@ -903,54 +903,54 @@ four records of 1024 vectors.
      - SFDR (dB)
      - SINAD (dB)
      - gain band (LSB)
-   * - 8 (hardware)
-     - 74.9
-     - 64.8
-     - 8
+   * - 8 (design)
+     - 73.3
+     - 64.7
+     - 9
    * - 18 (limit)
-     - 74.9
-     - 64.9
-     - 8
+     - 73.3
+     - 64.7
+     - 9
    * - 40
-     - 74.8
-     - 64.8
+     - 73.3
+     - 64.6
      - 8
    * - 72
-     - 74.7
-     - 64.8
+     - 73.4
+     - 64.6
      - 8
    * - 136
-     - 74.3
-     - 64.7
-     - 8
-   * - 264
-     - 74.8
+     - 73.0
      - 64.5
+     - 9
+   * - 264
+     - 73.0
+     - 64.2
      - 10
    * - 520
-     - 73.6
-     - 64.0
-     - 16
+     - 72.4
+     - 63.8
+     - 14
    * - 776
-     - 71.1
-     - 62.5
-     - 17
+     - 69.9
+     - 62.4
+     - 14
    * - 1032
-     - 68.0
-     - 60.9
-     - 22
+     - 66.3
+     - 60.1
+     - 21
    * - 1544
-     - 59.0
+     - 60.8
      - 56.3
-     - 17
+     - 18
    * - 2056
-     - 60.2
-     - 55.7
-     - 13
+     - 61.3
+     - 56.6
+     - 16
 
 Up to a latency of 24 cycles an update is in use before the lane's next
 granted sample, 32 cycles after the last, reaches stage L3, so no update is
-stale and the result is that of the hardware. With the default steps the loop tolerates
-about 500 cycles of update latency, within 1.5 dB of SFDR and 1 dB of SINAD,
-and it loses 3 dB of SFDR near 750 cycles. The 8 cycles of the design and the
+stale and the result is that of the design. With the default steps the loop
+tolerates about 500 cycles of update latency within 1 dB of SFDR and SINAD, and
+it loses 3 dB of SFDR near 750 cycles. The 8 cycles of the design and the
 limit of 18 are far inside that bound.

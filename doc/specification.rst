@@ -312,7 +312,8 @@ Otherwise the grant is dropped and counted. An update that was accepted
 retires at G+16 whatever arrives, and is applied only if ``upd_sign_valid`` is
 high at G+15. With ``upd_period`` at 4 or more, one lane is granted at most once
 every 32 cycles, which is longer than the 18-cycle window, so a lane never
-holds two updates.
+holds two updates. The port stays owned, and ``LANE_STATUS`` bit 1 stays set,
+through G+17 whether or not the update is applied.
 
 Scheduler and error path
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +325,16 @@ whenever the tone loop is stopped, and the first slot strobe comes one cycle
 after the run bit is seen. The grant travels with the aligned
 vector, and it is issued only if ``upd_enable`` is high and that vector and
 both neighbours of the granted phase are valid. Otherwise the slot passes
-unused. ``upd_enable`` is high when the calibration window is open, adaptation
-is enabled and the tone-replica loop reports lock.
+unused. ``upd_enable`` is a register set when the calibration window is open,
+adaptation is enabled and the tone-replica loop reports lock.
+
+The slot strobe is registered one edge before the alignment register (edge A =
+e+1 of the vector it travels with), so the first slot comes two edges after
+the run bit lands, and the tone loop's replica for a slot is ready on edge
+A+13, one edge before the error path takes it. ``skew_step`` passes a spine
+register and the lane's input register, so ``tau`` is written on the third edge
+after the estimator's pulse and used by stage-L3 edges from the fourth on.
+``lane_ready`` passes three registers before it gates ``dfe_valid``.
 
 The error path takes the granted lane's word from the egress at G+12, together
 with the replica for that sample, and registers ``neg`` at G+13. The sign is
@@ -580,7 +589,8 @@ Timing
 ~~~~~~
 
 Edges are counted from A, the edge on which the scheduler registers the slot
-strobe with the aligned vector.
+strobe, one edge before the alignment register takes the vector that the slot
+grants.
 
 .. list-table::
    :header-rows: 1

@@ -331,7 +331,7 @@ adaptation is enabled and the tone-replica loop reports lock.
 The slot strobe is registered one edge before the alignment register (edge A =
 e+1 of the vector it travels with), so the first slot comes two edges after
 the run bit lands, and the tone loop's replica for a slot is ready on edge
-A+13, one edge before the error path takes it. ``skew_step`` passes a spine
+A+13, two edges before the error path takes it on A+15 (G+12). ``skew_step`` passes a spine
 register and the lane's input register, so ``tau`` is written on the third edge
 after the estimator's pulse and used by stage-L3 edges from the fourth on.
 ``lane_ready`` passes three registers before it gates ``dfe_valid``.

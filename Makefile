@@ -1,0 +1,167 @@
+# Bluefin-BGCAL build
+
+THREADS ?= 8
+PYTHON ?= python3
+include tools/tools.mk
+
+LANE := build/lane
+LANE_LIST ?= rtl/bgcal_lane.f
+TOP := build/top
+TOP_LIST ?= rtl/bgcal.f
+
+.PHONY: all lane top lane-synth lane-floorplan lane-taps lane-pdn lane-scan-swap lane-global-place \
+	lane-scan-stitch lane-place lane-timing lane-views top-synth top-floorplan top-taps top-pdn \
+	top-scan-swap top-global-place top-scan-stitch top-place top-timing lane-early top-early early \
+	check-floorplan check-floorplan-case clean-lane clean-top FORCE
+.DELETE_ON_ERROR:
+
+all: lane top
+
+# Content stamps
+# Each stage has a .sum file that holds the tool versions, the settings given
+# on the command line and the hashes of its inputs. The file is rewritten only
+# when one of them changes, so a stage is redone when the content of its
+# inputs changes, never for a date alone.
+stamp_settings = $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)
+
+define content_sum
+	@mkdir -p $(@D)
+	@{ echo "$(tool_versions)"; echo "$(stamp_settings)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Inputs that every layout stage reads
+flow_common := flow/open.tcl flow/settings/kit.tcl constraints/derate.sdc tools/tools.mk /opt/signoff/sdc.tcl
+level_inputs_bgcal_lane := flow/settings/bgcal_lane.tcl flow/floorplan/bgcal_lane.tcl flow/pdn/bgcal_lane.tcl \
+	$(wildcard constraints/bgcal_lane/*.sdc)
+level_inputs_bgcal := flow/settings/bgcal.tcl flow/floorplan/bgcal.tcl flow/pdn/bgcal.tcl \
+	$(wildcard constraints/bgcal/*.sdc) $(LANE)/views/bgcal_lane.lef $(LANE)/views/bgcal_lane_ss.lib
+
+# Sources named by a file list
+list_sources = $(1) $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^[[:space:]]*$$/d' -e '/^[+-]/d' $(1) 2>/dev/null)
+
+# Layout stage: folder, level, stage, previous output, own output
+define layout_stage
+$(1)/$(3).sum: $(4) flow/$(3).tcl $(flow_common) $(level_inputs_$(2)) FORCE
+	$$(content_sum)
+
+$(or $(5),$(1)/$(3).odb): $(1)/$(3).sum
+	@mkdir -p $(1)/logs
+	@echo "$(2): $(3)"
+	@LEVEL=$(2) BUILD_DIR=$(1) LANE_BUILD_DIR=$(LANE) THREADS=$(THREADS) $$(pnr_run) flow/$(3).tcl > $(1)/logs/$(3).log 2>&1 \
+		|| { tail -20 $(1)/logs/$(3).log; exit 1; }
+endef
+
+# Lane synthesis
+$(LANE)/1_synth.sum: $(call list_sources,$(LANE_LIST)) tools/synth.tcl flow/settings/kit.tcl \
+		constraints/bgcal_lane/func.sdc constraints/bgcal_lane/flow_case.sdc constraints/derate.sdc tools/tools.mk /opt/signoff/sdc.tcl FORCE
+	$(content_sum)
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.sum
+	@mkdir -p $(LANE)/logs
+	@echo "bgcal_lane: 1_synth"
+	@SYNTH_TOP=bgcal_lane SYNTH_FILELIST=$(LANE_LIST) SYNTH_SDC="constraints/bgcal_lane/func.sdc constraints/bgcal_lane/flow_case.sdc" \
+		SYNTH_OUT_DIR=$(LANE) SYNTH_THREADS=$(THREADS) $(synth_run) > $(LANE)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(LANE)/logs/1_synth.log; exit 1; }
+
+# Lane layout
+$(eval $(call layout_stage,$(LANE),bgcal_lane,2_floorplan,$(LANE)/1_synth.v))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,3_taps,$(LANE)/2_floorplan.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,4_pdn,$(LANE)/3_taps.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,5_scan_swap,$(LANE)/4_pdn.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,6_global_place,$(LANE)/5_scan_swap.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,7_scan_stitch,$(LANE)/6_global_place.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,8_detail_place,$(LANE)/7_scan_stitch.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,9_timing,$(LANE)/8_detail_place.odb,$(LANE)/reports/9_timing.txt))
+
+# Lane views, one corner a session
+$(LANE)/10_views.sum: $(LANE)/8_detail_place.odb flow/10_views.tcl $(flow_common) $(level_inputs_bgcal_lane) FORCE
+	$(content_sum)
+
+$(LANE)/views/bgcal_lane_ss.lib: $(LANE)/10_views.sum
+	@mkdir -p $(LANE)/logs
+	@for corner in SS TT FF; do \
+		echo "bgcal_lane: 10_views $$corner"; \
+		CORNER=$$corner LEVEL=bgcal_lane BUILD_DIR=$(LANE) THREADS=$(THREADS) $(pnr_run) flow/10_views.tcl \
+			> $(LANE)/logs/10_views_$$corner.log 2>&1 || { tail -20 $(LANE)/logs/10_views_$$corner.log; exit 1; }; \
+	done
+
+$(LANE)/8_detail_place.def: $(LANE)/8_detail_place.odb
+$(LANE)/views/bgcal_lane.lef $(LANE)/views/bgcal_lane_tt.lib $(LANE)/views/bgcal_lane_ff.lib: $(LANE)/views/bgcal_lane_ss.lib
+
+# Top synthesis, with the lane as a block
+$(TOP)/1_synth.sum: $(call list_sources,$(TOP_LIST)) tools/synth.tcl flow/settings/kit.tcl \
+		constraints/bgcal/func.sdc constraints/bgcal/flow_case.sdc constraints/derate.sdc tools/tools.mk /opt/signoff/sdc.tcl \
+		$(LANE)/views/bgcal_lane_ss.lib FORCE
+	$(content_sum)
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	@mkdir -p $(TOP)/logs
+	@echo "bgcal: 1_synth"
+	@SYNTH_TOP=bgcal SYNTH_FILELIST=$(TOP_LIST) SYNTH_SDC="constraints/bgcal/func.sdc constraints/bgcal/flow_case.sdc" \
+		SYNTH_BLACKBOXES=bgcal_lane SYNTH_KEEP_MODULES=bgcal_reset SYNTH_BLOCK_LIBS=$(LANE)/views/bgcal_lane_ss.lib \
+		SYNTH_OUT_DIR=$(TOP) SYNTH_THREADS=$(THREADS) $(synth_run) > $(TOP)/logs/1_synth.log 2>&1 \
+		|| { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
+
+# Top layout
+$(eval $(call layout_stage,$(TOP),bgcal,2_floorplan,$(TOP)/1_synth.v))
+$(eval $(call layout_stage,$(TOP),bgcal,3_taps,$(TOP)/2_floorplan.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,4_pdn,$(TOP)/3_taps.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,5_scan_swap,$(TOP)/4_pdn.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,6_global_place,$(TOP)/5_scan_swap.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,7_scan_stitch,$(TOP)/6_global_place.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,8_detail_place,$(TOP)/7_scan_stitch.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,9_timing,$(TOP)/8_detail_place.odb,$(TOP)/reports/9_timing.txt))
+
+$(TOP)/8_detail_place.def: $(TOP)/8_detail_place.odb
+
+# Targets by level and stage
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-taps: $(LANE)/3_taps.odb
+lane-pdn: $(LANE)/4_pdn.odb
+lane-scan-swap: $(LANE)/5_scan_swap.odb
+lane-global-place: $(LANE)/6_global_place.odb
+lane-scan-stitch: $(LANE)/7_scan_stitch.odb
+lane-place: $(LANE)/8_detail_place.odb
+lane-timing: $(LANE)/reports/9_timing.txt
+lane-views: $(LANE)/views/bgcal_lane_ss.lib
+lane: lane-timing lane-views
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-taps: $(TOP)/3_taps.odb
+top-pdn: $(TOP)/4_pdn.odb
+top-scan-swap: $(TOP)/5_scan_swap.odb
+top-global-place: $(TOP)/6_global_place.odb
+top-scan-stitch: $(TOP)/7_scan_stitch.odb
+top-place: $(TOP)/8_detail_place.odb
+top-timing: $(TOP)/reports/9_timing.txt
+top: top-timing
+
+# Sign-off of constraints and taps on the placed layouts
+lane-early: $(LANE)/8_detail_place.def
+	signoff run signoff/bgcal_lane.toml --early $< --out build/signoff/bgcal_lane.early
+
+top-early: $(TOP)/8_detail_place.def
+	signoff run signoff/bgcal.toml --early $< --out build/signoff/bgcal.early
+
+early: lane-early top-early
+
+# Floorplan and scan targets of the placed layouts
+check-floorplan: $(LANE)/8_detail_place.def $(TOP)/8_detail_place.def
+	$(PYTHON) scripts/check_floorplan.py bgcal_lane $(LANE)/8_detail_place.def
+	$(PYTHON) scripts/check_floorplan.py bgcal $(TOP)/8_detail_place.def
+
+# The check must fail on the bad settings kept as a test case
+check-floorplan-case: $(LANE)/8_detail_place.def
+	@if $(PYTHON) scripts/check_floorplan.py bgcal_lane $< --settings tests/cases/floorplan_bad/bgcal_lane.tcl; \
+	then echo "floorplan check passed a bad case"; exit 1; else echo "floorplan check failed the bad case, as it must"; fi
+
+clean-lane:
+	rm -rf $(LANE)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

@@ -1,0 +1,5 @@
+# Top functional mode settings
+
+# Hold scan off, since the functional mode runs with scan_en and scan_mode low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]

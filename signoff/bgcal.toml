@@ -1,0 +1,61 @@
+# Top sign-off configuration
+
+include = "signoff/bgcal.limits.toml"
+design = "designs/bgcal.json"
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/8_detail_place.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bgcal/func.sdc", "constraints/bgcal/func_case.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bgcal/shift.sdc", "constraints/bgcal/shift_case.sdc"]
+
+[[macro]]
+name = "bgcal_lane"
+lef = "build/lane/views/bgcal_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/bgcal_lane_ss.lib", typical = "build/lane/views/bgcal_lane_tt.lib", fast = "build/lane/views/bgcal_lane_ff.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched after placement; the RTL ties the top's scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["srst_n", "crst_n"]
+modes = ["func"]
+reason = "each reset passes a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["srst_n", "crst_n"]
+modes = ["shift"]
+reason = "in scan mode the tester drives the resets straight past the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross.req_q", "u_cross.ack_q", "u_cross.ready_q"]
+reason = "request, acknowledge and ready levels of the four-phase handshake"
+
+# Scan ports in the functional mode, where scan_en holds them idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

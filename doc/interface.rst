@@ -143,7 +143,7 @@ others are shared along the spine.
    * - ``skew_step``
      - in
      - 2
-     - ``01`` steps ``tau`` up, ``11`` steps it down, ``00`` holds it
+     - ``01`` steps ``tau`` up, ``11`` steps it down, ``00`` and ``10`` hold it
    * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 11, 32
@@ -172,7 +172,13 @@ others are shared along the spine.
      - scan chains
 
 The top sends a lane at most one request until that lane's ``reg_rvalid`` has
-returned, and only while that lane's ``reg_ready`` is high.
+returned, and only while that lane's ``reg_ready`` is high. If R is the edge on
+which the lane registers ``reg_valid``, a register access answers on R+1. A
+table access reads the accumulator bank on R+1 and writes it, with the masked
+coefficient bank word, on R+2, where it also answers. While an update is in
+flight the table access waits, and a read then returns the updated value.
+``reg_ready`` falls on the edge after a request and rises with its
+``reg_rvalid``.
 
 Packets
 -------
@@ -573,9 +579,12 @@ Collisions
    * - read and write of one coefficient bank word on one edge
      - the read returns the old word
    * - configuration write and LMS update of one coefficient register on one
-       edge
+       edge (G+17)
      - the configuration write wins for that register; the update's other
        coefficients are applied
+   * - configuration write of a coefficient register on G+16 of an update
+     - the write is lost, because the update writes back on G+17 a sum formed
+       from the value before it
    * - configuration write of ``tau`` and a skew step on one edge
      - the configuration write wins
    * - table access while an update is in flight

@@ -312,8 +312,10 @@ Otherwise the grant is dropped and counted. An update that was accepted
 retires at G+16 whatever arrives, and is applied only if ``upd_sign_valid`` is
 high at G+15. With ``upd_period`` at 4 or more, one lane is granted at most once
 every 32 cycles, which is longer than the 18-cycle window, so a lane never
-holds two updates. The port stays owned, and ``LANE_STATUS`` bit 1 stays set,
-through G+17 whether or not the update is applied.
+holds two updates. The port stays owned through G+17 whether or not the update
+is applied. The step exponents that apply are those standing at G+16.
+``GRANTS_TAKEN`` counts on G+1, and ``LANE_STATUS`` bit 1 is set from G+1 to
+G+17.
 
 Scheduler and error path
 ~~~~~~~~~~~~~~~~~~~~~~~~

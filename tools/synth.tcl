@@ -65,7 +65,11 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 # Price leaky cells up, so that SLVT goes only where time is short
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
-synthesize -effort $::env(SYNTH_EFFORT)
+
+# Write the inner stages beside the netlist, since equivalence checking
+# needs those of this very run as its hints
+file delete -force $out_dir/1_synth_stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/1_synth_stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt

@@ -12,7 +12,7 @@ TOP_LIST ?= rtl/bgcal.f
 .PHONY: all lane top lane-synth lane-floorplan lane-taps lane-pdn lane-scan-swap lane-global-place \
 	lane-scan-stitch lane-place lane-timing lane-views top-synth top-floorplan top-taps top-pdn \
 	top-scan-swap top-global-place top-scan-stitch top-place top-timing lane-early top-early early \
-	check-floorplan check-floorplan-case clean-lane clean-top FORCE
+	check-floorplan check-floorplan-case ci clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: lane top
@@ -128,6 +128,9 @@ lane-timing: $(LANE)/reports/9_timing.txt
 lane-views: $(LANE)/views/bgcal_lane_ss.lib
 lane: lane-timing lane-views
 
+# Lane equivalence check
+include tools/equiv.mk
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-taps: $(TOP)/3_taps.odb
@@ -157,6 +160,18 @@ check-floorplan: $(LANE)/8_detail_place.def $(TOP)/8_detail_place.def
 check-floorplan-case: $(LANE)/8_detail_place.def
 	@if $(PYTHON) scripts/check_floorplan.py bgcal_lane $< --settings tests/cases/floorplan_bad/bgcal_lane.tcl; \
 	then echo "floorplan check passed a bad case"; exit 1; else echo "floorplan check failed the bad case, as it must"; fi
+
+# Continuous integration: model and unit checks, the function checks of the
+# sign-off command on both levels, the lane through global placement with its
+# equivalence check, early sign-off of both levels and the floorplan check
+ci:
+	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) tests/dsp/check_units.py
+	signoff run signoff/bgcal_lane.toml --only lock,design,bench --out build/signoff/bgcal_lane.function
+	signoff run signoff/bgcal.toml --only lock,design,bench --out build/signoff/bgcal.function
+	$(MAKE) lane-global-place lane-equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan check-floorplan-case
 
 clean-lane:
 	rm -rf $(LANE)

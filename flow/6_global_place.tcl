@@ -35,3 +35,7 @@ estimate_parasitics -placement
 repair_design
 
 write_db $build/6_global_place.odb
+
+# Write the netlist for equivalence checking, with the scan flops in place
+# and their chains still open
+write_verilog $build/6_global_place.v

@@ -203,7 +203,8 @@ estimates.
 
 After ``srst_n`` the lane clears both coefficient banks and both accumulator
 banks. It writes one word a cycle on each macro, so the clear takes 256
-cycles, and then raises ``lane_ready``.
+cycles, and then raises ``lane_ready``. Until then the lane takes every sample
+as invalid, so no word that read an uncleared coefficient leaves it as valid.
 
 Adaptation
 ----------

@@ -137,7 +137,7 @@ module bgcal_lane
       skew_step_q <= 2'b00;
       reg_valid_q <= 1'b0;
     end else begin
-      smp_valid_q <= smp_valid;
+      smp_valid_q <= smp_valid & clear_done;
       upd_grant_q <= upd_grant;
       upd_sign_valid_q <= upd_sign_valid;
       upd_enable_q <= upd_enable;

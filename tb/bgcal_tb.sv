@@ -1,0 +1,2087 @@
+// Bluefin-BGCAL testbench
+
+`timescale 1ns/1ps
+
+module bgcal_tb;
+
+  import bgcal_pkg::*;
+  import bgcal_tb_pkg::*;
+
+  localparam int LATENCY = 16;
+  localparam int HISTORY = 1024;
+  localparam int RESET_GRACE = 8;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int CLEAR_SLACK = 40;
+
+  // run settings
+  string test_name = "";
+  string case_folder = "tests/cases";
+  real sclk_period = 1.0;
+  real cclk_period = 2.5;
+  real cclk_start = 0.37;
+  int unsigned seed = 1;
+  int watchdog_cycles = 0;
+
+  // ports
+  logic                 sclk = 1'b0;
+  logic                 cclk = 1'b0;
+  logic                 srst_n = 1'b0;
+  logic                 crst_n = 1'b0;
+  logic                 adc_valid = 1'b0;
+  logic [LANES*XW-1:0]  adc_data = '0;
+  logic                 dfe_valid;
+  logic [LANES*YW-1:0]  dfe_data;
+  logic                 cfg_in_valid;
+  logic [31:0]          cfg_in_data;
+  logic                 cfg_in_ready;
+  logic                 cfg_out_valid;
+  logic [31:0]          cfg_out_data;
+  logic                 cfg_out_ready;
+  logic                 scan_en = 1'b0;
+  logic                 scan_mode = 1'b0;
+  logic [CHAINS-1:0]    scan_in = '0;
+  logic [CHAINS-1:0]    scan_out;
+
+  bgcal dut (
+    .sclk          (sclk),
+    .srst_n        (srst_n),
+    .adc_valid     (adc_valid),
+    .adc_data      (adc_data),
+    .dfe_valid     (dfe_valid),
+    .dfe_data      (dfe_data),
+    .cclk          (cclk),
+    .crst_n        (crst_n),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_ready (cfg_out_ready),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  bgcal_tb_cfg cfg (
+    .cclk          (cclk),
+    .crst_n        (crst_n),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_ready (cfg_out_ready)
+  );
+
+  int errors = 0;
+  int sclk_edge = 0;
+
+  // state shared by the monitors and the runs
+  bit run_names[string] = '{"workload": 1, "correct": 1, "gaps": 1, "saturate": 1, "srst": 1, "crst": 1,
+                            "regmap": 1, "packet": 1, "table": 1, "adapt": 1, "skew": 1, "tone": 1};
+  localparam int WATCH_LOW = 9;
+  localparam int WATCH_HIGH = 63;
+  bit update_watch = 1'b0;
+  int watch_level[LANES];
+  bit watch_primed[LANES];
+  int watch_changes = 0;
+  int watch_misses[WATCH_HIGH+1];
+  bit case_quiet = 1'b0;
+  int adapt_best_landing = -1;
+  int gap_schedule[5] = '{16, 128, 230, 250, 64};
+
+  event run_start;
+  event run_end;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR edge %0d: %s", sclk_edge, message);
+  endfunction
+
+  always @(posedge sclk) sclk_edge <= sclk_edge + 1;
+
+  // ---------------------------------------------------------------------------
+  // Stimulus
+  // ---------------------------------------------------------------------------
+
+  typedef enum int {STIM_IDLE, STIM_RANDOM, STIM_TONE, STIM_HOLD, STIM_CASE} stim_t;
+
+  stim_t stim_kind = STIM_IDLE;
+  int unsigned stim_state = 32'h0BAD_5EED;
+  int gap_per_256 = 0;
+  int random_span = 4096;
+  int extreme_per_256 = 0;
+  real tone_amplitude = 1500.0;
+  real tone_frequency = 0.0371;
+  real tone_phase = 0.0;
+  real tone_dc = 0.0;
+  real tone_square = 0.0;
+  real tone_cube = 0.0;
+  real tone_noise = 0.0;
+  real lane_skew[LANES];
+  real lane_gain[LANES];
+  real lane_offset[LANES];
+  longint tone_index = 0;
+  bit hold_valid = 1'b0;
+  int hold_sample[LANES];
+  bit probe_request = 1'b0;
+  bit force_invalid = 1'b0;
+  int probe_edge = 0;
+
+  // history by sampling edge
+  bit in_valid[HISTORY];
+  int in_sample[HISTORY][LANES];
+  int valid_vectors = 0;
+
+  // vectors from a case file
+  logic [LANES*XW:0] case_input[];
+  logic [LANES*YW:0] case_output[];
+  int case_length = 0;
+  int case_index = 0;
+  int case_start_edge = -1;
+  int case_begin_edge = 0;
+  int case_first_mismatch = -1;
+  int case_cycles_compared = 0;
+
+  function automatic int clip12(real value);
+    int rounded;
+    rounded = int'(value);
+    if (rounded > 2047) return 2047;
+    if (rounded < -2048) return -2048;
+    return rounded;
+  endfunction
+
+  // lanes other than lane 0 can carry a fixed level or random signs instead of the tone
+  typedef enum int {LANE_TONE, LANE_SIGNS, LANE_LEVEL} lane_source_t;
+  lane_source_t lane_source[LANES];
+  int lane_level[LANES];
+
+  function automatic int tone_sample(int lane);
+    real t;
+    real u;
+    real v;
+    if (lane_source[lane] == LANE_LEVEL) return lane_level[lane];
+    if (lane_source[lane] == LANE_SIGNS) return (next_random(stim_state) & 1) ? lane_level[lane] : -lane_level[lane];
+    t = 8.0 * tone_index + lane + lane_skew[lane];
+    u = tone_amplitude * $sin(6.283185307179586 * tone_frequency * t + tone_phase) / 2048.0;
+    v = u + tone_square * u * u + tone_cube * u * u * u;
+    v = lane_gain[lane] * v * 2048.0 + lane_offset[lane] + tone_dc;
+    if (tone_noise > 0.0) v += tone_noise * ((real'(next_random(stim_state) % 2001) - 1000.0) / 1000.0);
+    return clip12(v);
+  endfunction
+
+  function automatic int random_sample();
+    int value;
+    if (extreme_per_256 > 0 && (next_random(stim_state) % 256) < extreme_per_256) begin
+      case (next_random(stim_state) % 4)
+        0: return -2048;
+        1: return 2047;
+        2: return -2047;
+        default: return (next_random(stim_state) % 2) ? 2046 : -2046;
+      endcase
+    end
+    value = int'(next_random(stim_state) % random_span) - random_span / 2;
+    return clip12(real'(value));
+  endfunction
+
+  always @(negedge sclk) begin
+    int next_edge;
+    int slot;
+    bit valid;
+    int sample[LANES];
+    next_edge = sclk_edge + 1;
+    slot = next_edge % HISTORY;
+    valid = 1'b0;
+    foreach (sample[lane]) sample[lane] = int'(next_random(stim_state) % 4096) - 2048;
+
+    case (stim_kind)
+      STIM_RANDOM: begin
+        valid = (next_random(stim_state) % 256) >= gap_per_256;
+        foreach (sample[lane]) sample[lane] = random_sample();
+      end
+      STIM_TONE: begin
+        valid = (next_random(stim_state) % 256) >= gap_per_256 && !force_invalid;
+        foreach (sample[lane]) sample[lane] = tone_sample(lane);
+        tone_index++;
+      end
+      STIM_HOLD: begin
+        valid = hold_valid;
+        if (hold_valid) sample = hold_sample;
+        if (probe_request) begin
+          valid = 1'b1;
+          foreach (sample[lane]) sample[lane] = ((lane % 2) ? -1 : 1) * (150 * lane + 101);
+          probe_edge = next_edge;
+          probe_request = 1'b0;
+        end
+      end
+      STIM_CASE: begin
+        foreach (sample[lane]) sample[lane] = 0;
+        if (case_index < case_length && next_edge >= case_begin_edge) begin
+          if (case_index == 0) case_start_edge = next_edge;
+          valid = case_input[case_index][LANES*XW];
+          foreach (sample[lane]) sample[lane] = sext(case_input[case_index][lane*XW +: XW], XW);
+          case_index++;
+        end
+      end
+      default: ;
+    endcase
+
+    adc_valid = valid;
+    foreach (sample[lane]) adc_data[lane*XW +: XW] = sample[lane][XW-1:0];
+    in_valid[slot] = valid;
+    in_sample[slot] = sample;
+    if (valid) valid_vectors++;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Shadow of the configuration
+  // ---------------------------------------------------------------------------
+
+  lane_coef_t shadow_coef[LANES];
+  int shadow_table[LANES][1024];
+  logic [31:0] shadow_acc[LANES][1024];
+  logic [31:0] shadow_reg[LANES][13];
+
+  function automatic logic [31:0] lane_reset_value(int index);
+    case (11'h400 + index)
+      LANE_GAIN_ACC: return 32'h4000_0000;
+      LANE_STEP_A, LANE_STEP_B: return 32'h1F1F_1F1F;
+      LANE_STEP_C: return 32'h0000_001F;
+      LANE_STATUS: return 32'h0000_0001;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] lane_write_mask(logic [10:0] address);
+    case (address)
+      LANE_OFFSET_ACC, LANE_GAIN_ACC, LANE_C2_ACC: return 32'hFFFF_FFFF;
+      LANE_C3_ACC: return (CORR_ORDER >= 3) ? 32'hFFFF_FFFF : 32'h0;
+      LANE_C4_ACC: return (CORR_ORDER >= 4) ? 32'hFFFF_FFFF : 32'h0;
+      LANE_TAU: return 32'h0000_FFFF;
+      LANE_STEP_A, LANE_STEP_B: return 32'h1F1F_1F1F;
+      LANE_STEP_C: return 32'h0000_071F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      shadow_coef[lane] = reset_coef();
+      for (int entry = 0; entry < 1024; entry++) begin
+        shadow_table[lane][entry] = 0;
+        shadow_acc[lane][entry] = '0;
+      end
+      for (int index = 0; index < 13; index++) shadow_reg[lane][index] = lane_reset_value(index);
+    end
+  endfunction
+
+  function automatic void shadow_write(int lane, logic [10:0] address, logic [31:0] data);
+    logic [31:0] value;
+    if (address < 11'h400) begin
+      shadow_acc[lane][address] = data;
+      shadow_table[lane][address] = sext(data[31:16], 16);
+      return;
+    end
+    if (address > LANE_LAST_REG) return;
+    value = data & lane_write_mask(address);
+    if (lane_write_mask(address) == 32'h0) return;
+    shadow_reg[lane][address - 11'h400] = value;
+    case (address)
+      LANE_OFFSET_ACC: shadow_coef[lane].offset = sext(value[31:16], 16);
+      LANE_GAIN_ACC: shadow_coef[lane].gain = sext(value[31:16], 16);
+      LANE_C2_ACC: shadow_coef[lane].c2 = sext(value[31:16], 16);
+      LANE_C3_ACC: shadow_coef[lane].c3 = sext(value[31:16], 16);
+      LANE_C4_ACC: shadow_coef[lane].c4 = sext(value[31:16], 16);
+      LANE_TAU: shadow_coef[lane].tau = sext(value[15:0], 16);
+      default: ;
+    endcase
+  endfunction
+
+  // expected word of one lane for the vector sampled on an edge
+  function automatic int expected_word(int edge_number, int lane);
+    int slot;
+    int x;
+    int xp;
+    int xn;
+    int base;
+    slot = edge_number % HISTORY;
+    x = in_sample[slot][lane];
+    if (lane == 0) xp = in_valid[(edge_number - 1) % HISTORY] ? in_sample[(edge_number - 1) % HISTORY][LANES-1] : x;
+    else xp = in_sample[slot][lane-1];
+    if (lane == LANES - 1) xn = in_valid[(edge_number + 1) % HISTORY] ? in_sample[(edge_number + 1) % HISTORY][0] : x;
+    else xn = in_sample[slot][lane+1];
+    base = (slope_sign_of(xp, xn) << 9) | (segment_of(x) << 2);
+    return correct(x, xp, xn, shadow_coef[lane], shadow_table[lane][base], shadow_table[lane][base+1],
+                   shadow_table[lane][base+2], shadow_table[lane][base+3]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output scoreboard
+  // ---------------------------------------------------------------------------
+
+  // Exact checks: dfe_valid against adc_valid 16 edges earlier, zero data while
+  // invalid, and in SB_EXACT every word against the bench's own correction with
+  // the configured coefficients. Bounds: the few edges after srst_n falls, and
+  // the end of the table clear, which the specification gives only roughly.
+  typedef enum int {SB_OFF, SB_VALID, SB_EXACT, SB_CASE} sb_mode_t;
+  typedef enum int {PHASE_STARTUP, PHASE_RESET, PHASE_CLEAR, PHASE_RUN} sb_phase_t;
+
+  sb_mode_t sb_mode = SB_OFF;
+  sb_phase_t sb_phase = PHASE_STARTUP;
+  int sb_exact_from = 0;
+  int reset_fall_edge = 0;
+  int reset_rise_edge = 0;
+  int accept_from_edge = 0;
+  int first_valid_edge = -1;
+  int valid_fall_edge = -1;
+  int outputs_checked = 0;
+  int words_compared = 0;
+  int mismatches = 0;
+  int max_mismatch_reports = 12;
+  int output_valid_count = 0;
+
+  always @(negedge sclk) begin
+    int edge_number;
+    int source;
+    logic [LANES*YW-1:0] data;
+    bit expected_valid;
+    edge_number = sclk_edge;
+    source = edge_number - LATENCY;
+    data = dfe_data;
+    if (dfe_valid === 1'b1) output_valid_count++;
+
+    case (sb_phase)
+      PHASE_RESET: begin
+        if (dfe_valid !== 1'b1 && valid_fall_edge < 0) valid_fall_edge = edge_number;
+        if (edge_number > reset_fall_edge + RESET_GRACE && (dfe_valid !== 1'b0 || data !== '0))
+          fail($sformatf("output not idle %0d edges into srst_n", edge_number - reset_fall_edge));
+      end
+      PHASE_CLEAR: begin
+        if (dfe_valid === 1'b1) begin
+          sb_phase = PHASE_RUN;
+          first_valid_edge = edge_number;
+          $display("  first valid output %0d edges after srst_n rose", edge_number - reset_rise_edge);
+        end else if (dfe_valid !== 1'b0 || data !== '0) begin
+          fail("output not idle during the table clear");
+        end
+      end
+      default: ;
+    endcase
+
+    if (sb_mode == SB_CASE && case_start_edge >= 0 && edge_number >= case_start_edge
+        && edge_number - case_start_edge < case_length) begin
+      compare_case(edge_number - case_start_edge, dfe_valid, data);
+    end else if (sb_phase == PHASE_RUN && sb_mode != SB_OFF) begin
+      outputs_checked++;
+      expected_valid = source >= accept_from_edge && in_valid[source % HISTORY];
+      if (dfe_valid !== expected_valid) begin
+        fail($sformatf("dfe_valid %b, expected %b from the vector of edge %0d", dfe_valid, expected_valid, source));
+      end else if (!expected_valid && data !== '0) begin
+        fail($sformatf("dfe_data %h while dfe_valid is low", data));
+      end else if (expected_valid && $isunknown(data)) begin
+        for (int lane = 0; lane < LANES; lane++)
+          if ($isunknown(data[lane*YW +: YW]))
+            fail($sformatf("lane %0d word of edge %0d unknown (x %0d, previous %0d, next %0d)", lane, source,
+                           in_sample[source % HISTORY][lane], in_sample[(source - 1) % HISTORY][lane],
+                           in_sample[(source + 1) % HISTORY][lane]));
+      end else if (expected_valid && sb_mode == SB_EXACT && source >= sb_exact_from) begin
+        compare_vector(source, data);
+      end
+      if (expected_valid && update_watch) watch_updates(source, data);
+    end
+  end
+
+  // Update latency at the ports. Lanes 1 to 7 carry samples of random sign and
+  // large size, so that every update's error sign is the opposite of its
+  // sample's sign, and only the offset adapts, so that y - 4x shows the offset
+  // seen by each sample. The distance D from a granted sample to the first
+  // sample that shows its update is the one for which every observed change
+  // agrees with the sign of the sample D edges before it.
+
+  function automatic void watch_reset();
+    watch_changes = 0;
+    foreach (watch_misses[distance]) watch_misses[distance] = 0;
+    foreach (watch_primed[lane]) watch_primed[lane] = 1'b0;
+  endfunction
+
+  function automatic void watch_updates(int source, logic [LANES*YW-1:0] data);
+    int level;
+    int direction;
+    int earlier;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane_source[lane] != LANE_SIGNS) continue;
+      level = sext(data[lane*YW +: YW], YW) - 4 * in_sample[source % HISTORY][lane];
+      if (watch_primed[lane] && level != watch_level[lane]) begin
+        direction = (level > watch_level[lane]) ? 1 : -1;
+        watch_changes++;
+        for (int distance = WATCH_LOW; distance <= WATCH_HIGH; distance++) begin
+          earlier = (source - distance) % HISTORY;
+          if (!in_valid[earlier] || (in_sample[earlier][lane] > 0 ? -1 : 1) != direction) watch_misses[distance]++;
+        end
+      end
+      watch_level[lane] = level;
+      watch_primed[lane] = 1'b1;
+    end
+  endfunction
+
+  function automatic void report_mismatch(int source, int lane, int got, int expected);
+    mismatches++;
+    if (mismatches <= max_mismatch_reports)
+      fail($sformatf("lane %0d word of edge %0d: got %0d, expected %0d (x %0d)", lane, source, got, expected,
+                     in_sample[source % HISTORY][lane]));
+    else errors++;
+  endfunction
+
+  function automatic void compare_vector(int source, logic [LANES*YW-1:0] data);
+    int got;
+    int expected;
+    for (int lane = 0; lane < LANES; lane++) begin
+      got = sext(data[lane*YW +: YW], YW);
+      expected = expected_word(source, lane);
+      words_compared++;
+      if (got != expected) report_mismatch(source, lane, got, expected);
+    end
+  endfunction
+
+  // one cycle record of a case: valid and every word, zero data included
+  function automatic void compare_case(int index, logic valid, logic [LANES*YW-1:0] data);
+    logic expected_valid;
+    logic [LANES*YW-1:0] expected;
+    expected_valid = case_output[index][LANES*YW];
+    expected = case_output[index][LANES*YW-1:0];
+    case_cycles_compared++;
+    if (valid === expected_valid && data === expected) return;
+    if (case_first_mismatch < 0) case_first_mismatch = index;
+    if (case_quiet) return;
+    mismatches++;
+    if (mismatches > max_mismatch_reports) begin
+      errors++;
+      return;
+    end
+    if (valid !== expected_valid) begin
+      fail($sformatf("case cycle %0d: dfe_valid %b, expected %b", index, valid, expected_valid));
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (data[lane*YW +: YW] !== expected[lane*YW +: YW])
+        fail($sformatf("case cycle %0d lane %0d: got %0d, expected %0d", index, lane,
+                       sext(data[lane*YW +: YW], YW), sext(expected[lane*YW +: YW], YW)));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic assert_sample_reset();
+    #(sclk_period * 0.31);
+    srst_n = 1'b0;
+    reset_fall_edge = sclk_edge;
+    valid_fall_edge = -1;
+    if (sb_phase != PHASE_STARTUP) sb_phase = PHASE_RESET;
+    shadow_reset();
+  endtask
+
+  task automatic release_sample_reset();
+    #(sclk_period * 0.43);
+    srst_n = 1'b1;
+    reset_rise_edge = sclk_edge;
+    accept_from_edge = sclk_edge + 3;
+    first_valid_edge = -1;
+    sb_phase = PHASE_CLEAR;
+  endtask
+
+  task automatic pulse_sample_reset(input int cycles);
+    assert_sample_reset();
+    repeat (cycles) @(negedge sclk);
+    release_sample_reset();
+  endtask
+
+  task automatic pulse_config_reset(input int cycles);
+    #(cclk_period * 0.29);
+    crst_n = 1'b0;
+    repeat (cycles) @(negedge cclk);
+    #(cclk_period * 0.17);
+    crst_n = 1'b1;
+  endtask
+
+  // wait for the sample side to come ready after srst_n
+  task automatic wait_ready(output int cycles);
+    int start;
+    start = reset_rise_edge;
+    cycles = -1;
+    while (cfg_in_ready !== 1'b1) begin
+      @(negedge sclk);
+      if (sclk_edge - start > 2000) begin
+        fail("cfg_in_ready did not rise after reset");
+        return;
+      end
+    end
+    cycles = sclk_edge - start;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [3:0] lane_status_expected(logic [3:0] opcode, logic [3:0] target, logic [10:0] address);
+    if (opcode != OP_WRITE && opcode != OP_READ) return STATUS_BAD;
+    if (target == TARGET_ALL) return (opcode == OP_WRITE && address <= LANE_LAST_REG) ? STATUS_OK : STATUS_BAD;
+    if (target < 8) return (address <= LANE_LAST_REG) ? STATUS_OK : STATUS_BAD;
+    return STATUS_BAD;
+  endfunction
+
+  // lane write that keeps the shadow in step
+  // Exact comparison pauses while a coefficient write is under way, because the
+  // write lands in the lane some cycles before its response comes back.
+  task automatic lane_write(input int target, input logic [10:0] address, input logic [31:0] data);
+    logic [3:0] expected;
+    bit paused;
+    expected = lane_status_expected(OP_WRITE, 4'(target), address);
+    paused = sb_mode == SB_EXACT && address <= LANE_TAU;
+    if (paused) sb_mode = SB_VALID;
+    cfg.write(4'(target), address, data, expected);
+    if (expected == STATUS_OK) begin
+      if (target == TARGET_ALL) begin
+        for (int lane = 0; lane < LANES; lane++) shadow_write(lane, address, data);
+      end else begin
+        shadow_write(target, address, data);
+      end
+    end
+    if (paused) settle_exact();
+  endtask
+
+  // lane read checked against the shadow
+  task automatic lane_check(input int lane, input logic [10:0] address);
+    logic [31:0] expected;
+    if (address < 11'h400) expected = shadow_acc[lane][address];
+    else expected = shadow_reg[lane][address - 11'h400];
+    cfg.expect_read(4'(lane), address, expected);
+  endtask
+
+  task automatic top_write(input logic [10:0] address, input logic [31:0] data);
+    cfg.write(TARGET_TOP, address, data, STATUS_OK);
+  endtask
+
+  function automatic logic [31:0] accumulator_of(int coefficient);
+    return {16'(coefficient), 16'h0};
+  endfunction
+
+  // random per-phase coefficients and table entries
+  task automatic load_random_coefficients(input int entries, input int scale);
+    int lane;
+    int address;
+    int value;
+    for (lane = 0; lane < LANES; lane++) begin
+      lane_write(lane, LANE_OFFSET_ACC, accumulator_of(random_signed(2000 * scale)) | 32'(next_random(stim_state) & 16'hFFFF));
+      lane_write(lane, LANE_GAIN_ACC, accumulator_of(16384 + random_signed(1500 * scale)));
+      lane_write(lane, LANE_C2_ACC, accumulator_of(random_signed(3000 * scale)));
+      lane_write(lane, LANE_C3_ACC, accumulator_of(random_signed(3000 * scale)));
+      lane_write(lane, LANE_C4_ACC, accumulator_of(random_signed(3000 * scale)));
+      lane_write(lane, LANE_TAU, 32'(random_signed(3000 * scale)) & 32'hFFFF);
+      for (int entry = 0; entry < entries; entry++) begin
+        address = int'(next_random(stim_state) % 1024);
+        case (address % 4)
+          0: value = random_signed(600 * scale);
+          1: value = random_signed(2000 * scale);
+          default: value = random_signed(6000 * scale);
+        endcase
+        lane_write(lane, 11'(address), accumulator_of(value) | 32'(next_random(stim_state) & 16'hFFFF));
+      end
+    end
+  endtask
+
+  function automatic int random_signed(int span);
+    if (span <= 0) return 0;
+    if (span > 32767) span = 32767;
+    return int'(next_random(stim_state) % (2 * span + 1)) - span;
+  endfunction
+
+  // start exact comparison once the last write has certainly landed
+  task automatic settle_exact();
+    repeat (4) @(negedge sclk);
+    sb_exact_from = sclk_edge + 1;
+    sb_mode = SB_EXACT;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cases from the reference model
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [3:0] target;
+    logic [10:0] address;
+    logic [31:0] data;
+  } access_t;
+
+  logic [255:0] case_memory[0:8191];
+  access_t case_writes[$];
+  access_t case_reads[$];
+  access_t case_starts[$];
+
+  function automatic access_t access_of(logic [255:0] record);
+    access_t access;
+    access.target = record[251:248];
+    access.address = record[246:236];
+    access.data = record[31:0];
+    return access;
+  endfunction
+
+  task automatic load_case(input string name);
+    int cycles;
+    logic [255:0] record;
+    case_writes.delete();
+    case_reads.delete();
+    case_starts.delete();
+    foreach (case_memory[index]) case_memory[index] = '0;
+    $readmemh({case_folder, "/", name, ".hex"}, case_memory);
+    cycles = 0;
+    foreach (case_memory[index]) if (case_memory[index][255:252] == 4'd2) cycles++;
+    case_input = new[cycles];
+    case_output = new[cycles];
+    cycles = 0;
+    foreach (case_memory[index]) begin
+      record = case_memory[index];
+      case (record[255:252])
+        4'd0: ;
+        4'd1: case_writes.push_back(access_of(record));
+        4'd3: case_reads.push_back(access_of(record));
+        4'd4: case_starts.push_back(access_of(record));
+        4'd2: begin
+          if (record[31:0] != 32'(cycles)) fail($sformatf("case %s: cycle record %0d numbered %0d", name, cycles, record[31:0]));
+          case_input[cycles] = {record[248], record[247:152]};
+          case_output[cycles] = {record[148], record[147:36]};
+          cycles++;
+        end
+        default: fail($sformatf("case %s: record %0d of unknown kind %0d", name, index, record[255:252]));
+      endcase
+    end
+    case_length = cycles;
+    if (cycles == 0) fail($sformatf("case %s has no cycle records", name));
+    $display("  case %s: %0d writes, %0d cycles, %0d reads", name, case_writes.size(), cycles, case_reads.size());
+  endtask
+
+  task automatic apply_access_write(input access_t access);
+    cfg.write(access.target, access.address, access.data, STATUS_OK);
+    if (access.target == TARGET_ALL) begin
+      for (int lane = 0; lane < LANES; lane++) shadow_write(lane, access.address, access.data);
+    end else if (access.target < 8) begin
+      shadow_write(access.target, access.address, access.data);
+    end
+  endtask
+
+  task automatic check_case_reads();
+    foreach (case_reads[index]) cfg.expect_read(case_reads[index].target, case_reads[index].address, case_reads[index].data);
+  endtask
+
+  // hold adc_valid low and adc_data at zero until a chosen edge
+  task automatic hold_case();
+    case_index = 0;
+    case_start_edge = -1;
+    case_first_mismatch = -1;
+    case_begin_edge = 32'h7FFF_FFFF;
+    stim_kind = STIM_CASE;
+    sb_mode = SB_CASE;
+  endtask
+
+  task automatic wait_case_end(input bit stop_on_mismatch);
+    while (case_start_edge < 0 || sclk_edge < case_start_edge + case_length + 1) begin
+      @(negedge sclk);
+      if (stop_on_mismatch && case_first_mismatch >= 0) break;
+    end
+    stim_kind = STIM_HOLD;
+    hold_valid = 1'b0;
+    sb_mode = SB_VALID;
+  endtask
+
+  // a case whose writes may land at any time before cycle 0
+  task automatic run_case(input string name);
+    load_case(name);
+    if (case_length == 0) return;
+    hold_case();
+    foreach (case_writes[index]) apply_access_write(case_writes[index]);
+    if (case_starts.size() != 0) fail($sformatf("case %s needs its start write aligned", name));
+    run_cycles(24);
+    case_begin_edge = sclk_edge + 2;
+    wait_case_end(1'b0);
+    $display("  case %s: %0d cycles compared", name, case_length);
+    check_case_reads();
+  endtask
+
+  // The landing edge of a start write cannot be seen at the ports, so each
+  // landing edge from the acceptance of its data word up to its response is
+  // tried in turn, from a fresh reset and at the same phase of the two clocks.
+  // The case passes when one landing edge reproduces every cycle record.
+  task automatic run_case_aligned(input string name, input int offset_low, input int offset_high);
+    logic [31:0] words[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    bit accepted;
+    bit got;
+    int accept_edge;
+    int response_edge;
+    int residue;
+    int found;
+    int best_offset;
+    int best_prefix;
+    int cycles;
+    if ($value$plusargs("landing=%d", found)) begin
+      offset_low = found;
+      offset_high = found;
+    end
+    load_case(name);
+    if (case_length == 0) return;
+    if (case_starts.size() != 1) begin
+      fail($sformatf("case %s has %0d start writes", name, case_starts.size()));
+      return;
+    end
+    found = -1;
+    best_offset = -1;
+    best_prefix = -1;
+    residue = -1;
+    for (int offset = offset_low; offset <= offset_high && found < 0; offset++) begin
+      if (offset > offset_low) begin
+        pulse_sample_reset(8);
+        wait_ready(cycles);
+        run_cycles(LATENCY + 8);
+      end
+      hold_case();
+      foreach (case_writes[index]) apply_access_write(case_writes[index]);
+      run_cycles(24);
+      do @(negedge cclk); while (residue >= 0 && sclk_edge % 5 != residue);
+      residue = sclk_edge % 5;
+      words = '{header(OP_WRITE, case_starts[0].target, case_starts[0].address), case_starts[0].data};
+      accept_edge = -1;
+      fork
+        cfg.send(words, 100, accepted);
+        begin
+          @(posedge cclk iff (cfg_in_valid && cfg_in_ready && cfg_in_data == case_starts[0].data));
+          accept_edge = sclk_edge;
+          case_begin_edge = accept_edge + offset;
+        end
+      join
+      cfg.receive(2000, first, got);
+      response_edge = sclk_edge;
+      cfg.receive(100, second, got);
+      if (!got || first[23:20] != STATUS_OK) fail("start write not answered with status 0");
+      if (offset == offset_low) begin
+        if (response_edge - accept_edge < offset_high) offset_high = response_edge - accept_edge;
+        $display("  start write answered %0d edges after its data word", response_edge - accept_edge);
+      end
+      case_quiet = offset_low != offset_high;
+      wait_case_end(case_quiet);
+      case_quiet = 1'b0;
+      if (case_first_mismatch < 0) begin
+        found = offset;
+      end else if (case_first_mismatch > best_prefix) begin
+        best_prefix = case_first_mismatch;
+        best_offset = offset;
+      end
+    end
+    if (found >= 0) begin
+      $display("  case %s: %0d cycles match with the start write landing %0d edges after acceptance", name, case_length,
+               found);
+      check_case_reads();
+      return;
+    end
+    adapt_best_landing = best_offset;
+    fail($sformatf("case %s: no landing edge reproduces it; best %0d matching cycles with the landing %0d edges after acceptance",
+                   name, best_prefix, best_offset));
+    if (best_offset < 0 || offset_low != offset_high) return;
+    check_case_reads_bounded();
+  endtask
+
+  // Reads after a case that could not be reproduced exactly: counters must
+  // match, and each accumulator's coefficient must lie within eight of its
+  // largest steps of the model's.
+  task automatic check_case_reads_bounded();
+    logic [31:0] data;
+    int got;
+    int expected;
+    int tolerance;
+    foreach (case_reads[index]) begin
+      cfg.read(case_reads[index].target, case_reads[index].address, data, STATUS_OK);
+      if (case_reads[index].target < 8 && case_reads[index].address <= LANE_C4_ACC) begin
+        got = sext(data[31:16], 16);
+        expected = sext(case_reads[index].data[31:16], 16);
+        tolerance = (case_reads[index].address <= LANE_GAIN_ACC) ? 256 : 128;
+        if (got - expected > tolerance || expected - got > tolerance)
+          fail($sformatf("read %0h:%03h coefficient %0d, model %0d", case_reads[index].target,
+                         case_reads[index].address, got, expected));
+      end else if (data !== case_reads[index].data) begin
+        fail($sformatf("read %0h:%03h gave %08h, model %08h", case_reads[index].target, case_reads[index].address, data,
+                       case_reads[index].data));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tone-replica loop set-up
+  // ---------------------------------------------------------------------------
+
+  localparam real PI = 3.141592653589793;
+
+  localparam logic [10:0] TONE_FREQ = 11'h010;
+  localparam logic [10:0] TONE_AMP = 11'h011;
+  localparam logic [10:0] TONE_INIT = 11'h012;
+  localparam logic [10:0] TONE_GAIN = 11'h013;
+  localparam logic [10:0] TONE_LOCK = 11'h014;
+  localparam logic [10:0] TONE_LOCK_TIME = 11'h015;
+  localparam logic [10:0] TONE_STATUS = 11'h016;
+  localparam logic [10:0] TONE_ERROR = 11'h017;
+  localparam logic [10:0] TONE_X1 = 11'h018;
+  localparam logic [10:0] TONE_X2 = 11'h019;
+  localparam logic [10:0] TONE_WF = 11'h01A;
+  localparam logic [10:0] TONE_WA = 11'h01B;
+  localparam logic [10:0] TONE_ROT = 11'h020;
+  localparam logic [10:0] SKEW_WINDOW = 11'h040;
+  localparam logic [10:0] SKEW_THRESH = 11'h041;
+  localparam logic [10:0] SKEW_WINDOWS = 11'h042;
+  localparam logic [10:0] SKEW_LAST = 11'h043;
+
+  localparam logic [31:0] CTRL_WINDOW = 32'h1;
+  localparam logic [31:0] CTRL_ADAPT = 32'h2;
+  localparam logic [31:0] CTRL_SKEW = 32'h4;
+  localparam logic [31:0] CTRL_RUN = 32'h8;
+
+  typedef struct {
+    logic [31:0] freq_word;
+    logic [31:0] init;
+    logic [31:0] gain;
+    logic [31:0] c[LANES];
+    logic [31:0] d[LANES];
+    int sigma;
+    real w_f;
+  } tone_setup_t;
+
+  function automatic int round_clamp(real value, int low, int high);
+    real rounded;
+    rounded = (value >= 0.0) ? $floor(value + 0.5) : -$floor(-value + 0.5);
+    if (rounded < low) return low;
+    if (rounded > high) return high;
+    return int'(rounded);
+  endfunction
+
+  function automatic real log2_of(real value);
+    return $ln(value) / $ln(2.0);
+  endfunction
+
+  // frequency word, initial state, loop gains and rotation constants, after the
+  // specification's Setting up a tone, Rotation constants and Loop gains
+  function automatic tone_setup_t tone_configuration(real frequency_ghz, int period, real amplitude, int bandwidth);
+    tone_setup_t setup;
+    real theta;
+    real turns;
+    real step;
+    real theta0;
+    real half_tan;
+    real g0;
+    real loop;
+    real phase;
+    int kp;
+    int ki;
+    int kap;
+    int kai;
+    longint word;
+    theta = 2.0 * PI * frequency_ghz / 8.0;
+    turns = 8.0 * period * theta / (2.0 * PI);
+    step = 2.0 * PI * (turns - $floor(turns));
+    setup.sigma = (step < PI) ? 1 : -1;
+    setup.w_f = $cos(step);
+    theta0 = (setup.sigma > 0) ? step : 2.0 * PI - step;
+    word = longint'($floor(setup.w_f * 2147483648.0 + 0.5));
+    if (word > 64'sd2147483647) word = 64'sd2147483647;
+    setup.freq_word = word[31:0];
+    setup.init = 32'(round_clamp(amplitude * 65536.0, 1, 524287));
+    half_tan = $tan(theta0 / 2.0);
+    g0 = 1.0 / half_tan;
+    loop = amplitude * amplitude;
+    phase = loop * g0 / $sin(theta0);
+    kp = round_clamp(log2_of(phase) + 4 - bandwidth, 0, 30);
+    ki = round_clamp(log2_of(phase) - 2 - (2 * bandwidth - 1), 0, 30);
+    kap = round_clamp(log2_of(loop) + 4 - bandwidth, 0, 30);
+    kai = round_clamp(log2_of(loop) - 2 - (2 * bandwidth - 1), 0, 30);
+    setup.gain = 32'(kp) | (32'(ki) << 8) | (32'(kap) << 16) | (32'(kai) << 24) | (32'd3 << 29);
+    for (int lane = 0; lane < LANES; lane++) begin
+      setup.c[lane] = 32'(round_clamp($cos(lane * theta) * 32768.0, -131072, 131071)) & 32'h3FFFF;
+      setup.d[lane] = 32'(round_clamp(-setup.sigma * $sin(lane * theta) * half_tan * 32768.0, -131072, 131071)) & 32'h3FFFF;
+    end
+    return setup;
+  endfunction
+
+  // stop the loop, load a tone and start it with the given control bits
+  task automatic start_tone(input real frequency_ghz, input int period, input real amplitude, input logic [31:0] control);
+    tone_setup_t setup;
+    setup = tone_configuration(frequency_ghz, period, amplitude, -4);
+    $display("  tone %0.4f GHz, P %0d, sigma %0d, w_f %0.4f", frequency_ghz, period, setup.sigma, setup.w_f);
+    top_write(TOP_CTRL, 32'h0);
+    top_write(TOP_UPD_PERIOD, 32'(period));
+    top_write(TONE_FREQ, setup.freq_word);
+    top_write(TONE_AMP, 32'h0);
+    top_write(TONE_INIT, setup.init);
+    top_write(TONE_GAIN, setup.gain);
+    top_write(TONE_LOCK_TIME, 32'h0006_0030);
+    for (int lane = 1; lane < LANES; lane++) begin
+      top_write(TONE_ROT + 11'(2 * lane), setup.c[lane]);
+      top_write(TONE_ROT + 11'(2 * lane + 1), setup.d[lane]);
+    end
+    tone_frequency = frequency_ghz / 8.0;
+    top_write(TOP_CTRL, control | CTRL_RUN);
+  endtask
+
+  // poll STATUS until the loop reports lock
+  task automatic wait_lock(input int limit, output int cycles);
+    logic [31:0] status;
+    int start;
+    start = sclk_edge;
+    cycles = -1;
+    forever begin
+      cfg.read(TARGET_TOP, TOP_STATUS, status, STATUS_OK);
+      if (status[0]) begin
+        cycles = sclk_edge - start;
+        $display("  tone loop locked within %0d cycles", cycles);
+        return;
+      end
+      if (sclk_edge - start > limit) begin
+        fail($sformatf("tone loop not locked after %0d cycles", limit));
+        return;
+      end
+      run_cycles(200);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+  // ---------------------------------------------------------------------------
+
+  int latency_measured = -1;
+  int clear_measured = -1;
+
+  task automatic run_cycles(input int cycles);
+    repeat (cycles) @(negedge sclk);
+  endtask
+
+  // reset both domains and wait for the table clear
+  task automatic bring_up();
+    int cycles;
+    shadow_reset();
+    stim_kind = STIM_RANDOM;
+    gap_per_256 = 0;
+    srst_n = 1'b0;
+    crst_n = 1'b0;
+    repeat (6) @(negedge cclk);
+    #(cclk_period * 0.21);
+    crst_n = 1'b1;
+    @(negedge sclk);
+    sb_mode = SB_VALID;
+    release_sample_reset();
+    cfg.checks_on = 1'b1;
+    wait_ready(cycles);
+    clear_measured = cycles;
+    $display("  sample side ready %0d edges after srst_n rose", cycles);
+    if (cycles >= 0 && (cycles < CLEAR_CYCLES || cycles > CLEAR_CYCLES + CLEAR_SLACK))
+      fail($sformatf("sample side ready after %0d edges, expected %0d to %0d", cycles, CLEAR_CYCLES,
+                     CLEAR_CYCLES + CLEAR_SLACK));
+    run_cycles(LATENCY + 4);
+    if (first_valid_edge < 0) fail("no valid output after the table clear");
+    else if (first_valid_edge - reset_rise_edge < CLEAR_CYCLES)
+      fail($sformatf("valid output %0d edges after srst_n rose, previous the clear can be done",
+                     first_valid_edge - reset_rise_edge));
+  endtask
+
+  // time from an isolated vector to each lane's word, with reset coefficients
+  task automatic measure_latency();
+    int seen[LANES];
+    int lane_latency[LANES];
+    int got;
+    stim_kind = STIM_HOLD;
+    hold_valid = 1'b0;
+    run_cycles(LATENCY + 8);
+    foreach (seen[lane]) seen[lane] = 0;
+    @(posedge sclk);
+    probe_request = 1'b1;
+    @(negedge sclk);
+    for (int step = 0; step < LATENCY + 12; step++) begin
+      @(negedge sclk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        got = sext(dfe_data[lane*YW +: YW], YW);
+        if (!seen[lane] && got != 0) begin
+          seen[lane] = 1;
+          lane_latency[lane] = sclk_edge - probe_edge;
+          if (got != 4 * (((lane % 2) ? -1 : 1) * (150 * lane + 101)))
+            fail($sformatf("lane %0d probe word %0d, expected four times the sample", lane, got));
+        end
+      end
+    end
+    latency_measured = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!seen[lane]) begin
+        fail($sformatf("lane %0d gave no word for the probe", lane));
+      end else begin
+        if (latency_measured < 0) latency_measured = lane_latency[lane];
+        if (lane_latency[lane] != latency_measured)
+          fail($sformatf("lane %0d latency %0d, lane 0 %0d", lane, lane_latency[lane], latency_measured));
+      end
+    end
+    $display("  latency %0d cycles on every lane", latency_measured);
+    if (latency_measured != LATENCY) fail($sformatf("latency %0d, specified %0d", latency_measured, LATENCY));
+    stim_kind = STIM_RANDOM;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // correction against the bench's own arithmetic with random coefficients
+  task automatic run_correct();
+    $display("correct: model case");
+    run_case("plain");
+    $display("correct: random coefficients and table entries");
+    load_random_coefficients(48, 1);
+    settle_exact();
+    $display("correct: random full-scale samples");
+    stim_kind = STIM_RANDOM;
+    random_span = 4096;
+    run_cycles(3000);
+    $display("correct: tone with distortion");
+    stim_kind = STIM_TONE;
+    tone_amplitude = 1900.0;
+    tone_square = 0.02;
+    tone_cube = -0.03;
+    tone_noise = 4.0;
+    run_cycles(3000);
+    $display("correct: read back");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index <= 5; index++) lane_check(lane, 11'h400 + 11'(index));
+    end
+  endtask
+
+  // adc_valid gaps of every length, with junk data in the gaps
+  task automatic run_gaps();
+    $display("gaps: model case");
+    run_case("gaps");
+    $display("gaps: coefficients with strong slope terms");
+    load_random_coefficients(32, 1);
+    settle_exact();
+    foreach (lane_skew[lane]) lane_skew[lane] = 0.0;
+    $display("gaps: sparse, dense and alternating valid patterns");
+    stim_kind = STIM_RANDOM;
+    random_span = 4096;
+    foreach (gap_schedule[index]) begin
+      gap_per_256 = gap_schedule[index];
+      run_cycles(600);
+    end
+    $display("gaps: single valid vectors");
+    stim_kind = STIM_HOLD;
+    for (int step = 0; step < 64; step++) begin
+      @(posedge sclk);
+      hold_valid = (step % 3) == 0 || (step % 7) == 1;
+      foreach (hold_sample[lane]) hold_sample[lane] = random_sample();
+    end
+    @(posedge sclk);
+    hold_valid = 1'b0;
+    run_cycles(LATENCY + 4);
+  endtask
+
+  // extreme samples and coefficients, so that every saturation point is reached
+  task automatic run_saturate();
+    $display("saturate: model case");
+    run_case("saturate");
+    $display("saturate: large coefficients");
+    load_random_coefficients(64, 8);
+    for (int lane = 0; lane < LANES; lane += 2) begin
+      lane_write(lane, LANE_GAIN_ACC, 32'h7FFF_FFFF);
+      lane_write(lane + 1, LANE_GAIN_ACC, 32'h8000_0000);
+    end
+    lane_write(3, LANE_OFFSET_ACC, 32'h7FFF_0000);
+    lane_write(4, LANE_OFFSET_ACC, 32'h8000_0000);
+    lane_write(5, LANE_TAU, 32'h0000_8000);
+    lane_write(6, LANE_TAU, 32'h0000_7FFF);
+    settle_exact();
+    $display("saturate: full-scale samples");
+    stim_kind = STIM_RANDOM;
+    extreme_per_256 = 160;
+    run_cycles(3000);
+    $display("saturate: tone beyond full scale");
+    extreme_per_256 = 0;
+    stim_kind = STIM_TONE;
+    tone_amplitude = 2600.0;
+    run_cycles(1500);
+    for (int lane = 0; lane < LANES; lane++) lane_check(lane, LANE_GAIN_ACC);
+  endtask
+
+  // every register of every lane and of the top
+  task automatic run_regmap();
+    logic [31:0] data;
+    logic [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
+    int unmapped_top[$] = '{11'h01C, 11'h01F, 11'h030, 11'h03F, 11'h044, 11'h04F};
+    int table_addresses[$] = '{11'h000, 11'h001, 11'h002, 11'h003, 11'h004, 11'h008, 11'h010, 11'h020,
+                               11'h040, 11'h080, 11'h100, 11'h200, 11'h3FF, 11'h1FE, 11'h27D};
+    $display("regmap: reset values");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < 13; index++) lane_check(lane, 11'h400 + 11'(index));
+      lane_check(lane, 11'h000);
+      lane_check(lane, 11'h3FF);
+    end
+    cfg.expect_read(TARGET_TOP, TOP_ID, ID_VALUE);
+    cfg.expect_read(TARGET_TOP, TOP_CTRL, 32'h0);
+    cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'h4);
+    cfg.expect_read(TARGET_TOP, TOP_STATUS, 32'h0000_FF02);
+    cfg.expect_read(TARGET_TOP, TOP_SLOTS_GRANTED, 32'h0);
+    cfg.expect_read(TARGET_TOP, TOP_SIGNS_SENT, 32'h0);
+
+    $display("regmap: read-write registers of each lane");
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (patterns[index]) begin
+        for (int address = 11'h400; address <= 11'h408; address++) begin
+          lane_write(lane, 11'(address), patterns[index] ^ (32'(lane) << 4));
+          lane_check(lane, 11'(address));
+        end
+      end
+    end
+
+    $display("regmap: lanes keep their own values");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int address = 11'h400; address <= 11'h408; address++) lane_check(lane, 11'(address));
+    end
+
+    $display("regmap: read-only registers ignore writes");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int address = 11'h409; address <= 11'h40C; address++) begin
+        cfg.write(4'(lane), 11'(address), 32'hFFFF_FFFF, STATUS_OK);
+        lane_check(lane, 11'(address));
+      end
+    end
+
+    $display("regmap: table addresses, each address bit alone");
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (table_addresses[index])
+        lane_write(lane, 11'(table_addresses[index]), {8'(lane), 8'(index), 16'hC0DE ^ 16'(table_addresses[index])});
+      foreach (table_addresses[index]) lane_check(lane, 11'(table_addresses[index]));
+      for (int address = 11'h400; address <= 11'h408; address++) lane_check(lane, 11'(address));
+    end
+
+    $display("regmap: unmapped lane and top addresses");
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfg.read(4'(lane), 11'h40D, data, STATUS_BAD);
+      cfg.read(4'(lane), 11'h7FF, data, STATUS_BAD);
+      cfg.write(4'(lane), 11'h40D, 32'h1234_5678, STATUS_BAD);
+      cfg.write(4'(lane), 11'h5A5, 32'h1234_5678, STATUS_BAD);
+    end
+    cfg.read(TARGET_TOP, 11'h004, data, STATUS_BAD);
+    cfg.read(TARGET_TOP, 11'h00F, data, STATUS_BAD);
+    cfg.read(TARGET_TOP, 11'h052, data, STATUS_BAD);
+    cfg.read(TARGET_TOP, 11'h7FF, data, STATUS_BAD);
+    cfg.write(TARGET_TOP, 11'h100, 32'h1, STATUS_BAD);
+
+    $display("regmap: top read-write registers");
+    top_write(TOP_CTRL, 32'hFFFF_FFF0);
+    cfg.expect_read(TARGET_TOP, TOP_CTRL, 32'h0);
+    top_write(TOP_UPD_PERIOD, 32'h0000_0002);
+    cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'h4);
+    top_write(TOP_UPD_PERIOD, 32'hFFFF_FF09);
+    cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'h9);
+    top_write(TOP_UPD_PERIOD, 32'h0000_0000);
+    cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'h4);
+    top_write(TOP_UPD_PERIOD, 32'h0000_00FF);
+    cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'hFF);
+    top_write(TOP_ID, 32'h0);
+    cfg.expect_read(TARGET_TOP, TOP_ID, ID_VALUE);
+
+    $display("regmap: tone loop and skew estimator registers");
+    cfg.expect_read(TARGET_TOP, TONE_FREQ, 32'h0);
+    cfg.expect_read(TARGET_TOP, TONE_AMP, 32'h0);
+    cfg.expect_read(TARGET_TOP, TONE_INIT, 32'h0000_8000);
+    cfg.expect_read(TARGET_TOP, TONE_GAIN, 32'h6B0A_0B0A);
+    cfg.expect_read(TARGET_TOP, TONE_LOCK, 32'h0200_0100);
+    cfg.expect_read(TARGET_TOP, TONE_LOCK_TIME, 32'h0006_0400);
+    cfg.expect_read(TARGET_TOP, TONE_STATUS, 32'h0);
+    cfg.expect_read(TARGET_TOP, TONE_ERROR, 32'h00FF_FFFF);
+    cfg.expect_read(TARGET_TOP, TONE_X1, 32'h0000_8000);
+    cfg.expect_read(TARGET_TOP, TONE_X2, 32'h0);
+    cfg.expect_read(TARGET_TOP, TONE_WF, 32'h0);
+    cfg.expect_read(TARGET_TOP, TONE_WA, 32'h0002_0000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfg.expect_read(TARGET_TOP, TONE_ROT + 11'(2 * lane), 32'h0000_8000);
+      cfg.expect_read(TARGET_TOP, TONE_ROT + 11'(2 * lane + 1), 32'h0);
+    end
+    cfg.expect_read(TARGET_TOP, SKEW_WINDOW, 32'h0001_0000);
+    cfg.expect_read(TARGET_TOP, SKEW_THRESH, 32'h0000_8000);
+    cfg.expect_read(TARGET_TOP, SKEW_WINDOWS, 32'h0);
+    cfg.expect_read(TARGET_TOP, SKEW_LAST, 32'h0);
+    foreach (patterns[index]) begin
+      top_write(TONE_FREQ, patterns[index]);
+      cfg.expect_read(TARGET_TOP, TONE_FREQ, patterns[index]);
+      top_write(TONE_AMP, ~patterns[index]);
+      cfg.expect_read(TARGET_TOP, TONE_AMP, ~patterns[index]);
+      top_write(TONE_INIT, patterns[index]);
+      cfg.expect_read(TARGET_TOP, TONE_INIT, 32'(sext(patterns[index][19:0], 20)));
+      top_write(TONE_GAIN, patterns[index]);
+      cfg.expect_read(TARGET_TOP, TONE_GAIN, patterns[index] & 32'hFF1F_1F1F);
+      top_write(TONE_LOCK, patterns[index]);
+      cfg.expect_read(TARGET_TOP, TONE_LOCK, patterns[index]);
+      top_write(TONE_LOCK_TIME, patterns[index]);
+      cfg.expect_read(TARGET_TOP, TONE_LOCK_TIME, patterns[index] & 32'h00FF_FFFF);
+      for (int lane = 1; lane < LANES; lane++) begin
+        top_write(TONE_ROT + 11'(2 * lane), patterns[index] ^ 32'(lane));
+        top_write(TONE_ROT + 11'(2 * lane + 1), patterns[index] ^ 32'(lane << 8));
+      end
+      for (int lane = 1; lane < LANES; lane++) begin
+        cfg.expect_read(TARGET_TOP, TONE_ROT + 11'(2 * lane), 32'(sext(patterns[index][17:0] ^ 18'(lane), 18)));
+        cfg.expect_read(TARGET_TOP, TONE_ROT + 11'(2 * lane + 1), 32'(sext(patterns[index][17:0] ^ 18'(lane << 8), 18)));
+      end
+      top_write(SKEW_WINDOW, patterns[index]);
+      cfg.expect_read(TARGET_TOP, SKEW_WINDOW, patterns[index] & 32'h000F_FFFF);
+      top_write(SKEW_THRESH, patterns[index] & 32'h0000_7FFF);
+      cfg.expect_read(TARGET_TOP, SKEW_THRESH, patterns[index] & 32'h0000_7FFF);
+    end
+    top_write(TONE_ROT, 32'h1234);
+    top_write(TONE_ROT + 11'd1, 32'h1234);
+    cfg.expect_read(TARGET_TOP, TONE_ROT, 32'h0000_8000);
+    cfg.expect_read(TARGET_TOP, TONE_ROT + 11'd1, 32'h0);
+    foreach (unmapped_top[index]) cfg.read(TARGET_TOP, 11'(unmapped_top[index]), data, STATUS_BAD);
+
+    $display("regmap: write to all lanes is answered once");
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_0305);
+    cfg.expect_silence(300);
+    for (int lane = 0; lane < LANES; lane++) lane_check(lane, LANE_STEP_C);
+    lane_write(TARGET_ALL, 11'h155, 32'hBEEF_0042);
+    cfg.expect_silence(300);
+    for (int lane = 0; lane < LANES; lane++) lane_check(lane, 11'h155);
+
+    $display("regmap: read to all lanes and bad targets");
+    cfg.read(TARGET_ALL, LANE_STEP_C, data, STATUS_BAD);
+    cfg.read(TARGET_ALL, 11'h155, data, STATUS_BAD);
+    for (int target = 9; target < 15; target++) cfg.read(4'(target), 11'h000, data, STATUS_BAD);
+    cfg.expect_silence(100);
+  endtask
+
+  // framing: a cut packet, late data, bad opcodes and targets, backpressure
+  task automatic run_packet();
+    logic [31:0] words[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] data;
+    bit accepted;
+    bit got;
+    int header_cycle;
+    int waited;
+
+    $display("packet: cut write packet times out");
+    lane_write(2, LANE_GAIN_ACC, 32'h4123_0000);
+    words = '{header(OP_WRITE, 4'd2, LANE_GAIN_ACC)};
+    cfg.send(words, 100, accepted);
+    header_cycle = cfg.last_accept_cycle;
+    cfg.receive(PACKET_TIMEOUT + 100, first, got);
+    waited = cfg.cycle - header_cycle;
+    if (!got) begin
+      fail("no timeout response to a cut packet");
+    end else begin
+      cfg.receive(100, second, got);
+      cfg.check_response(words[0], first, second);
+      if (first[23:20] != STATUS_TIMEOUT) fail($sformatf("cut packet status %0d, expected 2", first[23:20]));
+      if (waited < PACKET_TIMEOUT || waited > PACKET_TIMEOUT + 16)
+        fail($sformatf("timeout response %0d cycles after the header", waited));
+      $display("  timeout answered %0d cclk cycles after the header", waited);
+    end
+    $display("packet: a good packet follows");
+    lane_check(2, LANE_GAIN_ACC);
+    lane_write(2, LANE_TAU, 32'h0000_1234);
+    lane_check(2, LANE_TAU);
+
+    $display("packet: late data word inside the timeout");
+    words = '{header(OP_WRITE, 4'd3, LANE_OFFSET_ACC)};
+    cfg.send(words, 100, accepted);
+    repeat (PACKET_TIMEOUT - 40) @(negedge cclk);
+    words = '{32'h0042_0000};
+    cfg.send(words, 100, accepted);
+    cfg.receive(1000, first, got);
+    cfg.receive(100, second, got);
+    if (first[23:20] != STATUS_OK) fail($sformatf("late data status %0d", first[23:20]));
+    shadow_write(3, LANE_OFFSET_ACC, 32'h0042_0000);
+    lane_check(3, LANE_OFFSET_ACC);
+
+    $display("packet: bad opcodes");
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode == OP_WRITE || opcode == OP_READ) continue;
+      cfg.request(4'(opcode), 4'd1, LANE_TAU, 32'h0, first, data);
+      if (first != STATUS_BAD) fail($sformatf("opcode %0d status %0d", opcode, first));
+    end
+    lane_check(1, LANE_TAU);
+
+    $display("packet: bad targets");
+    for (int target = 9; target < 15; target++) begin
+      cfg.write(4'(target), LANE_TAU, 32'h0000_7777, STATUS_BAD);
+      cfg.read(4'(target), LANE_TAU, data, STATUS_BAD);
+    end
+    for (int lane = 0; lane < LANES; lane++) lane_check(lane, LANE_TAU);
+
+    $display("packet: responses under backpressure");
+    cfg.stall_per_256 = 200;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_write(lane, LANE_STEP_B, 32'h0102_0304 + 32'(lane));
+      lane_check(lane, LANE_STEP_B);
+    end
+    cfg.stall_per_256 = 0;
+    cfg.expect_silence(50);
+  endtask
+
+  // srst_n alone, in mid-traffic and mid-request
+  task automatic run_srst();
+    logic [31:0] words[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] data;
+    bit accepted;
+    bit got;
+    int cycles;
+    int ready_cycle;
+
+    $display("srst: traffic with configured coefficients");
+    load_random_coefficients(16, 1);
+    settle_exact();
+    stim_kind = STIM_TONE;
+    run_cycles(400);
+
+    $display("srst: reset in mid-traffic");
+    pulse_sample_reset(12);
+    $display("  dfe_valid fell %0d edges after srst_n", valid_fall_edge - reset_fall_edge);
+    wait_ready(cycles);
+    $display("  sample side ready %0d edges after srst_n rose", cycles);
+    run_cycles(LATENCY + 20);
+    if (first_valid_edge < 0) fail("no valid output after the reset");
+    sb_mode = SB_EXACT;
+    sb_exact_from = reset_rise_edge;
+    $display("srst: registers back at reset values");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index <= 12; index++) lane_check(lane, 11'h400 + 11'(index));
+    end
+    cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'h4);
+
+    $display("srst: reset between a write header and its data");
+    load_random_coefficients(0, 1);
+    settle_exact();
+    words = '{header(OP_WRITE, 4'd1, LANE_TAU)};
+    cfg.send(words, 100, accepted);
+    assert_sample_reset();
+    run_cycles(10);
+    words = '{32'h0000_0101};
+    cfg.send(words, 100, accepted);
+    cfg.receive(1000, first, got);
+    cfg.receive(100, second, got);
+    if (!got) fail("no response to a write completed in reset");
+    else if (first[23:20] != STATUS_ABORTED) fail($sformatf("write completed in reset: status %0d", first[23:20]));
+    release_sample_reset();
+    wait_ready(cycles);
+    run_cycles(LATENCY + 20);
+    lane_check(1, LANE_TAU);
+
+    $display("srst: reset as a read is accepted");
+    lane_write(5, LANE_STEP_A, 32'h0505_0505);
+    words = '{header(OP_READ, 4'd5, LANE_STEP_A)};
+    fork
+      cfg.send(words, 100, accepted);
+      begin
+        @(posedge cclk iff (cfg_in_valid && cfg_in_ready));
+        assert_sample_reset();
+      end
+    join
+    cfg.receive(1000, first, got);
+    cfg.receive(100, second, got);
+    if (!got) fail("no response to a read outstanding at reset");
+    else if (first[23:20] != STATUS_ABORTED) fail($sformatf("read outstanding at reset: status %0d", first[23:20]));
+    run_cycles(10);
+
+    $display("srst: header waiting through the reset is taken on the first ready cycle");
+    words = '{header(OP_READ, 4'd6, LANE_GAIN_ACC)};
+    fork
+      cfg.send(words, 3000, accepted);
+      release_sample_reset();
+      begin
+        @(posedge cclk iff (cfg_in_ready === 1'b1));
+        ready_cycle = cfg.cycle;
+      end
+    join
+    if (cfg.last_accept_cycle != ready_cycle + 1)
+      fail($sformatf("header taken at cclk cycle %0d, ready from %0d", cfg.last_accept_cycle, ready_cycle));
+    if ((sclk_edge - reset_rise_edge) < CLEAR_CYCLES) fail("header accepted previous the table clear");
+    cfg.receive(1000, first, got);
+    cfg.receive(100, second, got);
+    if (!got || first[23:20] != STATUS_OK || second != 32'h4000_0000)
+      fail($sformatf("first read after reset: %08h %08h", first, second));
+    run_cycles(LATENCY + 20);
+    cfg.expect_silence(50);
+  endtask
+
+  // crst_n alone, in mid-traffic, mid-packet and mid-request
+  task automatic run_crst();
+    logic [31:0] words[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit accepted;
+    bit got;
+    int ready_cycle;
+
+    $display("crst: traffic with configured coefficients");
+    load_random_coefficients(16, 1);
+    settle_exact();
+    stim_kind = STIM_TONE;
+    run_cycles(200);
+
+    $display("crst: reset in mid-traffic keeps samples and coefficients");
+    pulse_config_reset(10);
+    run_cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index <= 8; index++) lane_check(lane, 11'h400 + 11'(index));
+    end
+
+    $display("crst: reset between a write header and its data");
+    words = '{header(OP_WRITE, 4'd4, LANE_GAIN_ACC)};
+    cfg.send(words, 100, accepted);
+    pulse_config_reset(6);
+    lane_check(4, LANE_GAIN_ACC);
+    cfg.expect_silence(20);
+
+    $display("crst: reset while a write is outstanding");
+    sb_mode = SB_VALID;
+    previous = shadow_reg[3][LANE_GAIN_ACC - 11'h400];
+    words = '{header(OP_WRITE, 4'd3, LANE_GAIN_ACC), 32'h3CCC_0000};
+    fork
+      cfg.send(words, 100, accepted);
+      begin
+        @(posedge cclk iff (cfg_in_valid && cfg_in_ready && cfg_in_data == 32'h3CCC_0000));
+        pulse_config_reset(6);
+      end
+    join
+    cfg.expect_silence(200);
+    cfg.read(4'd3, LANE_GAIN_ACC, data, STATUS_OK);
+    if (data != previous && data != 32'h3CCC_0000)
+      fail($sformatf("gain after a cut write %08h, neither %08h nor the write", data, previous));
+    shadow_write(3, LANE_GAIN_ACC, data);
+    $display("  the cut write %s", data == previous ? "was dropped" : "was carried out");
+    settle_exact();
+
+    $display("crst: reset while a response waits for cfg_out_ready");
+    cfg.stall_per_256 = 256;
+    words = '{header(OP_READ, 4'd2, LANE_STEP_C)};
+    cfg.send(words, 100, accepted);
+    repeat (60) @(negedge cclk);
+    if (cfg_out_valid !== 1'b1) fail("response not offered while stalled");
+    pulse_config_reset(5);
+    cfg.stall_per_256 = 0;
+    cfg.expect_silence(40);
+
+    $display("crst: header waiting through the reset is taken on the first ready cycle");
+    crst_n = 1'b0;
+    repeat (6) @(negedge cclk);
+    words = '{header(OP_READ, 4'd7, LANE_TAU)};
+    fork
+      cfg.send(words, 200, accepted);
+      begin
+        repeat (3) @(negedge cclk);
+        #(cclk_period * 0.13);
+        crst_n = 1'b1;
+      end
+      begin
+        @(posedge cclk iff (crst_n === 1'b1 && cfg_in_ready === 1'b1));
+        ready_cycle = cfg.cycle;
+      end
+    join
+    if (cfg.last_accept_cycle != ready_cycle + 1)
+      fail($sformatf("header taken at cclk cycle %0d, ready from %0d", cfg.last_accept_cycle, ready_cycle));
+    cfg.receive(1000, first, got);
+    cfg.receive(100, second, got);
+    if (!got || first[23:20] != STATUS_OK || second != shadow_reg[7][LANE_TAU - 11'h400])
+      fail($sformatf("first read after crst: %08h %08h", first, second));
+    run_cycles(LATENCY + 20);
+    cfg.expect_silence(20);
+  endtask
+
+  // converter with per-lane gain, offset and skew (skews in ps)
+  real converter_gain[LANES] = '{1.0, 0.9884, 1.0091, 0.9940, 1.0059, 0.9851, 1.0146, 0.9970};
+  real converter_offset[LANES] = '{1.5, -2.0, 3.0, -4.0, 0.5, 2.5, -1.0, 3.5};
+
+  task automatic set_converter(input bit mismatch, input real skews_ps[LANES]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_source[lane] = LANE_TONE;
+      lane_gain[lane] = mismatch ? converter_gain[lane] : 1.0;
+      lane_offset[lane] = mismatch ? converter_offset[lane] : 0.0;
+      lane_skew[lane] = skews_ps[lane] / 125.0;
+    end
+  endtask
+
+  task automatic read_lane(input int lane, input logic [10:0] address, output logic [31:0] data);
+    cfg.read(4'(lane), address, data, STATUS_OK);
+  endtask
+
+  task automatic read_top(input logic [10:0] address, output logic [31:0] data);
+    cfg.read(TARGET_TOP, address, data, STATUS_OK);
+  endtask
+
+  real no_skew[LANES] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+
+  // sustained traffic with adaptation, for throughput, update latency and power
+  task automatic run_workload();
+    int cycles;
+    int start_edge;
+    int start_count;
+    int vectors;
+    int distance;
+    int fitting;
+    real throughput;
+    logic [31:0] value;
+
+    $display("workload: lock the tone loop, offsets of lanes 1 to 7 adapting on random-sign samples");
+    set_converter(1'b0, no_skew);
+    tone_amplitude = 0.6 * 2048.0;
+    tone_noise = 1.0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      lane_source[lane] = LANE_SIGNS;
+      lane_level[lane] = 1950;
+    end
+    stim_kind = STIM_TONE;
+    lane_write(TARGET_ALL, LANE_STEP_A, 32'h1F1F_1F09);
+    lane_write(TARGET_ALL, LANE_STEP_B, 32'h1F1F_1F1F);
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_001F);
+    start_tone(0.9775, 4, 0.6, CTRL_WINDOW | CTRL_ADAPT);
+    wait_lock(40000, cycles);
+    run_cycles(300);
+
+    $display("workload: update latency from the ports");
+    watch_reset();
+    update_watch = 1'b1;
+    run_cycles(1500);
+    update_watch = 1'b0;
+    distance = -1;
+    fitting = 0;
+    for (int candidate = WATCH_LOW; candidate <= WATCH_HIGH; candidate++) begin
+      if (watch_misses[candidate] == 0) begin
+        distance = candidate;
+        fitting++;
+      end
+    end
+    $display("  %0d offset changes seen, %0d distances fit", watch_changes, fitting);
+    if (watch_changes < 100 || fitting != 1) begin
+      fail($sformatf("update latency not resolved: %0d changes, %0d fitting distances", watch_changes, fitting));
+    end else begin
+      // granted word leaves L11 at e+14, the first sample to use the update is at L3 at its own e+6
+      $display("FIGURE update_latency_cycles %0d", distance - 8);
+      if (distance - 8 != 8) fail($sformatf("update latency %0d cycles, specified 8", distance - 8));
+    end
+
+    $display("workload: mismatched converter, every lane on the tone, default steps");
+    set_converter(1'b1, no_skew);
+    tone_square = 0.001;
+    tone_cube = -0.003;
+    tone_noise = 1.0;
+    lane_write(TARGET_ALL, LANE_STEP_A, 32'h1010_0F0F);
+    lane_write(TARGET_ALL, LANE_STEP_B, 32'h1F14_1411);
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_031F);
+    run_cycles(1000);
+    start_edge = sclk_edge;
+    start_count = output_valid_count;
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    run_cycles(20000);
+    vectors = output_valid_count - start_count;
+    cycles = sclk_edge - start_edge;
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    throughput = 8.0 * vectors / (cycles * sclk_period);
+    $display("FIGURE throughput_gsps %0.3f", throughput);
+    if (vectors != cycles) fail($sformatf("%0d valid vectors in %0d cycles of sustained input", vectors, cycles));
+
+    read_top(TOP_STATUS, value);
+    if (value[2:0] != 3'b111) fail($sformatf("STATUS %08h at the end of the workload, expected lock and upd_enable", value));
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, LANE_UPDATES_DONE, value);
+      if (value < 32'd600) fail($sformatf("lane %0d applied only %0d updates", lane, value));
+    end
+  endtask
+
+  // table accesses during adaptation (R7), and updates cut by a closing window (R6)
+  task automatic run_table();
+    int cycles;
+    int base[LANES];
+    int other[LANES];
+    int start;
+    int updates;
+    int taken;
+    int dropped;
+    int sum_taken;
+    int sum_dropped;
+    int sum_updates;
+    int dropped_table;
+    longint acc;
+    longint increment;
+    longint steps;
+    logic [31:0] value;
+    logic [31:0] written[LANES];
+
+    $display("table: lane 0 on the tone, fixed levels elsewhere, h0 adapting on lanes 2 to 6");
+    set_converter(1'b0, no_skew);
+    tone_amplitude = 0.6 * 2048.0;
+    tone_noise = 1.0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      lane_source[lane] = LANE_LEVEL;
+      lane_level[lane] = 40 * lane * ((lane % 2) ? 1 : -1) + 333;
+    end
+    for (int lane = 2; lane <= 6; lane++) begin
+      base[lane] = (slope_sign_of(lane_level[lane-1], lane_level[lane+1]) << 9) | (segment_of(lane_level[lane]) << 2);
+      other[lane] = (base[lane] ^ 11'h200) ^ (11'd40 << 2);
+    end
+    stim_kind = STIM_TONE;
+    lane_write(TARGET_ALL, LANE_STEP_A, 32'h1F1F_1F1F);
+    lane_write(TARGET_ALL, LANE_STEP_B, 32'h1F1F_1F1F);
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_001F);
+    for (int lane = 2; lane <= 6; lane++) lane_write(lane, LANE_STEP_B, 32'h1F1F_0A1F);
+    start_tone(0.9775, 4, 0.6, CTRL_WINDOW | CTRL_ADAPT);
+    wait_lock(40000, cycles);
+
+    $display("table: h1 written and read beside the adapting h0");
+    for (int round = 0; round < 24; round++) begin
+      for (int lane = 2; lane <= 6; lane++) begin
+        written[lane] = {16'(round * 97 + lane * 13 - 600), 16'(round * 4099 + lane)};
+        lane_write(lane, 11'(base[lane] + 1), written[lane]);
+        read_lane(lane, 11'(base[lane]), value);
+        lane_check(lane, 11'(base[lane] + 1));
+        lane_write(lane, 11'(other[lane] + round % 4), {16'(round * 31 - lane), 16'(round)});
+        lane_check(lane, 11'(other[lane] + round % 4));
+      end
+
+      // close the window while adc_valid drops, then reach the table at once
+      if (round % 4 == 3) begin
+        fork
+          top_write(TOP_CTRL, CTRL_ADAPT | CTRL_RUN);
+          begin
+            run_cycles(round % 7);
+            force_invalid = 1'b1;
+            run_cycles(3 + round % 11);
+            force_invalid = 1'b0;
+          end
+        join
+        for (int lane = 2; lane <= 6; lane++) begin
+          start = sclk_edge;
+          read_lane(lane, 11'(base[lane]), value);
+          if (sclk_edge - start > 200) fail($sformatf("lane %0d table read took %0d cycles after the window closed", lane, sclk_edge - start));
+        end
+        run_cycles(40);
+        for (int lane = 0; lane < LANES; lane++) begin
+          read_lane(lane, LANE_STATUS, value);
+          if (value != 32'h1) fail($sformatf("lane %0d LANE_STATUS %08h with the window closed", lane, value));
+        end
+        top_write(TOP_CTRL, CTRL_WINDOW | CTRL_ADAPT | CTRL_RUN);
+      end
+    end
+
+    // Each write starts 27 cclk cycles (67.5 ns) after the one before, so the
+    // writes step through every phase of lane 4's 32-cycle grant period and
+    // one of them must hold the accumulator port when a grant arrives.
+    $display("table: writes swept across the grant period of lane 4");
+    read_lane(4, LANE_GRANTS_DROPPED, value);
+    dropped = int'(value);
+    start = cfg.cycle;
+    for (int step = 0; step < 64; step++) begin
+      if (cfg.cycle > start + 27 * step) fail("table write sweep fell behind its schedule");
+      while (cfg.cycle < start + 27 * step) @(negedge cclk);
+      lane_write(4, 11'(other[4] + 2), {16'(step * 3 - 90), 16'(step)});
+    end
+    read_lane(4, LANE_GRANTS_DROPPED, value);
+    $display("  %0d grants dropped during the sweep", int'(value) - dropped);
+    if (int'(value) == dropped) fail("no grant dropped by 64 table writes swept across the grant period");
+
+    $display("table: counters and accumulators after the window closes");
+    top_write(TOP_CTRL, CTRL_RUN);
+    run_cycles(64);
+    increment = (64'sd32767 <<< 16) >>> 10;
+    sum_taken = 0;
+    sum_dropped = 0;
+    sum_updates = 0;
+    dropped_table = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, LANE_GRANTS_TAKEN, value);
+      taken = int'(value);
+      read_lane(lane, LANE_GRANTS_DROPPED, value);
+      dropped = int'(value);
+      read_lane(lane, LANE_UPDATES_DONE, value);
+      updates = int'(value);
+      $display("  lane %0d: %0d grants taken, %0d dropped, %0d updates", lane, taken, dropped, updates);
+      sum_taken += taken;
+      sum_dropped += dropped;
+      sum_updates += updates;
+      if (updates > taken) fail($sformatf("lane %0d applied %0d updates for %0d grants", lane, updates, taken));
+      if (updates < taken - 8) fail($sformatf("lane %0d applied %0d updates for %0d grants", lane, updates, taken));
+      if (lane >= 2 && lane <= 6) begin
+        dropped_table += dropped;
+        read_lane(lane, 11'(base[lane]), value);
+        shadow_write(lane, 11'(base[lane]), value);
+        acc = longint'(signed'(value));
+        steps = acc / increment;
+        if (acc % increment != 0 || steps > updates || steps < -updates || ((updates - steps) % 2) != 0)
+          fail($sformatf("lane %0d h0 accumulator %08h is not %0d updates of %0d", lane, value, updates, increment));
+        lane_check(lane, 11'(base[lane] + 1));
+      end
+    end
+    read_top(TOP_SLOTS_GRANTED, value);
+    if (int'(value) != sum_taken + sum_dropped)
+      fail($sformatf("SLOTS_GRANTED %0d, lanes took %0d and dropped %0d", value, sum_taken, sum_dropped));
+    read_top(TOP_SIGNS_SENT, value);
+    if (int'(value) < sum_updates || int'(value) > sum_taken + sum_dropped)
+      fail($sformatf("SIGNS_SENT %0d against %0d updates", value, sum_updates));
+    $display("  %0d grants dropped on the lanes with table traffic", dropped_table);
+
+    $display("table: corrected words against the accumulators read back");
+    settle_exact();
+    run_cycles(600);
+  endtask
+
+  // model case at upd_period 4 (R1), then the gain band of a long window (R3)
+  task automatic run_adapt();
+    int cycles;
+    logic [31:0] value;
+    int lowest[LANES];
+    int highest[LANES];
+    real total[LANES];
+    real ratio;
+    real expected;
+    int rounds;
+
+    $display("adapt: model case at upd_period 4");
+    run_case_aligned("adapt", 1, 40);
+    if (case_first_mismatch >= 0 && !$test$plusargs("landing=")) begin
+      $display("adapt: model case again at its best landing edge, with bounded reads");
+      pulse_sample_reset(8);
+      wait_ready(cycles);
+      run_cycles(LATENCY + 8);
+      run_case_aligned("adapt", adapt_best_landing, adapt_best_landing);
+    end
+
+    $display("adapt: gain and offset adapting on a mismatched converter");
+    pulse_sample_reset(8);
+    wait_ready(cycles);
+    run_cycles(LATENCY + 8);
+    set_converter(1'b1, no_skew);
+    tone_amplitude = 0.9 * 2048.0;
+    tone_noise = 1.0;
+    stim_kind = STIM_TONE;
+    lane_write(TARGET_ALL, LANE_STEP_A, 32'h1F1F_0C0C);
+    lane_write(TARGET_ALL, LANE_STEP_B, 32'h1F1F_1F1F);
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_001F);
+    start_tone(0.9775, 4, 0.9, CTRL_WINDOW | CTRL_ADAPT);
+    wait_lock(40000, cycles);
+    run_cycles(6000);
+    foreach (lowest[lane]) begin
+      lowest[lane] = 32767;
+      highest[lane] = -32768;
+      total[lane] = 0.0;
+    end
+    rounds = 10;
+    for (int round = 0; round < rounds; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_lane(lane, LANE_GAIN_ACC, value);
+        if (sext(value[31:16], 16) < lowest[lane]) lowest[lane] = sext(value[31:16], 16);
+        if (sext(value[31:16], 16) > highest[lane]) highest[lane] = sext(value[31:16], 16);
+        total[lane] += sext(value[31:16], 16);
+      end
+      run_cycles(300);
+    end
+
+    // Bounds: lane 0 holds gain 1.0 within 0.5%, every lane's ratio to lane 0
+    // is within 0.3% of the converter's mismatch, and each gain stays within a
+    // band of 64 LSB (about eight steps at mu_gain 12).
+    for (int lane = 0; lane < LANES; lane++) begin
+      ratio = total[lane] / total[0];
+      expected = converter_gain[0] / converter_gain[lane];
+      $display("  lane %0d: gain %0d to %0d, ratio to lane 0 %0.5f, mismatch %0.5f", lane, lowest[lane], highest[lane],
+               ratio, expected);
+      if (highest[lane] - lowest[lane] > 64) fail($sformatf("lane %0d gain band %0d LSB", lane, highest[lane] - lowest[lane]));
+      if (lane > 0 && (ratio - expected > 0.003 || expected - ratio > 0.003))
+        fail($sformatf("lane %0d gain ratio %0.5f, expected %0.5f", lane, ratio, expected));
+    end
+    if (total[0] / rounds > 16384.0 * 1.005 || total[0] / rounds < 16384.0 * 0.995)
+      fail($sformatf("lane 0 gain %0.1f drifted from 16384", total[0] / rounds));
+  endtask
+
+  // model case with known skew (R2), then the window hold and the sign of each step
+  task automatic run_skew();
+    real case_skews[LANES] = '{0.0, 3.0, -2.0, 1.5, -3.0, 2.5, -1.0, 2.0};
+    real skews[LANES] = '{0.0, -1.5, 2.0, -2.5, 1.0, -0.5, 1.8, -1.2};
+    logic [31:0] value;
+    int windows;
+    int tau;
+    real frequency;
+    real omega_t;
+    real target;
+    real threshold;
+
+    $display("skew: model case");
+    run_case("skew");
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, LANE_TAU, value);
+      tau = sext(value[15:0], 16);
+      if ((lane == 0 && tau != 0) || (case_skews[lane] > 0.0 && tau <= 0) || (case_skews[lane] < 0.0 && tau >= 0))
+        fail($sformatf("lane %0d tau %0d for a skew of %0.1f ps", lane, tau, case_skews[lane]));
+    end
+
+    $display("skew: estimator held while a calibration window is open");
+    frequency = 1.0961;
+    set_converter(1'b0, skews);
+    tone_frequency = frequency / 8.0;
+    tone_amplitude = 0.8 * 2048.0;
+    tone_noise = 2.0;
+    stim_kind = STIM_TONE;
+    top_write(TOP_CTRL, 32'h0);
+    lane_write(TARGET_ALL, LANE_TAU, 32'h0);
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_041F);
+    omega_t = 2.0 * PI * frequency / 8.0;
+    threshold = 256.0 * 102.4 * 102.4 * 2.0 * $sin(omega_t) * $sin(omega_t) * 16.0 / 32768.0 / 2.0;
+    top_write(SKEW_WINDOW, 32'd256);
+    top_write(SKEW_THRESH, 32'(int'(threshold)));
+    read_top(SKEW_WINDOWS, value);
+    windows = int'(value);
+    top_write(TOP_CTRL, CTRL_WINDOW | CTRL_SKEW);
+    run_cycles(3000);
+    read_top(SKEW_WINDOWS, value);
+    if (int'(value) != windows) fail($sformatf("%0d estimator windows closed while a calibration window was open", int'(value) - windows));
+    for (int lane = 0; lane < LANES; lane++) lane_check(lane, LANE_TAU);
+
+    $display("skew: estimator running");
+    top_write(TOP_CTRL, CTRL_SKEW);
+    run_cycles(14000);
+    top_write(TOP_CTRL, 32'h0);
+    read_top(SKEW_WINDOWS, value);
+    $display("  %0d windows closed", int'(value) - windows);
+    if (int'(value) - windows < 14000 / 256 - 4) fail($sformatf("only %0d windows closed", int'(value) - windows));
+
+    // Bounds: every tau has its lane's sign and lies within two steps and 25%
+    // of the value that cancels the skew against lane 0.
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, LANE_TAU, value);
+      tau = sext(value[15:0], 16);
+      target = 32768.0 * 2.0 * PI * frequency * (skews[lane] - skews[0]) * 0.001 / (2.0 * $sin(omega_t));
+      $display("  lane %0d: tau %0d, skew %0.1f ps wants %0.0f", lane, tau, skews[lane], target);
+      if (lane == 0 && tau != 0) fail("lane 0 tau stepped");
+      if (lane > 0 && (tau - target > 32.0 + 0.25 * (target > 0 ? target : -target)
+                       || target - tau > 32.0 + 0.25 * (target > 0 ? target : -target)))
+        fail($sformatf("lane %0d tau %0d, expected near %0.0f", lane, tau, target));
+      shadow_write(lane, LANE_TAU, value);
+    end
+  endtask
+
+  // tones in each half of the fold and near a band edge (R4)
+  task automatic run_tone();
+    real frequencies[3] = '{0.3275, 0.9225, 0.52125};
+    int cycles;
+    logic [31:0] value;
+    tone_setup_t setup;
+    int gain;
+    real expected;
+
+    set_converter(1'b1, no_skew);
+    tone_amplitude = 0.8 * 2048.0;
+    tone_noise = 1.0;
+    stim_kind = STIM_TONE;
+    lane_write(TARGET_ALL, LANE_STEP_A, 32'h1F1F_0B0B);
+    lane_write(TARGET_ALL, LANE_STEP_B, 32'h1F1F_1F1F);
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_001F);
+    foreach (frequencies[index]) begin
+      setup = tone_configuration(frequencies[index], 4, 0.8, -4);
+      $display("tone: %0.5f GHz", frequencies[index]);
+      top_write(TOP_CTRL, 32'h0);
+      run_cycles(40);
+      lane_write(TARGET_ALL, LANE_GAIN_ACC, 32'h4000_0000);
+      lane_write(TARGET_ALL, LANE_OFFSET_ACC, 32'h0);
+      start_tone(frequencies[index], 4, 0.8, CTRL_WINDOW | CTRL_ADAPT);
+      wait_lock(40000, cycles);
+      read_top(TONE_STATUS, value);
+      if (!value[0]) fail($sformatf("TONE_STATUS %08h without lock", value));
+      read_top(TONE_FREQ, value);
+      if ($signed(value) - $signed(setup.freq_word) > 2000000 || $signed(setup.freq_word) - $signed(value) > 2000000)
+        fail($sformatf("TONE_FREQ %08h after lock, nominal %08h", value, setup.freq_word));
+      run_cycles(5000);
+
+      // Bound: every lane's gain within 0.5% of the value that fitting lane 0,
+      // which a replica turned by the wrong angle cannot meet.
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_lane(lane, LANE_GAIN_ACC, value);
+        gain = sext(value[31:16], 16);
+        expected = 16384.0 * converter_gain[0] / converter_gain[lane];
+        if (gain - expected > 0.005 * expected || expected - gain > 0.005 * expected)
+          fail($sformatf("lane %0d gain %0d with the tone at %0.5f GHz, expected near %0.0f", lane, gain,
+                         frequencies[index], expected));
+      end
+      read_top(TOP_STATUS, value);
+      if (value[2:0] != 3'b111) fail($sformatf("STATUS %08h after adaptation", value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    foreach (lane_skew[lane]) begin
+      lane_source[lane] = LANE_TONE;
+      lane_level[lane] = 0;
+      lane_skew[lane] = 0.0;
+      lane_gain[lane] = 1.0;
+      lane_offset[lane] = 0.0;
+      hold_sample[lane] = 0;
+    end
+    foreach (in_valid[slot]) in_valid[slot] = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "correct";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", sclk_period)) sclk_period = 1.0;
+    if (!$value$plusargs("cclk_ns=%f", cclk_period)) cclk_period = 2.5;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
+    stim_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    cfg.stall_state = 32'h1234_5678 ^ seed;
+    cclk_start = 0.37 + 0.11 * (seed % 7);
+    $display("bench: run %s, sclk %0.3f ns, cclk %0.3f ns, seed %0d", test_name, sclk_period, cclk_period, seed);
+
+    fork
+      forever #(sclk_period / 2.0) sclk = ~sclk;
+      begin
+        #(cclk_start);
+        forever #(cclk_period / 2.0) cclk = ~cclk;
+      end
+      begin
+        repeat (watchdog_cycles) @(posedge sclk);
+        $display("ERROR watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    bring_up();
+    measure_latency();
+    $display("FIGURE latency_cycles %0d", latency_measured);
+    sb_mode = SB_VALID;
+
+    if (!run_names.exists(test_name)) begin
+      fail($sformatf("unknown run %s", test_name));
+    end else begin
+      -> run_start;
+      @(run_end);
+    end
+
+    run_cycles(LATENCY + 4);
+    finish_run();
+  end
+
+  // one process per run
+
+  initial begin
+    @(run_start);
+    if (test_name == "correct") begin
+      run_correct();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "gaps") begin
+      run_gaps();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "saturate") begin
+      run_saturate();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "regmap") begin
+      run_regmap();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "packet") begin
+      run_packet();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "srst") begin
+      run_srst();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "crst") begin
+      run_crst();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "table") begin
+      run_table();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "adapt") begin
+      run_adapt();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "skew") begin
+      run_skew();
+      -> run_end;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "tone") begin
+      run_tone();
+      -> run_end;
+    end
+  end
+
+  task automatic finish_run();
+    int total;
+    total = errors + cfg.errors;
+    $display("bench: %0d output cycles checked, %0d words compared, %0d requests", outputs_checked, words_compared,
+             cfg.requests);
+    $display("FIGURE cycles %0d", sclk_edge);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench: %0d errors", total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule

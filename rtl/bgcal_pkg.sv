@@ -3,7 +3,7 @@
 package bgcal_pkg;
 
   // correction order, 2 to 4
-  localparam int CORR_ORDER = 3;
+  localparam int CORR_ORDER = 4;
 
   // lanes and widths
   localparam int LANES = 8;

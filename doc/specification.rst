@@ -16,6 +16,16 @@ at SS and FF, and power at TT. Ports, registers and packets are specified in
 PLL-Based Digital Technique for Orthogonal Correction of ADC Non-Linearity"
 (Sections II and III).
 
+Size
+----
+
+The polynomial order is 4 (``CORR_ORDER`` in ``rtl/bgcal_pkg.sv``). Trial
+synthesis gave 9,172, 10,996 and 13,053 cells a lane at orders 2, 3 and 4,
+against a planned 25,000. Order 4 comes nearest, so it was taken, and the
+planned size is corrected to about 13,000 cells a lane and 19,000 of the top's
+own, about 124,000 cells with the 32 memories. The floorplan, its sizes and its
+margins are derived in :doc:`floorplan`.
+
 Number formats
 --------------
 

@@ -555,8 +555,11 @@ scheduler, estimator and tone loop to their reset state and starts a table
 clear in every lane. ``dfe_valid`` stays low, and headers are refused, until
 every lane reports the clear done (about 260 cycles after the synchronized
 reset ends). A request outstanding when the sample side falls out of ready is
-answered with status 3. Samples are accepted from the first edge after the
-synchronized reset ends (the third ``sclk`` edge after ``srst_n`` rises).
+answered with status 3. The synchronized reset passes one more register, in
+the west strip, in the east strip or beside each lane column, before it
+reaches a unit of the sample domain (only the sample side of the request
+crossing takes it directly), so samples are accepted from the fourth ``sclk``
+edge after ``srst_n`` rises.
 
 A reset of ``crst_n`` alone discards a partly received packet and any response
 not yet sent, and holds the sample side of the crossing in reset. The sample

@@ -15,12 +15,14 @@ rtl/bgcal_tone_rotate.sv
 rtl/bgcal_tone.sv
 rtl/bgcal_skew_est.sv
 rtl/bgcal_sync.sv
+rtl/bgcal_reset_bypass.sv
 rtl/bgcal_reset.sv
 rtl/bgcal_ingress.sv
 rtl/bgcal_sched.sv
 rtl/bgcal_spine.sv
 rtl/bgcal_egress.sv
 rtl/bgcal_error.sv
+rtl/bgcal_reg_port.sv
 rtl/bgcal_regbus.sv
 rtl/bgcal_cfg_cross.sv
 rtl/bgcal_cfg_parser.sv

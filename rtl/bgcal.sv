@@ -42,6 +42,8 @@ module bgcal
   logic                          config_rst_n;
   logic                          sample_cross_rst_n;
   logic                          config_cross_rst_n;
+  logic                          west_rst_n;
+  logic                          east_rst_n;
 
   // ingress and scheduler
   logic                          slot;
@@ -60,6 +62,7 @@ module bgcal
   logic [31:0]                   slots_granted;
 
   // lanes
+  logic [3:0]                    column_rst_n;
   logic [3:0]                    column_smp_valid;
   logic [3:0]                    column_upd_enable;
   logic [3:0]                    column_upd_sign;
@@ -106,11 +109,19 @@ module bgcal
   logic                          bus_reg_write;
   logic [REG_AW-1:0]             bus_reg_addr;
   logic [31:0]                   bus_reg_wdata;
+  logic                          tone_request_write;
+  logic                          tone_request_read;
+  logic [5:0]                    tone_request_addr;
+  logic [31:0]                   tone_request_wdata;
   logic                          tone_write;
   logic                          tone_read;
   logic [5:0]                    tone_addr;
   logic [31:0]                   tone_wdata;
   logic [31:0]                   tone_rdata;
+  logic                          skew_request_write;
+  logic                          skew_request_read;
+  logic [3:0]                    skew_request_addr;
+  logic [31:0]                   skew_request_wdata;
   logic                          skew_write;
   logic                          skew_read;
   logic [3:0]                    skew_addr;
@@ -150,15 +161,18 @@ module bgcal
     .config_cross_rst_n(config_cross_rst_n)
   );
 
-  // align the vectors, west strip
+  // align the vectors and count the slots, west strip
   bgcal_ingress u_ingress (
     .sclk            (sclk),
     .rst_n           (sample_rst_n),
+    .strip_rst_n     (west_rst_n),
     .adc_valid       (adc_valid),
     .adc_data        (adc_data),
+    .run             (ctrl[3]),
+    .period          (upd_period),
+    .upd_enable      (upd_enable),
     .slot            (slot),
     .slot_lane       (slot_lane),
-    .upd_enable      (upd_enable),
     .tone_x0         (tone_x0),
     .tone_x0_valid   (tone_x0_valid),
     .align_valid     (align_valid),
@@ -172,7 +186,7 @@ module bgcal
   // run the tone-replica loop, west strip
   bgcal_tone u_tone (
     .sclk     (sclk),
-    .rst_n    (sample_rst_n),
+    .rst_n    (west_rst_n),
     .scan_en  (scan_en),
     .run      (ctrl[3]),
     .slot     (slot),
@@ -188,18 +202,14 @@ module bgcal
     .lock     (lock)
   );
 
-  // schedule the update slots
+  // open updates and carry the grant identity
   bgcal_sched u_sched (
     .sclk         (sclk),
-    .rst_n        (sample_rst_n),
+    .rst_n        (east_rst_n),
     .scan_en      (scan_en),
-    .run          (ctrl[3]),
     .window       (ctrl[0]),
     .adapt        (ctrl[1]),
     .lock         (lock),
-    .period       (upd_period),
-    .slot         (slot),
-    .slot_lane    (slot_lane),
     .upd_enable   (upd_enable),
     .align_grant  (align_grant),
     .grant_issued (grant_issued),
@@ -227,6 +237,7 @@ module bgcal
     .reg_write_i     (bus_reg_write),
     .reg_addr_i      (bus_reg_addr),
     .reg_wdata_i     (bus_reg_wdata),
+    .lane_rst_n_o    (column_rst_n[0]),
     .smp_valid_o     (column_smp_valid[0]),
     .smp_prev_o      (lane_smp_prev[1:0]),
     .smp_cur_o       (lane_smp_cur[1:0]),
@@ -273,6 +284,7 @@ module bgcal
     .reg_write_i     (bus_reg_write),
     .reg_addr_i      (bus_reg_addr),
     .reg_wdata_i     (bus_reg_wdata),
+    .lane_rst_n_o    (column_rst_n[1]),
     .smp_valid_o     (column_smp_valid[1]),
     .smp_prev_o      (lane_smp_prev[3:2]),
     .smp_cur_o       (lane_smp_cur[3:2]),
@@ -319,6 +331,7 @@ module bgcal
     .reg_write_i     (bus_reg_write),
     .reg_addr_i      (bus_reg_addr),
     .reg_wdata_i     (bus_reg_wdata),
+    .lane_rst_n_o    (column_rst_n[2]),
     .smp_valid_o     (column_smp_valid[2]),
     .smp_prev_o      (lane_smp_prev[5:4]),
     .smp_cur_o       (lane_smp_cur[5:4]),
@@ -365,6 +378,7 @@ module bgcal
     .reg_write_i     (bus_reg_write),
     .reg_addr_i      (bus_reg_addr),
     .reg_wdata_i     (bus_reg_wdata),
+    .lane_rst_n_o    (column_rst_n[3]),
     .smp_valid_o     (column_smp_valid[3]),
     .smp_prev_o      (lane_smp_prev[7:6]),
     .smp_cur_o       (lane_smp_cur[7:6]),
@@ -395,7 +409,7 @@ module bgcal
   // lanes, column c holding lanes 2c and 2c+1
   bgcal_lane u_lane0 (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (column_rst_n[0]),
     .smp_valid     (column_smp_valid[0]),
     .smp_prev      (lane_smp_prev[0]),
     .smp_cur       (lane_smp_cur[0]),
@@ -423,7 +437,7 @@ module bgcal
 
   bgcal_lane u_lane1 (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (column_rst_n[0]),
     .smp_valid     (column_smp_valid[0]),
     .smp_prev      (lane_smp_prev[1]),
     .smp_cur       (lane_smp_cur[1]),
@@ -451,7 +465,7 @@ module bgcal
 
   bgcal_lane u_lane2 (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (column_rst_n[1]),
     .smp_valid     (column_smp_valid[1]),
     .smp_prev      (lane_smp_prev[2]),
     .smp_cur       (lane_smp_cur[2]),
@@ -479,7 +493,7 @@ module bgcal
 
   bgcal_lane u_lane3 (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (column_rst_n[1]),
     .smp_valid     (column_smp_valid[1]),
     .smp_prev      (lane_smp_prev[3]),
     .smp_cur       (lane_smp_cur[3]),
@@ -507,7 +521,7 @@ module bgcal
 
   bgcal_lane u_lane4 (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (column_rst_n[2]),
     .smp_valid     (column_smp_valid[2]),
     .smp_prev      (lane_smp_prev[4]),
     .smp_cur       (lane_smp_cur[4]),
@@ -535,7 +549,7 @@ module bgcal
 
   bgcal_lane u_lane5 (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (column_rst_n[2]),
     .smp_valid     (column_smp_valid[2]),
     .smp_prev      (lane_smp_prev[5]),
     .smp_cur       (lane_smp_cur[5]),
@@ -563,7 +577,7 @@ module bgcal
 
   bgcal_lane u_lane6 (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (column_rst_n[3]),
     .smp_valid     (column_smp_valid[3]),
     .smp_prev      (lane_smp_prev[6]),
     .smp_cur       (lane_smp_cur[6]),
@@ -591,7 +605,7 @@ module bgcal
 
   bgcal_lane u_lane7 (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (column_rst_n[3]),
     .smp_valid     (column_smp_valid[3]),
     .smp_prev      (lane_smp_prev[7]),
     .smp_cur       (lane_smp_cur[7]),
@@ -624,6 +638,7 @@ module bgcal
   bgcal_egress u_egress (
     .sclk        (sclk),
     .rst_n       (sample_rst_n),
+    .strip_rst_n (east_rst_n),
     .cor_valid   (spine_cor_valid),
     .cor_data    (spine_cor_data),
     .lane_ready  (spine_lane_ready),
@@ -636,7 +651,7 @@ module bgcal
   // form the error sign, east strip
   bgcal_error u_error (
     .sclk          (sclk),
-    .rst_n         (sample_rst_n),
+    .rst_n         (east_rst_n),
     .scan_en       (scan_en),
     .grant_issued  (grant_issued),
     .grant_lane    (grant_lane),
@@ -652,7 +667,7 @@ module bgcal
   // estimate the skew, east strip
   bgcal_skew_est u_skew (
     .sclk     (sclk),
-    .rst_n    (sample_rst_n),
+    .rst_n    (east_rst_n),
     .scan_en  (scan_en),
     .enable   (ctrl[2] & ~ctrl[0]),
     .y_valid  (vector_valid),
@@ -668,7 +683,7 @@ module bgcal
   // carry requests to the registers, east strip
   bgcal_regbus u_regbus (
     .sclk         (sclk),
-    .rst_n        (sample_rst_n),
+    .rst_n        (east_rst_n),
     .scan_en      (scan_en),
     .bus_start    (bus_start),
     .bus_write    (bus_write),
@@ -688,15 +703,15 @@ module bgcal
     .reg_rdata    (spine_reg_rdata),
     .lane_ready   (spine_lane_ready),
     .lanes_ready  (lanes_ready),
-    .tone_write   (tone_write),
-    .tone_read    (tone_read),
-    .tone_addr    (tone_addr),
-    .tone_wdata   (tone_wdata),
+    .tone_write   (tone_request_write),
+    .tone_read    (tone_request_read),
+    .tone_addr    (tone_request_addr),
+    .tone_wdata   (tone_request_wdata),
     .tone_rdata   (tone_rdata),
-    .skew_write   (skew_write),
-    .skew_read    (skew_read),
-    .skew_addr    (skew_addr),
-    .skew_wdata   (skew_wdata),
+    .skew_write   (skew_request_write),
+    .skew_read    (skew_request_read),
+    .skew_addr    (skew_request_addr),
+    .skew_wdata   (skew_request_wdata),
     .skew_rdata   (skew_rdata),
     .lock         (lock),
     .upd_enable   (upd_enable),
@@ -704,6 +719,40 @@ module bgcal
     .signs_sent   (signs_sent),
     .ctrl         (ctrl),
     .upd_period   (upd_period)
+  );
+
+  // register the requests beside the tone loop, west strip
+  bgcal_reg_port #(
+    .AW(6)
+  ) u_tone_port (
+    .sclk   (sclk),
+    .rst_n  (west_rst_n),
+    .scan_en(scan_en),
+    .write_i(tone_request_write),
+    .read_i (tone_request_read),
+    .addr_i (tone_request_addr),
+    .wdata_i(tone_request_wdata),
+    .write_o(tone_write),
+    .read_o (tone_read),
+    .addr_o (tone_addr),
+    .wdata_o(tone_wdata)
+  );
+
+  // register the requests beside the estimator, east strip
+  bgcal_reg_port #(
+    .AW(4)
+  ) u_skew_port (
+    .sclk   (sclk),
+    .rst_n  (east_rst_n),
+    .scan_en(scan_en),
+    .write_i(skew_request_write),
+    .read_i (skew_request_read),
+    .addr_i (skew_request_addr),
+    .wdata_i(skew_request_wdata),
+    .write_o(skew_write),
+    .read_o (skew_read),
+    .addr_o (skew_addr),
+    .wdata_o(skew_wdata)
   );
 
   // cross requests between the clocks

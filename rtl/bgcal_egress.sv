@@ -5,6 +5,7 @@ module bgcal_egress
 (
   input  logic                sclk,
   input  logic                rst_n,
+  output logic                strip_rst_n,
 
   // spine registers of the four columns
   input  logic [LANES-1:0]    cor_valid,
@@ -20,13 +21,22 @@ module bgcal_egress
   output logic [LANES*YW-1:0] dfe_data
 );
 
+  logic                strip_rst_q;
   logic                ready_q;
   logic                valid_q;
   logic [LANES*YW-1:0] data_q;
 
+  // Register the reset for the east strip, every unit there included, so
+  // that the synchronizer drives one register here and not the whole strip.
+  always_ff @(posedge sclk) begin
+    strip_rst_q <= rst_n;
+  end
+
+  assign strip_rst_n = strip_rst_q;
+
   // collect lane readiness
   always_ff @(posedge sclk) begin
-    if (!rst_n) begin
+    if (!strip_rst_q) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= &lane_ready;
@@ -37,7 +47,7 @@ module bgcal_egress
   assign vector_valid = (&cor_valid) & ready_q;
 
   always_ff @(posedge sclk) begin
-    if (!rst_n) begin
+    if (!strip_rst_q) begin
       valid_q <= 1'b0;
       data_q <= '0;
     end else begin

@@ -38,6 +38,7 @@ module bgcal_error
   logic             count_enable;
   logic             count_clk;
   logic [31:0]      sent_q;
+  logic [31:0]      sent_next;
 
   // take the granted word and its replica
   always_ff @(posedge sclk) begin
@@ -87,6 +88,11 @@ module bgcal_error
   // count signs sent with their valid
   assign count_enable = (|sign_valid_q) | ~rst_n;
 
+  // Count in two halves, so that the upper half's increment runs beside
+  // the lower half's and does not wait for its carry.
+  assign sent_next[15:0] = sent_q[15:0] + 16'd1;
+  assign sent_next[31:16] = (&sent_q[15:0]) ? sent_q[31:16] + 16'd1 : sent_q[31:16];
+
   bgcal_clock_gate u_count_cg (
     .clk_i        (sclk),
     .enable_i     (count_enable),
@@ -98,7 +104,7 @@ module bgcal_error
     if (!rst_n) begin
       sent_q <= '0;
     end else begin
-      sent_q <= sent_q + 32'd1;
+      sent_q <= sent_next;
     end
   end
 

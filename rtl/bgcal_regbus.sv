@@ -31,14 +31,14 @@ module bgcal_regbus
   input  logic [LANES-1:0]  lane_ready,
   input  logic              lanes_ready,
 
-  // tone loop registers
+  // tone loop requests, registered beside the unit
   output logic              tone_write,
   output logic              tone_read,
   output logic [5:0]        tone_addr,
   output logic [31:0]       tone_wdata,
   input  logic [31:0]       tone_rdata,
 
-  // skew estimator registers
+  // skew estimator requests, registered beside the unit
   output logic              skew_write,
   output logic              skew_read,
   output logic [3:0]        skew_addr,
@@ -71,12 +71,11 @@ module bgcal_regbus
   logic              lane_start;
   logic              in_tone;
   logic              in_skew;
-  logic              tone_write_q;
-  logic              tone_read_q;
-  logic              skew_write_q;
-  logic              skew_read_q;
   logic              local_write_q;
   logic              local_read_q;
+  logic              select_clk;
+  logic [5:0]        select_d;
+  logic [5:0]        select_q;
   logic              local_enable;
   logic              local_clk;
   logic [31:0]       local_value;
@@ -112,46 +111,55 @@ module bgcal_regbus
   assign in_tone = (bus_addr >= TONE_FIRST) & (bus_addr <= TONE_LAST);
   assign in_skew = (bus_addr >= SKEW_FIRST) & (bus_addr <= SKEW_LAST);
 
-  // strobe the addressed unit for one cycle
+  // Decode the requests to the tone loop and the estimator. Each is
+  // registered beside its unit, so that the wire to the unit ends in a
+  // register and not in the unit's own decode.
+  assign tone_write = top_start & bus_write & in_tone;
+  assign tone_read = top_start & ~bus_write & in_tone;
+  assign tone_addr = bus_addr[5:0] - 6'h10;
+  assign tone_wdata = bus_wdata;
+  assign skew_write = top_start & bus_write & in_skew;
+  assign skew_read = top_start & ~bus_write & in_skew;
+  assign skew_addr = bus_addr[3:0];
+  assign skew_wdata = bus_wdata;
+
+  // strobe the top registers for one cycle
   always_ff @(posedge sclk) begin
     if (!rst_n) begin
-      tone_write_q <= 1'b0;
-      tone_read_q <= 1'b0;
-      skew_write_q <= 1'b0;
-      skew_read_q <= 1'b0;
       local_write_q <= 1'b0;
       local_read_q <= 1'b0;
     end else begin
-      tone_write_q <= top_start & bus_write & in_tone;
-      tone_read_q <= top_start & ~bus_write & in_tone;
-      skew_write_q <= top_start & bus_write & in_skew;
-      skew_read_q <= top_start & ~bus_write & in_skew;
       local_write_q <= top_start & bus_write & ~in_tone & ~in_skew;
       local_read_q <= top_start & ~bus_write & ~in_tone & ~in_skew;
     end
   end
 
-  assign tone_write = tone_write_q;
-  assign tone_read = tone_read_q;
-  assign tone_addr = bus_addr[5:0] - 6'h10;
-  assign tone_wdata = bus_wdata;
-  assign skew_write = skew_write_q;
-  assign skew_read = skew_read_q;
-  assign skew_addr = bus_addr[3:0];
-  assign skew_wdata = bus_wdata;
+  // decode the top register address together with the strobes
+  assign select_d[0] = bus_addr == TOP_ID;
+  assign select_d[1] = bus_addr == TOP_CTRL;
+  assign select_d[2] = bus_addr == TOP_UPD_PERIOD;
+  assign select_d[3] = bus_addr == TOP_STATUS;
+  assign select_d[4] = bus_addr == TOP_SLOTS_GRANTED;
+  assign select_d[5] = bus_addr == TOP_SIGNS_SENT;
 
-  // read the top registers
-  always_comb begin
-    case (bus_addr)
-      TOP_ID: local_value = ID_VALUE;
-      TOP_CTRL: local_value = {28'd0, ctrl_q};
-      TOP_UPD_PERIOD: local_value = {24'd0, period_q};
-      TOP_STATUS: local_value = {16'd0, lane_ready, 5'd0, upd_enable, lanes_ready, lock};
-      TOP_SLOTS_GRANTED: local_value = slots_granted;
-      TOP_SIGNS_SENT: local_value = signs_sent;
-      default: local_value = '0;
-    endcase
+  bgcal_clock_gate u_select_cg (
+    .clk_i        (sclk),
+    .enable_i     (top_start),
+    .test_enable_i(scan_en),
+    .clk_o        (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_q <= select_d;
   end
+
+  // read the top registers, one select at most is set
+  assign local_value = ({32{select_q[0]}} & ID_VALUE)
+                     | ({32{select_q[1]}} & {28'd0, ctrl_q})
+                     | ({32{select_q[2]}} & {24'd0, period_q})
+                     | ({32{select_q[3]}} & {16'd0, lane_ready, 5'd0, upd_enable, lanes_ready, lock})
+                     | ({32{select_q[4]}} & slots_granted)
+                     | ({32{select_q[5]}} & signs_sent);
 
   // load the read value, then clear it after the return
   assign local_enable = local_read_q | (state_q == TOP_RETURN) | ~rst_n;
@@ -172,7 +180,7 @@ module bgcal_regbus
   end
 
   // write the top registers
-  assign control_enable = (local_write_q & ((bus_addr == TOP_CTRL) | (bus_addr == TOP_UPD_PERIOD))) | ~rst_n;
+  assign control_enable = (local_write_q & (select_q[1] | select_q[2])) | ~rst_n;
 
   bgcal_clock_gate u_control_cg (
     .clk_i        (sclk),
@@ -187,7 +195,7 @@ module bgcal_regbus
     if (!rst_n) begin
       ctrl_q <= '0;
       period_q <= 8'd4;
-    end else if (bus_addr == TOP_CTRL) begin
+    end else if (select_q[1]) begin
       ctrl_q <= bus_wdata[3:0];
     end else if (bus_wdata[7:2] == 6'd0) begin
       period_q <= 8'd4;

@@ -16,6 +16,9 @@ module bgcal_reset (
   logic srst_cclk_n;
   logic crst_cclk_n;
   logic crst_sclk_n;
+  logic test_cross_rst_n;
+  logic sample_both_rst_n;
+  logic config_both_rst_n;
 
   // synchronize each reset in its own domain
   bgcal_sync u_srst_sclk (
@@ -44,11 +47,37 @@ module bgcal_reset (
   );
 
   // hand reset to the tester in scan mode
-  assign sample_rst_n = scan_mode ? srst_n : srst_sclk_n;
-  assign config_rst_n = scan_mode ? crst_n : crst_cclk_n;
+  bgcal_reset_bypass u_sample_bypass (
+    .test_mode_i (scan_mode),
+    .test_rst_n_i(srst_n),
+    .rst_n_i     (srst_sclk_n),
+    .rst_n_o     (sample_rst_n)
+  );
+
+  bgcal_reset_bypass u_config_bypass (
+    .test_mode_i (scan_mode),
+    .test_rst_n_i(crst_n),
+    .rst_n_i     (crst_cclk_n),
+    .rst_n_o     (config_rst_n)
+  );
 
   // hold both sides of the request crossing while either reset is asserted
-  assign sample_cross_rst_n = scan_mode ? (srst_n & crst_n) : (srst_sclk_n & crst_sclk_n);
-  assign config_cross_rst_n = scan_mode ? (srst_n & crst_n) : (crst_cclk_n & srst_cclk_n);
+  assign test_cross_rst_n = srst_n & crst_n;
+  assign sample_both_rst_n = srst_sclk_n & crst_sclk_n;
+  assign config_both_rst_n = crst_cclk_n & srst_cclk_n;
+
+  bgcal_reset_bypass u_sample_cross_bypass (
+    .test_mode_i (scan_mode),
+    .test_rst_n_i(test_cross_rst_n),
+    .rst_n_i     (sample_both_rst_n),
+    .rst_n_o     (sample_cross_rst_n)
+  );
+
+  bgcal_reset_bypass u_config_cross_bypass (
+    .test_mode_i (scan_mode),
+    .test_rst_n_i(test_cross_rst_n),
+    .rst_n_i     (config_both_rst_n),
+    .rst_n_o     (config_cross_rst_n)
+  );
 
 endmodule

@@ -8,15 +8,9 @@ module bgcal_sched
   input  logic             scan_en,
 
   // control
-  input  logic             run,
   input  logic             window,
   input  logic             adapt,
   input  logic             lock,
-  input  logic [7:0]       period,
-
-  // slot strobe toward the alignment register and the tone loop
-  output logic             slot,
-  output logic [2:0]       slot_lane,
   output logic             upd_enable,
 
   // grant issued on the alignment register
@@ -33,9 +27,6 @@ module bgcal_sched
   // it 14 cycles after the alignment register.
   localparam int GRANT_DELAY = 13;
 
-  logic [7:0]                   count_q;
-  logic                         slot_q;
-  logic [2:0]                   lane_q;
   logic                         enable_q;
   logic                         align_issued;
   logic [2:0]                   align_lane;
@@ -44,25 +35,7 @@ module bgcal_sched
   logic                         count_enable;
   logic                         count_clk;
   logic [31:0]                  granted_q;
-
-  // count slots while the tone loop runs
-  always_ff @(posedge sclk) begin
-    if (!rst_n || !run) begin
-      count_q <= '0;
-      slot_q <= 1'b0;
-      lane_q <= '0;
-    end else begin
-      if (count_q == 8'd0) begin
-        count_q <= period - 8'd1;
-      end else begin
-        count_q <= count_q - 8'd1;
-      end
-      slot_q <= (count_q == 8'd0);
-      if (slot_q) begin
-        lane_q <= lane_q + 3'd1;
-      end
-    end
-  end
+  logic [31:0]                  granted_next;
 
   // open updates with the window, adaptation and lock
   always_ff @(posedge sclk) begin
@@ -104,6 +77,11 @@ module bgcal_sched
   // count issued grants
   assign count_enable = align_issued | ~rst_n;
 
+  // Count in two halves, so that the upper half's increment runs beside
+  // the lower half's and does not wait for its carry.
+  assign granted_next[15:0] = granted_q[15:0] + 16'd1;
+  assign granted_next[31:16] = (&granted_q[15:0]) ? granted_q[31:16] + 16'd1 : granted_q[31:16];
+
   bgcal_clock_gate u_count_cg (
     .clk_i        (sclk),
     .enable_i     (count_enable),
@@ -115,12 +93,10 @@ module bgcal_sched
     if (!rst_n) begin
       granted_q <= '0;
     end else begin
-      granted_q <= granted_q + 32'd1;
+      granted_q <= granted_next;
     end
   end
 
-  assign slot = slot_q;
-  assign slot_lane = lane_q;
   assign upd_enable = enable_q;
   assign grant_issued = issued_q[GRANT_DELAY-1];
   assign grant_lane = lane_delay_q[GRANT_DELAY-1];

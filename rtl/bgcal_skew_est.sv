@@ -66,6 +66,30 @@ module bgcal_skew_est (
   logic                     read_clk;
   logic [31:0]              rdata_q;
 
+  // Add a product to a sum in two halves. The high half is chosen from
+  // itself, its increment and its decrement by the low half's carry and the
+  // product's sign, so that the increment runs beside the 16-bit carry
+  // chain, and the increment itself is split in two 10-bit parts. The choice
+  // is an AND-OR, because synthesis folds a select between the two sums
+  // back into one adder behind the select.
+  function automatic logic [35:0] accumulate(input logic [35:0] sum, input logic [15:0] product);
+    logic [16:0] low;
+    logic [19:0] up;
+    logic [19:0] down;
+    logic        raise;
+    logic        lower;
+    logic        keep;
+    low = {1'b0, sum[15:0]} + {1'b0, product};
+    up[9:0] = sum[25:16] + 10'd1;
+    up[19:10] = (&sum[25:16]) ? sum[35:26] + 10'd1 : sum[35:26];
+    down[9:0] = sum[25:16] - 10'd1;
+    down[19:10] = (sum[25:16] == 10'd0) ? sum[35:26] - 10'd1 : sum[35:26];
+    raise = low[16] & ~product[15];
+    lower = ~low[16] & product[15];
+    keep = ~(raise | lower);
+    return {({20{raise}} & up) | ({20{lower}} & down) | ({20{keep}} & sum[35:16]), low[15:0]};
+  endfunction
+
   // take the top eight bits of every lane
   assign take = enable & y_valid;
 
@@ -139,7 +163,7 @@ module bgcal_skew_est (
         if (count_q == 20'd0) begin
           acc_q[p] <= 36'($signed(product2_q[p]));
         end else begin
-          acc_q[p] <= acc_q[p] + 36'($signed(product2_q[p]));
+          acc_q[p] <= accumulate(acc_q[p], product2_q[p]);
         end
       end
     end

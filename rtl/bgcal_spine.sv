@@ -27,6 +27,7 @@ module bgcal_spine
   input  logic [31:0]            reg_wdata_i,
 
   // lane inputs, even lane at index 0
+  output logic                   lane_rst_n_o,
   output logic                   smp_valid_o,
   output logic [1:0][XW-1:0]     smp_prev_o,
   output logic [1:0][XW-1:0]     smp_cur_o,
@@ -58,6 +59,8 @@ module bgcal_spine
   output logic [1:0]             lane_ready_o
 );
 
+  logic                   lane_rst_q;
+  logic                   spine_rst_q;
   logic                   smp_valid_q;
   logic [XW-1:0]          prev_q;
   logic [XW-1:0]          even_q;
@@ -83,9 +86,16 @@ module bgcal_spine
   logic                   rdata_clk;
   logic [31:0]            rdata_q;
 
+  // Register the reset beside the column, once for the two lanes alone and
+  // once for the spine, so that no reset net crosses the die into a column.
+  always_ff @(posedge sclk) begin
+    lane_rst_q <= rst_n;
+    spine_rst_q <= rst_n;
+  end
+
   // samples and grants toward the lanes
   always_ff @(posedge sclk) begin
-    if (!rst_n) begin
+    if (!spine_rst_q) begin
       smp_valid_q <= 1'b0;
       grant_q <= '0;
       upd_enable_q <= 1'b0;
@@ -105,7 +115,7 @@ module bgcal_spine
 
   // sign and skew steps toward the lanes
   always_ff @(posedge sclk) begin
-    if (!rst_n) begin
+    if (!spine_rst_q) begin
       sign_q <= 1'b0;
       sign_valid_q <= '0;
       skew_step_q <= '0;
@@ -119,7 +129,7 @@ module bgcal_spine
   end
 
   // register bus, loaded only when the east strip changes it
-  assign bus_enable = reg_update_i | ~rst_n;
+  assign bus_enable = reg_update_i | ~spine_rst_q;
 
   bgcal_clock_gate u_bus_cg (
     .clk_i        (sclk),
@@ -129,7 +139,7 @@ module bgcal_spine
   );
 
   always_ff @(posedge bus_clk) begin
-    if (!rst_n) begin
+    if (!spine_rst_q) begin
       bus_write_q <= 1'b0;
       bus_addr_q <= '0;
       bus_wdata_q <= '0;
@@ -142,7 +152,7 @@ module bgcal_spine
 
   // corrected words and lane status toward the east strip
   always_ff @(posedge sclk) begin
-    if (!rst_n) begin
+    if (!spine_rst_q) begin
       cor_valid_q <= '0;
       reg_ready_q <= '0;
       reg_rvalid_q <= '0;
@@ -163,7 +173,7 @@ module bgcal_spine
   // OR the read data of both lanes
   // The lanes drive zero outside their completion pulse, so the register
   // only has to load in a pulse cycle and in the cycle after it.
-  assign rdata_enable = (|reg_rvalid_i) | (|reg_rvalid_q) | ~rst_n;
+  assign rdata_enable = (|reg_rvalid_i) | (|reg_rvalid_q) | ~spine_rst_q;
 
   bgcal_clock_gate u_rdata_cg (
     .clk_i        (sclk),
@@ -173,7 +183,7 @@ module bgcal_spine
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!rst_n) begin
+    if (!spine_rst_q) begin
       rdata_q <= '0;
     end else begin
       rdata_q <= reg_rdata_i[0] | reg_rdata_i[1];
@@ -181,6 +191,7 @@ module bgcal_spine
   end
 
   // fan out to the two lanes
+  assign lane_rst_n_o = lane_rst_q;
   assign smp_valid_o = smp_valid_q;
   assign smp_prev_o[0] = prev_q;
   assign smp_cur_o[0] = even_q;

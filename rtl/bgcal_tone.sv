@@ -50,6 +50,7 @@ module bgcal_tone (
   logic               input_clk;
   logic [2:0]         lane_q;
   logic signed [11:0] x0_q;
+  logic signed [12:0] x0_negated_q;
   logic               x0_valid_q;
 
   // oscillator
@@ -65,8 +66,9 @@ module bgcal_tone (
   logic signed [21:0] sum_wide;
   logic signed [20:0] quad_wide;
   logic signed [15:0] e2_q;
-  logic signed [11:0] q2_q;
-  logic signed [11:0] i2_q;
+  logic signed [15:0] e2_power_q;
+  logic [17:0]        q2_digits_q;
+  logic [17:0]        i2_digits_q;
   logic               v2_q;
   logic               agree2_q;
   logic               stage3_clk;
@@ -76,20 +78,25 @@ module bgcal_tone (
   logic        [15:0] mag3_q;
 
   // loop filter
-  logic [19:0]        shift_q;
+  logic [9:0]         shift_q;
   logic [4:0]         kp;
-  logic [4:0]         ki;
   logic [4:0]         kap;
-  logic [4:0]         kai;
+  logic [4:0]         ki_next;
+  logic [4:0]         kai_next;
   logic [3:0]         gear;
+  logic               increment_enable;
+  logic               increment_clk;
+  logic signed [35:0] finc_q;
+  logic signed [35:0] ainc_q;
   logic               filter_update;
   logic               filter_enable;
   logic               filter_clk;
   logic [2:0]         low_pass;
+  logic [6:0]         low_mask;
   logic signed [27:0] pdf_q;
   logic signed [27:0] adf_q;
-  logic signed [28:0] pdf_step;
-  logic signed [28:0] adf_step;
+  logic signed [27:0] pdf_next;
+  logic signed [27:0] adf_next;
   logic signed [31:0] facc_q;
   logic signed [31:0] aacc_q;
   logic signed [31:0] facc_next;
@@ -128,7 +135,8 @@ module bgcal_tone (
   logic        [23:0] avg_q;
   logic               v5_q;
   logic        [16:0] count_q;
-  logic        [16:0] count_next;
+  logic        [17:0] count_plus_q;
+  logic               count_full;
   logic        [15:0] level;
   logic               narrow_q;
   logic               lock_q;
@@ -174,16 +182,67 @@ module bgcal_tone (
     return value[11:0];
   endfunction
 
-  // integral increment, (value * 2^8) >>> shift, shift 31 off
-  function automatic logic signed [31:0] integral(input logic signed [31:0] acc,
-                                                  input logic signed [27:0] value,
-                                                  input logic [4:0] shift);
-    logic signed [35:0] increment;
-    increment = (36'(value) <<< 8) >>> shift;
-    if (shift == 5'd31) begin
-      increment = '0;
+  // Recode a 12-bit operand into six radix-4 digits -2 to 2, each as its
+  // sign, a single and a double of the other operand, so that the products
+  // of the next stage start from the digits.
+  function automatic logic [17:0] recode12(input logic signed [11:0] value);
+    logic [5:0] negative;
+    logic [5:0] single;
+    logic [5:0] double;
+    logic       below;
+    for (int i = 0; i < 6; i++) begin
+      below = (i == 0) ? 1'b0 : value[2 * i - 1];
+      single[i] = value[2 * i] ^ below;
+      double[i] = (value[2 * i + 1] & ~value[2 * i] & ~below) | (~value[2 * i + 1] & value[2 * i] & below);
+      negative[i] = value[2 * i + 1] & ~(value[2 * i] & below);
     end
-    return sat32(44'(acc) + 44'(increment));
+    return {negative, single, double};
+  endfunction
+
+  // multiply a 16-bit operand by six digits, digit r weighing 4^r
+  function automatic logic signed [27:0] digit_product(input logic signed [15:0] value,
+                                                       input logic [17:0] digits);
+    logic signed [17:0] magnitude;
+    logic signed [17:0] row;
+    logic signed [27:0] sum;
+    sum = '0;
+    for (int r = 0; r < 6; r++) begin
+      magnitude = '0;
+      if (digits[6 + r]) begin
+        magnitude = 18'(value);
+      end else if (digits[r]) begin
+        magnitude = 18'(value) <<< 1;
+      end
+      row = digits[12 + r] ? ~magnitude : magnitude;
+      sum = sum + (28'(row) <<< (2 * r)) + (28'(digits[12 + r]) << (2 * r));
+    end
+    return sum;
+  endfunction
+
+  // integral increment, (value * 2^8) >>> shift, shift 31 off
+  function automatic logic signed [35:0] increment(input logic signed [27:0] value,
+                                                   input logic [4:0] shift);
+    if (shift == 5'd31) begin
+      return '0;
+    end
+    return (36'(value) <<< 8) >>> shift;
+  endfunction
+
+  // low-pass step, value + ((target - value) >>> shift)
+  // The sum is formed as value - (value >>> shift) + (target >>> shift), less
+  // one where the bits shifted out of target are below those of value. That
+  // gives the same result without the subtraction ahead of the shifter.
+  function automatic logic signed [27:0] low_pass_step(input logic signed [27:0] value,
+                                                       input logic signed [27:0] target,
+                                                       input logic [2:0] shift,
+                                                       input logic [6:0] mask);
+    logic signed [27:0] value_shifted;
+    logic signed [27:0] target_shifted;
+    logic signed [27:0] borrow;
+    value_shifted = value >>> shift;
+    target_shifted = target >>> shift;
+    borrow = ((target[6:0] & mask) < (value[6:0] & mask)) ? 28'sd1 : 28'sd0;
+    return value - value_shifted + target_shifted - borrow;
   endfunction
 
   // proportional term, rnd(value * 2^14, shift), shift 31 off
@@ -240,6 +299,7 @@ module bgcal_tone (
   always_ff @(posedge input_clk) begin
     lane_q <= slot_lane;
     x0_q <= x0;
+    x0_negated_q <= -13'($signed(x0));
     x0_valid_q <= x0_valid;
   end
 
@@ -284,7 +344,7 @@ module bgcal_tone (
   );
 
   // error and detector operands (A+2)
-  assign scaled = polarity_q ? -(22'(x0_q) <<< 5) : 22'(x0_q) <<< 5;
+  assign scaled = polarity_q ? 22'(x0_negated_q) <<< 5 : 22'(x0_q) <<< 5;
   assign error_wide = (22'(scaled) - 22'(x1) + 22'sd2) >>> 2;
   assign sum_wide = (22'(scaled) + 22'(x1) + 22'sd128) >>> 8;
   assign quad_wide = (21'(x2) + 21'sd128) >>> 8;
@@ -296,16 +356,20 @@ module bgcal_tone (
     .clk_o        (stage2_clk)
   );
 
+  // Keep the error twice, once for each product, to halve its fan-out.
   always_ff @(posedge stage2_clk) begin
     if (error_wide > 22'sd32767) begin
       e2_q <= 16'sd32767;
+      e2_power_q <= 16'sd32767;
     end else if (error_wide < -22'sd32768) begin
       e2_q <= -16'sd32768;
+      e2_power_q <= -16'sd32768;
     end else begin
       e2_q <= error_wide[15:0];
+      e2_power_q <= error_wide[15:0];
     end
-    q2_q <= sat12(22'(quad_wide));
-    i2_q <= sat12(sum_wide);
+    q2_digits_q <= recode12(sat12(22'(quad_wide)));
+    i2_digits_q <= recode12(sat12(sum_wide));
     v2_q <= x0_valid_q;
     agree2_q <= scaled[21] == x1[19];
   end
@@ -319,8 +383,8 @@ module bgcal_tone (
   );
 
   always_ff @(posedge stage3_clk) begin
-    pd3_q <= 28'(e2_q) * 28'(q2_q);
-    ad3_q <= 28'(e2_q) * 28'(i2_q);
+    pd3_q <= digit_product(e2_q, q2_digits_q);
+    ad3_q <= digit_product(e2_power_q, i2_digits_q);
     v3_q <= v2_q;
     mag3_q <= e2_q[15] ? 16'(-17'(e2_q)) : 16'(e2_q);
   end
@@ -358,35 +422,64 @@ module bgcal_tone (
 
   // effective shifts, one cycle after the gear or the gains change
   assign gear = narrow_q ? lock_time_q[23:20] : 4'd0;
+  assign ki_next = geared(gain_q[12:8], 5'(gear) <<< 1);
+  assign kai_next = geared(gain_q[28:24], 5'(gear) <<< 1);
 
   always_ff @(posedge sclk) begin
     if (!rst_n) begin
-      shift_q <= {GAIN_RESET[28:24], GAIN_RESET[20:16], GAIN_RESET[12:8], GAIN_RESET[4:0]};
+      shift_q <= {GAIN_RESET[20:16], GAIN_RESET[4:0]};
     end else begin
       shift_q[4:0] <= geared(gain_q[4:0], 5'(gear));
-      shift_q[9:5] <= geared(gain_q[12:8], 5'(gear) <<< 1);
-      shift_q[14:10] <= geared(gain_q[20:16], 5'(gear));
-      shift_q[19:15] <= geared(gain_q[28:24], 5'(gear) <<< 1);
+      shift_q[9:5] <= geared(gain_q[20:16], 5'(gear));
     end
   end
 
   assign kp = shift_q[4:0];
-  assign ki = shift_q[9:5];
-  assign kap = shift_q[14:10];
-  assign kai = shift_q[19:15];
+  assign kap = shift_q[9:5];
+
+  // Form the integral increments on the edge before the filter update (A+3),
+  // from the filter output as it stands and the integral shifts as they
+  // stand after that edge. Slots are at least four cycles apart, so the
+  // filter output cannot change on that edge except by its clear, which
+  // clears the increments too.
+  assign increment_enable = strobe_q[2] | ~run_q | ~rst_n;
+
+  bgcal_clock_gate u_increment_cg (
+    .clk_i        (sclk),
+    .enable_i     (increment_enable),
+    .test_enable_i(scan_en),
+    .clk_o        (increment_clk)
+  );
+
+  always_ff @(posedge increment_clk) begin
+    if (!rst_n || !run_q) begin
+      finc_q <= '0;
+      ainc_q <= '0;
+    end else begin
+      finc_q <= increment(pdf_q, ki_next);
+      ainc_q <= increment(adf_q, kai_next);
+    end
+  end
+
+  // check that no filter update follows another on the next edge
+  filter_spacing : assert property (
+    @(posedge sclk) disable iff (!rst_n)
+    strobe_q[3] |-> !$past(strobe_q[3], 1)
+  );
 
   // Low-pass both detectors before the loop filter, which reads the previous
   // output (A+4). The detectors carry a ripple at twice the tone while the
   // loop acquires, and through the proportional path into w_f it can hold the
   // loop away from lock at some step angles.
   assign low_pass = gain_q[31:29];
-  assign pdf_step = (29'(pd3_q) - 29'(pdf_q)) >>> low_pass;
-  assign adf_step = (29'(ad3_q) - 29'(adf_q)) >>> low_pass;
+  assign low_mask = 7'((8'd1 << low_pass) - 8'd1);
+  assign pdf_next = low_pass_step(pdf_q, pd3_q, low_pass, low_mask);
+  assign adf_next = low_pass_step(adf_q, ad3_q, low_pass, low_mask);
 
   // integrate frequency and amplitude (A+4), a register write wins
   assign filter_update = strobe_q[3] & v3_q & run_q;
-  assign facc_next = integral(facc_q, pdf_q, ki);
-  assign aacc_next = integral(aacc_q, adf_q, kai);
+  assign facc_next = sat32(44'(facc_q) + 44'(finc_q));
+  assign aacc_next = sat32(44'(aacc_q) + 44'(ainc_q));
   assign filter_enable = filter_update | reg_write | ~run_q | ~rst_n;
 
   bgcal_clock_gate u_filter_cg (
@@ -416,8 +509,8 @@ module bgcal_tone (
       pdf_q <= '0;
       adf_q <= '0;
     end else if (filter_update) begin
-      pdf_q <= 28'(29'(pdf_q) + pdf_step);
-      adf_q <= 28'(29'(adf_q) + adf_step);
+      pdf_q <= pdf_next;
+      adf_q <= adf_next;
     end
   end
 
@@ -489,8 +582,11 @@ module bgcal_tone (
   end
 
   // average the error (A+5), then count quiet slots (A+6)
+  // The count is kept with its successor beside it, so that the thresholds
+  // compare against a register. At the top the successor still exceeds both
+  // thresholds, which holds the count as the stop demands.
   assign level = avg_q[23:8];
-  assign count_next = (count_q == COUNT_TOP) ? count_q : count_q + 17'd1;
+  assign count_full = count_q == COUNT_TOP;
   assign lock_enable = strobe_q[4] | strobe_q[5] | ~run_q | ~rst_n;
 
   bgcal_clock_gate u_lock_cg (
@@ -505,6 +601,7 @@ module bgcal_tone (
       avg_q <= AVG_START;
       v5_q <= 1'b0;
       count_q <= '0;
+      count_plus_q <= 18'd1;
       narrow_q <= 1'b0;
       lock_q <= 1'b0;
     end else begin
@@ -517,14 +614,18 @@ module bgcal_tone (
       if (strobe_q[5] && v5_q) begin
         if (level >= lock_cfg_q[31:16]) begin
           count_q <= '0;
+          count_plus_q <= 18'd1;
           narrow_q <= 1'b0;
           lock_q <= 1'b0;
         end else if (level < lock_cfg_q[15:0]) begin
-          count_q <= count_next;
-          if (count_next >= 17'(lock_time_q[15:0])) begin
+          if (!count_full) begin
+            count_q <= count_plus_q[16:0];
+            count_plus_q <= count_plus_q + 18'd1;
+          end
+          if (count_plus_q >= 18'(lock_time_q[15:0])) begin
             narrow_q <= 1'b1;
           end
-          if (count_next >= (17'(lock_time_q[15:0]) <<< 1)) begin
+          if (count_plus_q >= (18'(lock_time_q[15:0]) <<< 1)) begin
             lock_q <= 1'b1;
           end
         end

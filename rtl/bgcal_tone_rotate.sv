@@ -26,18 +26,20 @@ module bgcal_tone_rotate (
   logic               operand_enable;
   logic               operand_clk;
   logic signed [17:0] coefficient_q;
-  logic signed [19:0] state_q;
+  logic [9:0]         negative_q;
+  logic [9:0]         single_q;
+  logic [9:0]         double_q;
   logic               partial_enable;
   logic               partial_clk;
   logic signed [28:0] high_q;
-  logic signed [27:0] low_q;
+  logic signed [28:0] low_q;
   logic signed [37:0] joined;
   logic               ca_clk;
   logic signed [37:0] ca_q;
   logic               db_clk;
   logic signed [37:0] db_q;
-  logic signed [38:0] total;
-  logic signed [20:0] rounded;
+  logic [39:0]        flip;
+  logic signed [39:0] total;
   logic signed [21:0] signed_value;
   logic               value_clk;
   logic signed [14:0] value_q;
@@ -46,6 +48,45 @@ module bgcal_tone_rotate (
   logic               replica_enable;
   logic               replica_clk;
   logic signed [14:0] replica_q;
+
+  // Recode a state word into radix-4 digits -2 to 2, each as its sign, a
+  // single and a double of the coefficient. The operand stage has the time
+  // for it, and the multiplier then starts from the digits.
+  function automatic logic [29:0] recode(input logic signed [19:0] value);
+    logic [9:0] negative;
+    logic [9:0] single;
+    logic [9:0] double;
+    logic       below;
+    for (int i = 0; i < 10; i++) begin
+      below = (i == 0) ? 1'b0 : value[2 * i - 1];
+      single[i] = value[2 * i] ^ below;
+      double[i] = (value[2 * i + 1] & ~value[2 * i] & ~below) | (~value[2 * i + 1] & value[2 * i] & below);
+      negative[i] = value[2 * i + 1] & ~(value[2 * i] & below);
+    end
+    return {negative, single, double};
+  endfunction
+
+  // sum five digits' multiples of a coefficient, digit r weighing 4^r
+  function automatic logic signed [28:0] digit_product(input logic signed [17:0] coefficient,
+                                                       input logic [4:0] negative,
+                                                       input logic [4:0] single,
+                                                       input logic [4:0] double);
+    logic signed [19:0] magnitude;
+    logic signed [19:0] row;
+    logic signed [28:0] sum;
+    sum = '0;
+    for (int r = 0; r < 5; r++) begin
+      magnitude = '0;
+      if (single[r]) begin
+        magnitude = 20'(coefficient);
+      end else if (double[r]) begin
+        magnitude = 20'(coefficient) <<< 1;
+      end
+      row = negative[r] ? ~magnitude : magnitude;
+      sum = sum + (29'(row) <<< (2 * r)) + (29'(negative[r]) << (2 * r));
+    end
+    return sum;
+  endfunction
 
   // keep x2 and its constant for the second product (edge A+2)
   bgcal_clock_gate u_save_cg (
@@ -73,14 +114,14 @@ module bgcal_tone_rotate (
   always_ff @(posedge operand_clk) begin
     if (first) begin
       coefficient_q <= d_q;
-      state_q <= b_q;
+      {negative_q, single_q, double_q} <= recode(b_q);
     end else begin
       coefficient_q <= rot_c[lane];
-      state_q <= x1;
+      {negative_q, single_q, double_q} <= recode(x1);
     end
   end
 
-  // multiply in two halves of the state word (A+3 and A+4)
+  // multiply by the low and the high five digits (A+3 and A+4)
   assign partial_enable = first | second;
 
   bgcal_clock_gate u_partial_cg (
@@ -91,12 +132,12 @@ module bgcal_tone_rotate (
   );
 
   always_ff @(posedge partial_clk) begin
-    high_q <= 29'(coefficient_q) * 29'($signed(state_q[19:9]));
-    low_q <= 28'(coefficient_q) * 28'($signed({1'b0, state_q[8:0]}));
+    high_q <= digit_product(coefficient_q, negative_q[9:5], single_q[9:5], double_q[9:5]);
+    low_q <= digit_product(coefficient_q, negative_q[4:0], single_q[4:0], double_q[4:0]);
   end
 
   // join the halves (A+4 and A+5)
-  assign joined = (38'(high_q) <<< 9) + 38'(low_q);
+  assign joined = (38'(high_q) <<< 10) + 38'(low_q);
 
   bgcal_clock_gate u_ca_cg (
     .clk_i        (sclk),
@@ -121,9 +162,12 @@ module bgcal_tone_rotate (
   end
 
   // add, round, take the loop's polarity and saturate (A+6)
-  assign total = 39'(ca_q) + 39'(db_q) + 39'sd131072;
-  assign rounded = 21'(total >>> 18);
-  assign signed_value = negate ? -22'(rounded) : 22'(rounded);
+  // The polarity enters the sum itself: -rnd(v, 18) is (-v + 2^17 - 1) >>> 18,
+  // and -v is the sum of the inverted products plus two, so no negation
+  // follows the add.
+  assign flip = {40{negate}};
+  assign total = $signed((40'(ca_q) ^ flip) + (40'(db_q) ^ flip) + 40'd131072 + 40'(negate));
+  assign signed_value = 22'(total >>> 18);
 
   bgcal_clock_gate u_value_cg (
     .clk_i        (sclk),

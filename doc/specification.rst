@@ -514,7 +514,8 @@ On every other slot, with ``pdf`` and ``adf`` taken before their own update:
 
 A shift of 31 turns its path off, and ``rnd(v, 0) = v``. The words for a later
 step are dithered by first-order error feedback, with 14-bit residues ``rf``
-and ``ra`` that start at 0:
+and ``ra`` that start at 0 and are held at 0 while the loop is stopped, so the
+words do not depend on how long the set-up took:
 
 .. code-block:: text
 

@@ -398,10 +398,10 @@ class Tone:
         if strobe[4] or not self.run1:
             total = self.facc + self.pf4 + self.resf
             nxt["wfn"] = sat(total >> 14, 18)
-            nxt["resf"] = total & RESIDUE
+            nxt["resf"] = total & RESIDUE if self.run1 else 0
             total = self.aacc + self.pa4 + self.resa
             nxt["wan"] = clamp(WORD_ONE + (total >> 14), WORD_A_LOW, WORD_A_HIGH)
-            nxt["resa"] = total & RESIDUE
+            nxt["resa"] = total & RESIDUE if self.run1 else 0
         if not self.run1:
             nxt["avg"] = AVG_START
         elif strobe[4] and self.v4:

@@ -576,8 +576,10 @@ module bgcal_tone (
       end else begin
         wan_q <= word_a_top[17:0];
       end
-      resf_q <= word_f_total[13:0];
-      resa_q <= word_a_total[13:0];
+      // clear the residues while stopped, so the words do not depend on how
+      // long the set-up took
+      resf_q <= run_q ? word_f_total[13:0] : 14'd0;
+      resa_q <= run_q ? word_a_total[13:0] : 14'd0;
     end
   end
 

@@ -35,12 +35,14 @@
       "rtl/bgcal_tone.sv",
       "rtl/bgcal_skew_est.sv",
       "rtl/bgcal_sync.sv",
+      "rtl/bgcal_reset_bypass.sv",
       "rtl/bgcal_reset.sv",
       "rtl/bgcal_ingress.sv",
       "rtl/bgcal_sched.sv",
       "rtl/bgcal_spine.sv",
       "rtl/bgcal_egress.sv",
       "rtl/bgcal_error.sv",
+      "rtl/bgcal_reg_port.sv",
       "rtl/bgcal_regbus.sv",
       "rtl/bgcal_cfg_cross.sv",
       "rtl/bgcal_cfg_parser.sv",
@@ -50,17 +52,28 @@
       "tb/bgcal_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/adapt.hex",
+      "tests/cases/gaps.hex",
+      "tests/cases/plain.hex",
+      "tests/cases/saturate.hex",
+      "tests/cases/skew.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
+      "+test=workload",
       "+test=correct",
       "+test=gaps",
       "+test=saturate",
+      "+test=srst",
+      "+test=crst",
       "+test=regmap",
       "+test=packet",
-      "+test=srst",
-      "+test=crst"
+      "+test=table",
+      "+test=adapt",
+      "+test=skew",
+      "+test=tone"
     ]
   },
   "spec": "doc/specification.rst",

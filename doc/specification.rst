@@ -749,7 +749,7 @@ The modelled converter has gain mismatch up to 1.5%, offsets up to 4 LSB,
 timing skews from -1.8 to +1.5 ps, a second-order term near 1e-3 and a
 third-order term of -3e-3 of full scale on every phase, an INL pattern of
 about 0.5 LSB and 0.5 LSB rms noise. The tone is 0.9 of full scale at
-977.5 MHz, coherent with a record of 8192 samples. ``CORR_ORDER`` is 3 and
+977.5 MHz, coherent with a record of 8192 samples. ``CORR_ORDER`` is 4 and
 ``UPD_PERIOD`` is 4.
 
 Default settings
@@ -764,7 +764,7 @@ Default settings
      - 15
    * - ``mu_c2``, ``mu_c3``
      - 16
-   * - ``mu_c4`` (not exercised at order 3)
+   * - ``mu_c4``
      - 17
    * - ``mu_h0``, ``mu_h1``
      - 20
@@ -807,28 +807,28 @@ last 1024 vectors of corrected output of its phase.
      - 38.5
    * - window
      - 100,000
-     - 49.4
+     - 49.3
      - 43.6
    * - estimator
      - 200,000
-     - 64.2
-     - 58.8
+     - 64.3
+     - 59.0
    * - window
      - 200,000
-     - 73.4
-     - 63.9
+     - 77.5
+     - 64.7
    * - estimator
      - 100,000
-     - 70.1
-     - 64.2
+     - 74.4
+     - 64.6
    * - window
      - 400,000
-     - 73.7
-     - 64.7
+     - 75.3
+     - 64.8
    * - held (window closed)
      - 50,000
-     - 74.1
-     - 64.7
+     - 74.3
+     - 64.8
 
 The remaining SINAD is mostly set by the converter's noise, quantization and
 INL.
@@ -844,70 +844,70 @@ INL.
      - ``tau`` for the skew
      - ``tau`` error (ps)
    * - 0
-     - 16357
+     - 16356
      - 6
      - 1.00000 / 1.00000
      - 0
      - 0
      - 0.00
    * - 1
-     - 16166
+     - 16165
      - 6
      - 0.98832 / 0.98814
      - 216
      - 217
      - -0.01
    * - 2
-     - 16503
+     - 16504
      - 8
-     - 1.00893 / 1.00908
+     - 1.00905 / 1.00908
      - -152
      - -145
      - -0.05
    * - 3
      - 16259
-     - 6
-     - 0.99401 / 0.99404
+     - 9
+     - 0.99407 / 0.99404
      - 104
      - 116
      - -0.08
    * - 4
-     - 16456
+     - 16455
      - 5
      - 1.00605 / 1.00604
-     - -272
+     - -264
      - -261
-     - -0.08
+     - -0.02
    * - 5
-     - 16112
-     - 7
-     - 0.98502 / 0.98522
-     - 64
+     - 16115
+     - 9
+     - 0.98527 / 0.98522
+     - 56
      - 72
-     - -0.06
+     - -0.11
    * - 6
-     - 16598
-     - 7
-     - 1.01473 / 1.01523
+     - 16595
+     - 9
+     - 1.01461 / 1.01523
      - 176
      - 174
      - 0.01
    * - 7
-     - 16307
+     - 16310
      - 7
-     - 0.99694 / 0.99701
-     - -80
+     - 0.99719 / 0.99701
+     - -88
      - -87
-     - 0.05
+     - -0.01
 
 The gain band is the peak-to-peak gain over the last 200,000 cycles of the
-final window. Every lane's gain settles within 8 LSB peak to peak (0.05%), and
+final window. Every lane's gain settles within 9 LSB peak to peak (0.06%), and
 its ratio to lane 0's gain is within 0.05% of the modelled mismatch, so the
 common gain does not drift. The ``tau`` for the skew is the value that cancels
 a lane's skew against lane 0 at the tone frequency,
 ``2^15 w (skew_p - skew_0) / (2 sin(w Ts))`` with ``w = 2 pi f`` and
 ``Ts = 125 ps``, about 145 per ps. Every ``tau`` has the sign of its lane's
-skew and ends within 0.08 ps of it. With ``UPD_PERIOD`` at 4, the scheduler
+skew and ends within 0.11 ps of it. With ``UPD_PERIOD`` at 4, the scheduler
 sent 174,991 signs with ``upd_sign_valid``, and the lanes applied 174,991
 updates, each in the lane granted 13 edges before its sign.
 
@@ -928,53 +928,53 @@ four records of 1024 vectors.
      - SINAD (dB)
      - gain band (LSB)
    * - 8 (design)
-     - 73.3
-     - 64.7
+     - 76.1
+     - 64.9
      - 9
    * - 18 (limit)
-     - 73.3
-     - 64.7
+     - 76.1
+     - 64.9
      - 9
    * - 40
-     - 73.3
-     - 64.6
+     - 76.0
+     - 64.8
      - 8
    * - 72
-     - 73.4
-     - 64.6
-     - 8
+     - 75.9
+     - 64.9
+     - 9
    * - 136
-     - 73.0
-     - 64.5
+     - 76.1
+     - 64.7
      - 9
    * - 264
-     - 73.0
-     - 64.2
+     - 76.6
+     - 64.5
      - 10
    * - 520
-     - 72.4
-     - 63.8
-     - 14
+     - 75.9
+     - 64.1
+     - 15
    * - 776
-     - 69.9
-     - 62.4
+     - 70.2
+     - 62.1
      - 14
    * - 1032
-     - 66.3
-     - 60.1
-     - 21
+     - 63.8
+     - 59.1
+     - 19
    * - 1544
-     - 60.8
-     - 56.3
-     - 18
+     - 62.4
+     - 56.8
+     - 22
    * - 2056
-     - 61.3
-     - 56.6
-     - 16
+     - 61.5
+     - 56.1
+     - 15
 
 Up to a latency of 24 cycles an update is in use before the lane's next
 granted sample, 32 cycles after the last, reaches stage L3, so no update is
 stale and the result is that of the design. With the default steps the loop
 tolerates about 500 cycles of update latency within 1 dB of SFDR and SINAD, and
-it loses 3 dB of SFDR near 750 cycles. The 8 cycles of the design and the
+it loses 6 dB of SFDR near 776 cycles. The 8 cycles of the design and the
 limit of 18 are far inside that bound.

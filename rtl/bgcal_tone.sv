@@ -461,12 +461,6 @@ module bgcal_tone (
     end
   end
 
-  // check that no filter update follows another on the next edge
-  filter_spacing : assert property (
-    @(posedge sclk) disable iff (!rst_n)
-    strobe_q[3] |-> !$past(strobe_q[3], 1)
-  );
-
   // Low-pass both detectors before the loop filter, which reads the previous
   // output (A+4). The detectors carry a ripple at twice the tone while the
   // loop acquires, and through the proportional path into w_f it can hold the

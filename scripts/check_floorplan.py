@@ -148,6 +148,24 @@ def pin_side(master, orient):
     return side
 
 
+def lane_channels(lanes, masters):
+    """Widths of the channels between lane columns and of the spine between the rows.
+
+    Lanes 2c and 2c+1 stand in column c, the even lane in the north row.
+    """
+    north = {}
+    south = {}
+    for name, lane in lanes.items():
+        number = int(re.search(r"(\d+)$", name).group(1))
+        (north if number % 2 == 0 else south)[number // 2] = box(lane, masters)
+    channels = []
+    for column in range(len(north) - 1):
+        channels.append(north[column + 1][0] - north[column][2])
+        channels.append(south[column + 1][0] - south[column][2])
+    spines = [north[c][1] - south[c][3] for c in north if c in south]
+    return channels, spines
+
+
 def edge_of(pin, die):
     x, y = pin["x"], pin["y"]
     distances = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
@@ -267,23 +285,15 @@ def main():
 
     # Lanes, channels and pins of the top
     if level == "bgcal":
-        north = {}
-        south = {}
         spine_y = (die[1] + die[3]) / 2
         for name, macro in macros.items():
             number = int(re.search(r"(\d+)$", name).group(1))
             lx, ly, ux, uy = box(macro, masters)
             if number % 2 == 0:
                 report.check(macro["orient"] == "N" and ly > spine_y, f"{name} stands north of the spine, unmirrored")
-                north[number // 2] = (lx, ly, ux, uy)
             else:
                 report.check(macro["orient"] == "FS" and uy < spine_y, f"{name} stands south of the spine, mirrored about x")
-                south[number // 2] = (lx, ly, ux, uy)
-        channels = []
-        for column in range(len(north) - 1):
-            channels.append(north[column + 1][0] - north[column][2])
-            channels.append(south[column + 1][0] - south[column][2])
-        spines = [north[c][1] - south[c][3] for c in north if c in south]
+        channels, spines = lane_channels(macros, masters)
         widest = max(channels + spines) if channels else 0.0
         report.check(0 < widest <= target["max_channel"],
                      f"channels {min(channels):.2f} to {max(channels):.2f} um and spine {min(spines):.2f} um, at most {target['max_channel']} um")

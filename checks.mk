@@ -1,0 +1,155 @@
+# Project checks beyond the sign-off command
+
+LANE ?= build/lane
+TOP ?= build/top
+LANE_VIEWS ?= $(LANE)/views
+PYTHON ?= python3
+CHECKS ?= build/checks
+CHECK_THREADS ?= 4
+
+# Layouts to check: placed, or routed together with the sign-off runs'
+# netlists and parasitics
+CHECK_STAGE ?= placed
+CHECK_TIMEOUT ?= 1800
+
+# The flow's last stage, whose DEF and netlist the routed checks read
+CHECK_FINAL ?= 17_final
+
+ifeq ($(CHECK_STAGE),routed)
+CHECK_LANE_DEF ?= $(LANE)/$(CHECK_FINAL).def
+CHECK_TOP_DEF ?= $(TOP)/$(CHECK_FINAL).def
+CHECK_LANE_NETLIST ?= $(LANE)/$(CHECK_FINAL).v
+CHECK_TOP_NETLIST ?= $(TOP)/$(CHECK_FINAL).v
+# Flat timing reads each level's netlist and parasitics as its sign-off run wrote them
+FLAT_LANE_NETLIST ?= build/signoff/bgcal_lane/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/bgcal/layout/final.v
+FLAT_LANE_SPEF_DIR ?= build/signoff/bgcal_lane/parasitics
+FLAT_TOP_SPEF_DIR ?= build/signoff/bgcal/parasitics
+FLAT_TREE ?= 1
+else ifeq ($(CHECK_STAGE),placed)
+CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def
+CHECK_TOP_DEF ?= $(TOP)/8_detail_place.def
+CHECK_LANE_NETLIST ?= $(CHECKS)/netlist/bgcal_lane.v
+CHECK_TOP_NETLIST ?= $(CHECKS)/netlist/bgcal.v
+FLAT_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
+FLAT_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+FLAT_LANE_SPEF_DIR ?=
+FLAT_TOP_SPEF_DIR ?=
+FLAT_TREE ?= 0
+else
+$(error CHECK_STAGE is $(CHECK_STAGE), not placed or routed)
+endif
+SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane/report.json
+SIGNOFF_TOP_REPORT ?= build/signoff/bgcal/report.json
+
+include tools/reset_x.mk
+
+.PHONY: checks checks-cases check-netlists check-scan-shift check-scan-shift-case check-reset-x-netlist \
+	check-reset-x-case check-targets check-targets-case check-ir check-ir-case check-flat-timing \
+	check-flat-timing-case
+
+checks: check-scan-shift check-reset-x check-reset-x-netlist check-targets check-flat-timing \
+	$(if $(filter routed,$(CHECK_STAGE)),check-ir)
+checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case
+
+# Netlists of the placed levels, written from their DEF
+$(CHECKS)/netlist/bgcal_lane.v: $(LANE)/8_detail_place.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	LEVEL=bgcal_lane DEF_FILE=$< NETLIST=$@ openroad -exit -no_splash -threads $(CHECK_THREADS) \
+		scripts/write_netlist.tcl > $(@D)/bgcal_lane.log 2>&1 || { tail -5 $(@D)/bgcal_lane.log; exit 1; }
+
+$(CHECKS)/netlist/bgcal.v: $(TOP)/8_detail_place.def $(LANE_VIEWS)/bgcal_lane.lef scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	LEVEL=bgcal DEF_FILE=$< NETLIST=$@ LANE_VIEW_DIR=$(LANE_VIEWS) openroad -exit -no_splash -threads $(CHECK_THREADS) \
+		scripts/write_netlist.tcl > $(@D)/bgcal.log 2>&1 || { tail -5 $(@D)/bgcal.log; exit 1; }
+
+check-netlists: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+
+# Scan shift through every chain, lane and top
+check-scan-shift: check-netlists
+	$(PYTHON) scripts/scan_shift.py bgcal_lane $(CHECK_LANE_NETLIST) --work $(CHECKS)/scan_shift/bgcal_lane \
+		--threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+	$(PYTHON) scripts/scan_shift.py bgcal $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
+		--work $(CHECKS)/scan_shift/bgcal --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+
+# The scan check must fail on a lane netlist with one flop's scan enable tied low
+check-scan-shift-case: check-netlists
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	$(PYTHON) tests/cases/scan_shift_bad/make_bad.py $(CHECK_LANE_NETLIST) $(CHECKS)/scan_shift_bad/bgcal_lane.v
+	@if $(PYTHON) scripts/scan_shift.py bgcal_lane $(CHECKS)/scan_shift_bad/bgcal_lane.v \
+		--work $(CHECKS)/scan_shift_bad/sim --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT); \
+	then echo "scan shift passed a bad case"; exit 1; else echo "scan shift failed the bad case, as it must"; fi
+
+# Four-state reset check on the netlists, with the kit's cells from Liberty
+$(CHECKS)/reset_x_netlist/netlist.f: check-netlists scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $(@D)/cells.v
+	printf '%s\n' rtl/bgcal_pkg.sv $(@D)/cells.v sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv \
+		sim/fakeregfile_128x64.sv $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) > $@
+
+check-reset-x-netlist: $(CHECKS)/reset_x_netlist/netlist.f
+	$(MAKE) -f tools/reset_x.mk check-reset-x RESET_X_RTL=$< RESET_X_SIM= RESET_X_DIR=$(CHECKS)/reset_x_netlist
+
+# The reset check must fail on RTL whose clear_done has no reset
+check-reset-x-case:
+	bash tests/cases/reset_x_bad/make_bad.sh $(CHECKS)/reset_x_bad
+	@if $(MAKE) -f tools/reset_x.mk check-reset-x RESET_X_RTL=$(CHECKS)/reset_x_bad/bgcal.f \
+		RESET_X_DIR=$(CHECKS)/reset_x_bad/sim; \
+	then echo "reset check passed a bad case"; exit 1; else echo "reset check failed the bad case, as it must"; fi
+
+# Layout targets of both levels
+check-targets: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
+	$(PYTHON) scripts/check_targets.py bgcal_lane $(CHECK_LANE_DEF) --stage $(CHECK_STAGE)
+	$(PYTHON) scripts/check_targets.py bgcal $(CHECK_TOP_DEF) --stage $(CHECK_STAGE)
+
+# The target check must fail on each level's bad copy: SLVT cells, renamed
+# hold buffers and a wire above the top layer, with widened channels at the
+# top and half the core in the lane
+check-targets-case: $(LANE)/8_detail_place.def $(TOP)/8_detail_place.def
+	@mkdir -p $(CHECKS)/targets_bad
+	@status=0; \
+	for level in bgcal_lane:$(LANE) bgcal:$(TOP); do \
+	  name=$${level%%:*}; folder=$${level#*:}; \
+	  $(PYTHON) tests/cases/targets_bad/make_bad.py $$folder/8_detail_place.def $(CHECKS)/targets_bad/$$name.def \
+	    || exit 1; \
+	  if $(PYTHON) scripts/check_targets.py $$name $(CHECKS)/targets_bad/$$name.def --stage routed; \
+	  then echo "target check passed the bad $$name"; status=1; \
+	  else echo "target check failed the bad $$name, as it must"; fi; \
+	done; exit $$status
+
+# Static IR drop of both levels together, from their sign-off runs
+check-ir:
+	$(PYTHON) scripts/ir_combined.py $(SIGNOFF_LANE_REPORT) $(SIGNOFF_TOP_REPORT)
+
+check-ir-case:
+	@if $(PYTHON) scripts/ir_combined.py tests/cases/ir_combined_bad/bgcal_lane.json \
+		tests/cases/ir_combined_bad/bgcal.json; \
+	then echo "IR check passed a bad case"; exit 1; else echo "IR check failed the bad case, as it must"; fi
+
+# Flat timing across the hierarchy: setup at SS and hold at FF, both modes,
+# the four sessions side by side on one thread each
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP_NETLIST) FLAT_LANE=$(FLAT_LANE_NETLIST) \
+	FLAT_TOP_SPEF=$(if $(FLAT_TOP_SPEF_DIR),$(FLAT_TOP_SPEF_DIR)/$(2).spef) \
+	FLAT_LANE_SPEF=$(if $(FLAT_LANE_SPEF_DIR),$(FLAT_LANE_SPEF_DIR)/$(2).spef) \
+	FLAT_TREE=$(FLAT_TREE) FLAT_OUT=$(3) FLAT_EXTRA_SDC=$(4) \
+	timeout $(CHECK_TIMEOUT) sta -no_init -exit -threads $(5) scripts/flat_timing.tcl \
+	> $(3)/$(1)_$(2).log 2>&1; code=$$?; grep -E '^(flat:|[0-9]+ passed|Error)' $(3)/$(1)_$(2).log; exit $$code
+
+check-flat-timing: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
+	@mkdir -p $(CHECKS)/flat_timing
+	@echo "flat: func and shift, setup at SS and hold at FF, four sessions"; \
+	runs=""; \
+	for mode in func shift; do for corner in SS FF; do \
+	  ( $(call flat_run,$${mode},$${corner},$(CHECKS)/flat_timing,,1) ) > $(CHECKS)/flat_timing/$${mode}_$${corner}.out 2>&1 & \
+	  runs="$$runs $$!:$${mode}_$${corner}"; \
+	done; done; \
+	status=0; \
+	for run in $$runs; do \
+	  wait $${run%%:*} || status=1; cat $(CHECKS)/flat_timing/$${run#*:}.out; \
+	done; exit $$status
+
+# Flat timing must fail with the bad case's extra load on a lane output
+check-flat-timing-case: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
+	@mkdir -p $(CHECKS)/flat_timing_bad
+	@if ( $(call flat_run,func,SS,$(CHECKS)/flat_timing_bad,tests/cases/flat_timing_bad/lane_output_load.sdc,$(CHECK_THREADS)) ); \
+	then echo "flat timing passed a bad case"; exit 1; else echo "flat timing failed the bad case, as it must"; fi

@@ -6,11 +6,18 @@ include tools/tools.mk
 
 LANE := build/lane
 LANE_LIST ?= rtl/bgcal_lane.f
+# Lane views that the top reads: those of the placed lane by default, or
+# $(LANE)/routed_views for those of the routed lane
+LANE_VIEWS ?= $(LANE)/views
+# Options of the place-and-route tool that OpenROAD's commands lack
+LAYOUT_TOOL_OPTIONS ?= tools/layout_options.tcl
 TOP := build/top
 TOP_LIST ?= rtl/bgcal.f
 
 .PHONY: all lane top lane-synth lane-floorplan lane-taps lane-pdn lane-scan-swap lane-global-place \
-	lane-scan-stitch lane-place lane-timing lane-views top-synth top-floorplan top-taps top-pdn \
+	lane-scan-stitch lane-place lane-timing lane-views lane-cts lane-global-route lane-antenna lane-route \
+	lane-eco lane-fill lane-final lane-routed-views lane-signoff top-synth top-floorplan top-taps top-pdn \
+	top-cts top-global-route top-antenna top-route top-eco top-fill top-final top-bumps \
 	top-scan-swap top-global-place top-scan-stitch top-place top-timing lane-early top-early early \
 	check-floorplan check-floorplan-case ci clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -31,11 +38,12 @@ define content_sum
 endef
 
 # Inputs that every layout stage reads
-flow_common := flow/open.tcl flow/settings/kit.tcl constraints/derate.sdc tools/tools.mk /opt/signoff/sdc.tcl
+flow_common := flow/open.tcl flow/report.tcl flow/stream_gds.py flow/settings/kit.tcl constraints/derate.sdc \
+	tools/tools.mk $(LAYOUT_TOOL_OPTIONS) /opt/signoff/sdc.tcl
 level_inputs_bgcal_lane := flow/settings/bgcal_lane.tcl flow/floorplan/bgcal_lane.tcl flow/pdn/bgcal_lane.tcl \
 	$(wildcard constraints/bgcal_lane/*.sdc)
 level_inputs_bgcal := flow/settings/bgcal.tcl flow/floorplan/bgcal.tcl flow/pdn/bgcal.tcl \
-	$(wildcard constraints/bgcal/*.sdc) $(LANE)/views/bgcal_lane.lef $(LANE)/views/bgcal_lane_ss.lib
+	$(wildcard constraints/bgcal/*.sdc) $(LANE_VIEWS)/bgcal_lane.lef $(LANE_VIEWS)/bgcal_lane_ss.lib
 
 # Sources named by a file list
 list_sources = $(1) $(shell sed -e 's|//.*||' -e 's|\#.*||' -e '/^[[:space:]]*$$/d' -e '/^[+-]/d' $(1) 2>/dev/null)
@@ -48,7 +56,8 @@ $(1)/$(3).sum: $(4) flow/$(3).tcl $(flow_common) $(level_inputs_$(2)) FORCE
 $(or $(5),$(1)/$(3).odb): $(1)/$(3).sum
 	@mkdir -p $(1)/logs
 	@echo "$(2): $(3)"
-	@LEVEL=$(2) BUILD_DIR=$(1) LANE_BUILD_DIR=$(LANE) THREADS=$(THREADS) $$(pnr_run) flow/$(3).tcl > $(1)/logs/$(3).log 2>&1 \
+	@LEVEL=$(2) BUILD_DIR=$(1) LANE_BUILD_DIR=$(LANE) LANE_VIEW_DIR=$(LANE_VIEWS) THREADS=$(THREADS) \
+		LAYOUT_TOOL_OPTIONS=$(LAYOUT_TOOL_OPTIONS) $$(pnr_run) flow/$(3).tcl > $(1)/logs/$(3).log 2>&1 \
 		|| { tail -20 $(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -89,17 +98,42 @@ $(LANE)/views/bgcal_lane_ss.lib: $(LANE)/10_views.sum
 $(LANE)/8_detail_place.def: $(LANE)/8_detail_place.odb
 $(LANE)/views/bgcal_lane.lef $(LANE)/views/bgcal_lane_tt.lib $(LANE)/views/bgcal_lane_ff.lib: $(LANE)/views/bgcal_lane_ss.lib
 
+# Lane clock tree, routing, fill and the final layout
+$(eval $(call layout_stage,$(LANE),bgcal_lane,11_cts,$(LANE)/8_detail_place.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,12_global_route,$(LANE)/11_cts.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,13_antenna,$(LANE)/12_global_route.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,14_detail_route,$(LANE)/13_antenna.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,15_eco,$(LANE)/14_detail_route.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,16_fill,$(LANE)/15_eco.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,17_final,$(LANE)/16_fill.odb))
+$(LANE)/17_final.def $(LANE)/17_final.v $(LANE)/17_final.gds: $(LANE)/17_final.odb
+
+# Lane views of the routed lane, one corner a session
+$(LANE)/18_views.sum: $(LANE)/17_final.odb flow/18_views.tcl $(flow_common) $(level_inputs_bgcal_lane) FORCE
+	$(content_sum)
+
+$(LANE)/routed_views/bgcal_lane_ss.lib: $(LANE)/18_views.sum
+	@mkdir -p $(LANE)/logs
+	@for corner in SS TT FF; do \
+		echo "bgcal_lane: 18_views $$corner"; \
+		CORNER=$$corner LEVEL=bgcal_lane BUILD_DIR=$(LANE) THREADS=$(THREADS) $(pnr_run) flow/18_views.tcl \
+			> $(LANE)/logs/18_views_$$corner.log 2>&1 || { tail -20 $(LANE)/logs/18_views_$$corner.log; exit 1; }; \
+	done
+
+$(LANE)/routed_views/bgcal_lane.lef $(LANE)/routed_views/bgcal_lane_tt.lib $(LANE)/routed_views/bgcal_lane_ff.lib: \
+	$(LANE)/routed_views/bgcal_lane_ss.lib
+
 # Top synthesis, with the lane as a block
 $(TOP)/1_synth.sum: $(call list_sources,$(TOP_LIST)) tools/synth.tcl flow/settings/kit.tcl \
 		constraints/bgcal/func.sdc constraints/bgcal/flow_case.sdc constraints/derate.sdc tools/tools.mk /opt/signoff/sdc.tcl \
-		$(LANE)/views/bgcal_lane_ss.lib FORCE
+		$(LANE_VIEWS)/bgcal_lane_ss.lib FORCE
 	$(content_sum)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@mkdir -p $(TOP)/logs
 	@echo "bgcal: 1_synth"
 	@SYNTH_TOP=bgcal SYNTH_FILELIST=$(TOP_LIST) SYNTH_SDC="constraints/bgcal/func.sdc constraints/bgcal/flow_case.sdc" \
-		SYNTH_BLACKBOXES=bgcal_lane SYNTH_KEEP_MODULES=bgcal_reset SYNTH_BLOCK_LIBS=$(LANE)/views/bgcal_lane_ss.lib \
+		SYNTH_BLACKBOXES=bgcal_lane SYNTH_KEEP_MODULES=bgcal_reset SYNTH_BLOCK_LIBS=$(LANE_VIEWS)/bgcal_lane_ss.lib \
 		SYNTH_OUT_DIR=$(TOP) SYNTH_THREADS=$(THREADS) $(synth_run) > $(TOP)/logs/1_synth.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/1_synth.log; exit 1; }
 
@@ -115,6 +149,22 @@ $(eval $(call layout_stage,$(TOP),bgcal,9_timing,$(TOP)/8_detail_place.odb,$(TOP
 
 $(TOP)/8_detail_place.def: $(TOP)/8_detail_place.odb
 
+# Top clock tree, routing, fill and the final layout, with the routed lane's
+# layout streamed in
+$(eval $(call layout_stage,$(TOP),bgcal,11_cts,$(TOP)/8_detail_place.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,12_global_route,$(TOP)/11_cts.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,13_antenna,$(TOP)/12_global_route.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,14_detail_route,$(TOP)/13_antenna.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,15_eco,$(TOP)/14_detail_route.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,16_fill,$(TOP)/15_eco.odb))
+$(eval $(call layout_stage,$(TOP),bgcal,17_final,$(TOP)/16_fill.odb $(LANE)/17_final.gds))
+$(TOP)/17_final.def $(TOP)/17_final.v $(TOP)/17_final.gds: $(TOP)/17_final.odb
+
+# Bump feed points of the top's grid for sign-off, from the straps of the
+# placed top; the file is committed and written again when the grid moves
+top-bumps: $(TOP)/8_detail_place.def flow/bump_sources.py flow/settings/bgcal.tcl
+	$(PYTHON) flow/bump_sources.py $(TOP)/8_detail_place.def signoff/bgcal_bumps.toml
+
 # Targets by level and stage
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -126,7 +176,15 @@ lane-scan-stitch: $(LANE)/7_scan_stitch.odb
 lane-place: $(LANE)/8_detail_place.odb
 lane-timing: $(LANE)/reports/9_timing.txt
 lane-views: $(LANE)/views/bgcal_lane_ss.lib
-lane: lane-timing lane-views
+lane-cts: $(LANE)/11_cts.odb
+lane-global-route: $(LANE)/12_global_route.odb
+lane-antenna: $(LANE)/13_antenna.odb
+lane-route: $(LANE)/14_detail_route.odb
+lane-eco: $(LANE)/15_eco.odb
+lane-fill: $(LANE)/16_fill.odb
+lane-final: $(LANE)/17_final.odb
+lane-routed-views: $(LANE)/routed_views/bgcal_lane_ss.lib
+lane: lane-timing lane-views lane-final lane-routed-views
 
 # Lane equivalence check
 include tools/equiv.mk
@@ -140,6 +198,13 @@ top-global-place: $(TOP)/6_global_place.odb
 top-scan-stitch: $(TOP)/7_scan_stitch.odb
 top-place: $(TOP)/8_detail_place.odb
 top-timing: $(TOP)/reports/9_timing.txt
+top-cts: $(TOP)/11_cts.odb
+top-global-route: $(TOP)/12_global_route.odb
+top-antenna: $(TOP)/13_antenna.odb
+top-route: $(TOP)/14_detail_route.odb
+top-eco: $(TOP)/15_eco.odb
+top-fill: $(TOP)/16_fill.odb
+top-final: $(TOP)/17_final.odb
 top: top-timing
 
 # Sign-off of constraints and taps on the placed layouts
@@ -150,6 +215,10 @@ top-early: $(TOP)/8_detail_place.def
 	signoff run signoff/bgcal.toml --early $< --out build/signoff/bgcal.early
 
 early: lane-early top-early
+
+# Whole sign-off of the routed lane; it empties its folder first
+lane-signoff: $(LANE)/17_final.def $(LANE)/17_final.gds $(LANE)/1_synth.v
+	signoff run signoff/bgcal_lane.toml --out build/signoff/bgcal_lane
 
 # Floorplan and scan targets of the placed layouts
 check-floorplan: $(LANE)/8_detail_place.def $(TOP)/8_detail_place.def
@@ -180,3 +249,5 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+include checks.mk

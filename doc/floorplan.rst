@@ -5,9 +5,10 @@ This note gives the sizes, placements and budgets that the layout scripts in
 ``flow/`` use, and how each was derived. The scripts find every macro, lane,
 port and unit by query, so the figures below are the only numbers that you
 change when the design moves. The lane is laid out first and enters the top
-as a hardened block, with its abstract and timing views written from the
-placed lane. Figures that rest on those views, or on the memories'
-typical-only views, are estimates until the lane is routed.
+as a hardened block, with its abstract and timing views. The top reads those
+of the placed lane until it takes the routed lane's (see Views), and figures
+that rest on the placed lane's views, or on the memories' typical-only views,
+are estimates.
 
 Lane
 ----
@@ -16,42 +17,47 @@ Size
 ~~~~
 
 The lane is sized from its synthesized cell area and the routed utilization
-of 53% that the specification asks for, counted as cells and macros over the
-core.
+of 53% that the specification asks for. Utilization is counted on the routed
+layout as standard cells and taps, with fill excluded, plus macros, over the
+core. The growth factors below were measured on the lane at order 4.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - cells after synthesis (``CORR_ORDER`` 3)
-     - 11,012, of which 1,929 flops
+   * - cells after synthesis (``CORR_ORDER`` 4)
+     - 13,314, of which 2,265 flops
    * - standard-cell area after synthesis
-     - 1,541 um2
-   * - growth from synthesis to placement (scan flops, repair), measured
-     - 1.13
-   * - growth from placement to routing (clock tree, hold buffers within the
-       8% limit, final repair), planned
-     - 1.13
-   * - standard-cell area when routed, 1,541 x 1.275
-     - 1,965 um2
+     - 1,856 um2
+   * - growth from synthesis to placement (scan flops, port buffers,
+       repair), measured
+     - 1.133
+   * - growth from placement to routing (clock tree, hold buffers, repair on
+       global routes and on the extracted wires), measured
+     - 1.045
+   * - standard-cell area when routed, 1,856 x 1.184
+     - 2,197 um2
+   * - taps
+     - 33 um2
    * - macros: two ``fakeregfile_128x64`` (8.36 x 33.6 um) and two
        ``fakeram_256x64`` (16.72 x 42.0 um)
      - 1,966 um2
-   * - core at 53%, (1,965 + 1,966) / 0.53
-     - 7,417 um2
-   * - core chosen, 73.116 x 101.52 um
-     - 7,423 um2
+   * - core at 53%, (2,197 + 33 + 1,966) / 0.53
+     - 7,917 um2
+   * - core chosen, 75.33 x 105.30 um
+     - 7,932 um2
    * - die, with a 0.54 um margin on each side
-     - 74.196 x 102.60 um
+     - 76.41 x 106.38 um
 
 The height is a whole number of row pairs, so that the lane sits on the top's
 rows both upright and mirrored, and the width a whole number of sites. The
-lane is taller than it is wide: the memory stack takes 77.6 um of the core's
-height and leaves 24 um of full-width rows along the pin edge, and a narrower
-lane leaves the top's strips room for the tone loop. The placed lane holds
-cells, taps and macros at 50.6% of the core, and the floorplan check expects
-53% once it is routed.
+ratio of height to width follows from the top's outline: with the strips and
+channels below, four lane columns and two lane rows give the top the
+specified 1.8 to 1 only if the lane is about 0.9 times as wide as it is tall,
+less 19 um. The memory stack takes 77.6 um of the core's height and leaves
+27.7 um of full-width rows along the pin edge. The placed lane holds cells and
+macros at 51.3% of the core, and the routed lane 52.9% with taps counted.
 
 Macros
 ~~~~~~
@@ -64,6 +70,16 @@ nearer the middle of the lane. The memories' pins all lie on one side edge, so
 the west column is mirrored (``MY``) and the east column is upright (``R0``),
 and every pin edge faces the logic between the columns. Of each pair, the
 instance that sorts first by name goes west.
+
+Each memory is then moved by a few nanometres so that its pin edge stands a
+set gap from the nearest M5 track outside it, 10 nm in the west column and
+30 nm in the east. The pins are M4 squares at the memory's edge, and the
+memory's own M4 supply stripes end 24 nm inside them. When an M5 track runs
+over the pins, the router drops its vias there, and their M4 landings reach
+the stripe ends: the first routed lane left 438 spacing markers along the west
+coefficient bank. With the gaps above no track crosses a west pin, and the
+router reaches every pin from outside the memory. The east gap is the one that
+the site grid gave and that routed clean.
 
 Rows are cut 2 um around every macro, which keeps cells off the macros and
 leaves room for their pins. During global placement a strip 6 um wide in front
@@ -114,7 +130,11 @@ skew across the hierarchy (at most 100 ps) is part of the outside share.
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 10 fF (50 um of
 spine wire and one register pin). In the shift mode every port gets 2.5 ns of
-the 10 ns period.
+the 10 ns period. Every switching port gets a ``BUFx2_ASAP7_75t_R`` of its
+own at detailed placement, which repair keeps, so that the top sees one
+driver or one load at each pin. The flow's constraints time the inputs' hold
+against the shift mode's early budget of 0 ps, so that hold repair covers
+both modes.
 
 Power grid
 ~~~~~~~~~~
@@ -124,6 +144,69 @@ south and M6 straps (0.288 um, 5.4 um pitch) east and west, and the M6 straps
 are the lane's supply pins, which the top reaches from M7. The memories'
 supply pins run on M4 and join the M5 straps over them. Signals use M2 to M6,
 the clock M4 to M6.
+
+Clock tree
+~~~~~~~~~~
+
+``sclk`` drives one tree of ``BUFx12f_ASAP7_75t_L`` buffers, at most 24
+registers a leaf, estimated on M5's resistance and with its skew bounded to
+25 ps. The memories' clock pins are taken off the clock net while the tree is
+built, because the tree builder would give them a tree of their own, clocked
+well apart from the registers. Each memory then gets one buffer of the same
+kind beside its clock pins, fed from the tree two levels above the nearest
+leaf buffer. A memory's clock pin loads a leaf ten times as much as a
+register, and on a shared leaf it ran 40 ps late and pulled that leaf's
+registers with it.
+
+The memories are clocked 29 to 39 ps ahead of the registers' mean at SS, and
+this skew is deliberate. Their inputs need 50 ps of hold, and the longest
+paths out of the memories start 240 ps after their clock, while the paths
+into them keep over 190 ps of setup slack. Against a memory clock on a leaf,
+this halved the hold buffers (871 to 486 after the tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed lane, extracted
+     - SS
+     - FF
+   * - registers' clock arrival, midway between early and late
+     - 169 to 184 ps, mean 178 ps
+     - 97 to 112 ps, mean 105 ps
+   * - memories' clock arrival, midway between early and late
+     - 139 to 149 ps
+     - 86 to 91 ps
+
+Timing repair
+~~~~~~~~~~~~~
+
+Each stage after the tree times the slow (SS) and fast (FF) corners
+together. Setup is repaired with a margin of 20 ps after the tree and 10 ps
+on the global routes, and hold with 15 ps and 10 ps, with plain buffers only:
+the kit's hold buffers and fractional drives are barred from the start. After
+detailed routing the wires are extracted and the constraints read again,
+because the port budgets count from the register whose clock arrives nearest
+the mean. Hold is then padded to 8 ps on the extracted wires and the changed
+nets are routed again.
+
+Routing
+~~~~~~~
+
+Global routing holds back 30% of M2, 25% of M3, 20% of M4 and 15% of M5 and
+M6 for the detailed router's vias and pin access. The routed lane has no
+overflow, no rule marker and no antenna violation, and its wires run on M2 to
+M6 only. Every gap in the rows is filled with ``FILLER`` and ``FILLERxp5``
+cells of the threshold of the cells beside it, and the taps stay.
+
+Views
+~~~~~
+
+The top reads the lane's abstract and its SS, TT and FF timing views. Those
+of the placed lane (``make lane-views``) serve until the lane is routed; those
+of the routed lane (``make lane-routed-views``) are written from the
+extracted final layout, each in a session with that corner alone and from
+the constraints without any driving cell, which the timing model would count
+into every arc. ``LANE_VIEWS`` selects the set that the top reads.
 
 Top
 ---
@@ -144,7 +227,7 @@ edge faces the spine.
    * - west strip (ingress, tone loop)
      - 48.60 um
    * - four lane columns
-     - 4 x 74.196 um
+     - 4 x 76.41 um
    * - three vertical channels (power, clock drops)
      - 5.994 um each
    * - east strip (egress, error path, estimator, scheduler, register bus,
@@ -153,7 +236,7 @@ edge faces the spine.
    * - spine, between the rows
      - 11.88 um
    * - die
-     - 396.846 x 218.16 um, 1.82 times as wide as tall
+     - 405.702 x 225.72 um, 1.80 times as wide as tall
 
 Channels and spine stay under the 12 um limit. The top's own logic has
 2,673 um2 of cells after synthesis (18,659 cells, of which 3,559 flops), and
@@ -206,6 +289,61 @@ M7 straps (0.544 um, 10.8 um pitch) run over the whole die and join the
 lanes' M6 pins, and an M8 and M9 mesh (1.6 um, 21.6 um pitch) carries the
 supply from the bumps. The cuts between M6 and M7, and between M8 and M9, are
 spread to meet the via spacing rules. Signals use M2 to M7.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's stages after placement are the lane's scripts with the top's
+settings. ``sclk`` and ``cclk`` get trees of ``BUFx12f_ASAP7_75t_L``
+buffers under a ``BUFx16f_ASAP7_75t_L`` root. The lanes' clock pins stay on
+the ``sclk`` tree, which balances them by the insertion delay of the lane's
+timing views (177 to 209 ps at SS for the routed lane), so that the lanes'
+registers and the top's meet within the 100 ps skew limit. Signals route on
+M2 to M7 and nothing but the grid uses M8 and M9. Over the lanes only M7 is
+free, and it runs north and south, so the top's east-west wiring passes
+through the spine alone. The final stage streams the routed lane's layout
+into the top's.
+
+Bumps
+~~~~~
+
+The grid is fed only at the bumps, which stand over the M9 straps. The
+straps come in VDD and VSS pairs 21.6 um apart, and the rails take alternate
+pairs from west to east, so that a VDD column and a VSS column lie 19.2 or
+24.0 um apart. In each column the bumps stand 43.2 um apart, from 17.28 um
+above the die's south edge for VDD and half a pitch higher for VSS, so each
+rail's bumps lie 43.2 um apart both ways and the nearest bumps of the two
+rails about 30 um apart. A pad is 16 um across and feeds its strap at its
+centre and 6 um to either side. No pad reaches past the die's edge, which
+leaves the westmost strap pair without a bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - columns (x of the M9 strap)
+     - rows (y of the pad centre)
+     - bumps
+   * - VDD
+     - 50.14 um, then every 43.2 um to 395.74 um
+     - 17.28 um, then every 43.2 um to 190.08 um
+     - 45
+   * - VSS
+     - 30.94 um, then every 43.2 um to 376.54 um
+     - 38.88 um, then every 43.2 um to 211.68 um
+     - 45
+
+``make top-bumps`` writes the feed points from the placed top's straps into
+``signoff/bgcal_bumps.toml``, which the top's sign-off configuration includes.
+Run it again when the die or the grid moves. The drop that these bumps give
+has not been analysed yet.
+
+The pitch was chosen from the lane's sign-off power, 28.8 mW a lane at TT,
+which puts the die near 2.9 W/mm2 with the top's own logic. At 1.6 W/mm2
+and 50 um between each rail's bumps, with feed points on the straps under a
+16 um pad, this kit's grid has been seen to drop 1.3%. Scaled by power
+density and the square of the pitch, 43.2 um gives about 1.8%, inside the
+top's 2% share.
 
 Scan
 ----

@@ -3,8 +3,17 @@
 set input 7_scan_stitch
 source flow/open.tcl
 
-# Repair the new scan nets, then the setup paths, before legalizing
+# Put a buffer on every switching port where the level asks for it, kept
+# from later repair, then repair the new scan nets and the setup paths
+# before legalizing
 estimate_parasitics -placement
+if {[info exists port_buffer] && $port_buffer ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] { set placed([$inst getName]) 1 }
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![info exists placed([$inst getName])]} { set_dont_touch [get_cells [$inst getName]] }
+    }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Slacks are in ps at SS with 5% OCV
-(hold before the clock tree is at SS with ideal clocks), areas in um2 of
-standard cells. Each run has a record beside this file.
+One row per run that decided something. Slacks are in ps at SS with 5% OCV,
+and hold is at SS with ideal clocks before the clock tree and at FF after
+it. Areas are in um2 of standard cells. Each run has a record beside this
+file.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +49,92 @@ standard cells. Each run has a record beside this file.
      - placement converged
      - not run
      - 2,673 own cells
+   * - `lane-order4-size`_
+     - 2026-12-20
+     - lane
+     - detailed placement, 77.544 x 108.00 um
+     - +37.2
+     - 0
+     - +13.4
+     - not routed
+     - not run
+     - 2,097
+   * - `lane-clock-tree`_
+     - 2026-12-20
+     - lane
+     - clock tree
+     - +41.0
+     - 0
+     - +15.0
+     - not routed
+     - not run
+     - 2,174
+   * - `lane-memory-pins`_
+     - 2026-12-20
+     - lane
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 438 to 0
+     - 2,191
+   * - `lane-routed-hold`_
+     - 2026-12-20
+     - lane
+     - repair on the routed wires
+     - +32.9
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 2,203
+   * - `lane-order4-size`_
+     - 2026-12-20
+     - lane
+     - final layout, 76.41 x 106.38 um
+     - +40.4
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 2,197
+   * - `lane-first-signoff`_
+     - 2026-12-20
+     - lane
+     - sign-off, OPEN (gatesim) in the first runs
+     - +52.2
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 2,197
+   * - `lane-first-signoff`_
+     - 2026-12-20
+     - lane
+     - sign-off, PASS
+     - +48.0
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 2,197
+   * - `top-first-route`_
+     - 2026-12-20
+     - top
+     - global route, not converged
+     - -362.2 after the tree (scan_en)
+     - -122,092
+     - +14.9
+     - 61,504 tracks
+     - not run
+     - 3,842 own cells
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
+.. _lane-order4-size: lane-order4-size.rst
+.. _lane-clock-tree: lane-clock-tree.rst
+.. _lane-memory-pins: lane-memory-pins.rst
+.. _lane-routed-hold: lane-routed-hold.rst
+.. _lane-first-signoff: lane-first-signoff.rst
+.. _top-first-route: top-first-route.rst

@@ -1,12 +1,12 @@
 # Top sign-off configuration
 
-include = "signoff/bgcal.limits.toml"
+include = ["signoff/bgcal.limits.toml", "signoff/bgcal_bumps.toml"]
 design = "designs/bgcal.json"
 
 [files]
 synth = "build/top/1_synth.v"
-def = "build/top/8_detail_place.def"
-gds = "build/top/final.gds"
+def = "build/top/17_final.def"
+gds = "build/top/17_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,7 +19,7 @@ sdc = ["constraints/bgcal/shift.sdc", "constraints/bgcal/shift_case.sdc"]
 [[macro]]
 name = "bgcal_lane"
 lef = "build/lane/views/bgcal_lane.lef"
-gds = "build/lane/final.gds"
+gds = "build/lane/17_final.gds"
 lib = { slow = "build/lane/views/bgcal_lane_ss.lib", typical = "build/lane/views/bgcal_lane_tt.lib", fast = "build/lane/views/bgcal_lane_ff.lib" }
 
 [[macro]]

@@ -5,8 +5,8 @@ design = "designs/bgcal_lane.json"
 
 [files]
 synth = "build/lane/1_synth.v"
-def = "build/lane/8_detail_place.def"
-gds = "build/lane/final.gds"
+def = "build/lane/17_final.def"
+gds = "build/lane/17_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +23,11 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane has no test mux or reset synchronizer of its own, since the top bypasses the synchronized reset in scan mode; the port stays so that every lane keeps the common scan interface"
 
 [[inserted]]
 hold = { scan_en = 0 }

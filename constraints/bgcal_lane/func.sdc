@@ -11,13 +11,12 @@ set_clock_uncertainty -hold 10 [get_clocks sclk]
 # The lane's ports face the spine, so every input is driven by a spine
 # register's buffer and every output carries about 50 um of spine wire
 # (9 fF) and one register pin.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
-# Leave sclk's driver out of the block's timing views, which would count it
+# Leave the drivers out of the block's timing views, which would count them
 # into every arc
 if {![info exists ::block_views]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports sclk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 # Budgets at the pin edge

@@ -18,6 +18,23 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { dict lappend memories [[$inst getMaster] getName] $inst }
 }
 
+# Line each memory's pin edge up with the vertical pin layer's tracks, with
+# a track just outside the edge and none over the pins. The via that reaches
+# an M4 pin from above then lands on the pin from outside. A via on a track
+# over a pin reaches past the pin's inner end, against the ends of the
+# memory's own M4 supply stripes 24 nm further in.
+set vertical_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]]
+set track_xs [lmap x [$vertical_grid getGridX] { expr {double($x) / $dbu} }]
+proc track_shift {edge direction} {
+    global track_xs
+    set best 1e30
+    foreach track $track_xs {
+        set shift [expr {$direction * ($track - $edge)}]
+        if {$shift > -1e-6 && $shift < $best} { set best $shift }
+    }
+    return [expr {round($best * 1000) / 1000.0}]
+}
+
 # Stack each master's two copies in the west and east columns, from the north
 # edge down, with the pins facing the logic between the columns
 set top(west) $core_uy
@@ -31,10 +48,11 @@ foreach name $column_order {
         set h [expr {double([$master getHeight]) / $dbu}]
         set y [expr {$core_ly + floor(($top($side) - $h - $core_ly) / $row_height) * $row_height}]
         if {$side eq "west"} {
-            set x $core_lx
+            set x [expr {$core_lx + [track_shift [expr {$core_lx + $w + [dict get $memory_pin_track_gap west]}] 1]}]
             set orientation MY
         } else {
             set x [expr {$core_lx + floor(($core_ux - $w - $core_lx) / $site_width) * $site_width}]
+            set x [expr {$x - [track_shift [expr {$x - [dict get $memory_pin_track_gap east]}] -1]}]
             set orientation R0
         }
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

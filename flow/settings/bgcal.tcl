@@ -4,8 +4,13 @@ set design bgcal
 set flow_sdc {constraints/bgcal/func.sdc constraints/bgcal/flow_case.sdc}
 set mode_case_sdc constraints/bgcal/func_case.sdc
 set lane_build [expr {[info exists ::env(LANE_BUILD_DIR)] ? $::env(LANE_BUILD_DIR) : "build/lane"}]
-set block_libs [list $lane_build/views/bgcal_lane_[string tolower $corner].lib]
-set block_lefs [list $lane_build/views/bgcal_lane.lef]
+set lane_views [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "$lane_build/views"}]
+foreach view_corner {SS TT FF} {
+    set corner_block_libs($view_corner) [list $lane_views/bgcal_lane_[string tolower $view_corner].lib]
+}
+set block_libs $corner_block_libs($corner)
+set block_lefs [list $lane_views/bgcal_lane.lef]
+set block_gds [list $lane_build/17_final.gds]
 
 # Floorplan
 # Two rows of four lane columns, the south row mirrored so that every lane's
@@ -57,6 +62,16 @@ set strap_spacings {0.072 0.096 0.256 0.8 0.8}
 set strap_pitches {5.4 5.4 10.8 21.6 21.6}
 set strap_offsets {0.300 0.513 2.0 4.0 4.0}
 
+# Bumps
+# One rail's bumps on every other M9 strap pair, the other rail's on the
+# pairs between, each rail's rows 43.2 um apart and half a row from the
+# other's. Each 16 um pad feeds its M9 strap at three points.
+set bump_layer M9
+set bump_row_pitch 43.2
+set bump_first_row 17.28
+set bump_pad 16.0
+set bump_points {-6.0 0.0 6.0}
+
 # Scan
 # Chains by clock, as the indices of their scan_in and scan_out ports; the
 # lanes' chains pass straight through to their own ports.
@@ -68,6 +83,33 @@ set sync_first_stages {*.meta_q*}
 set place_density 0.60
 set place_seed 1
 set setup_margin 0
+
+# Clock tree
+# The lanes' clock pins stay on the tree, which balances them by the
+# insertion delay that their timing views give.
+set clock_port sclk
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew 25
+set memory_clock_levels 2
+set cts_setup_margin 20
+set cts_hold_margin 15
+set hold_buffer_percent 8
+set hold_buffer_pattern {^hold}
+
+# Routing
+# Capacity held back for vias and pin access, by layer
+set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+set route_setup_margin 10
+set route_hold_margin 10
+set antenna_margin 10
+set route_iterations 64
+
+# Repair on the routed wires
+set eco_setup_margin 10
+set eco_hold_margin 8
 
 # Timing
 set report_paths 50

@@ -5,21 +5,26 @@ set flow_sdc {constraints/bgcal_lane/func.sdc constraints/bgcal_lane/flow_case.s
 set mode_case_sdc constraints/bgcal_lane/func_case.sdc
 set block_libs {}
 set block_lefs {}
+set block_gds {}
+foreach view_corner {SS TT FF} { set corner_block_libs($view_corner) {} }
 
 # Floorplan
 # The outline is sized from the synthesized cell area in the floorplan
 # document. Macros stand in two columns against the west and east edges, away
 # from the pin edge, which is the south edge here and faces the spine.
-set die_width 74.196
-set die_height 102.60
+set die_width 76.410
+set die_height 106.38
 set core_margin 0.54
 set target_utilization 0.53
-set synth_to_routed 1.275
-set placed_to_routed 1.13
+set synth_to_routed 1.18
+set placed_to_routed 1.05
 set column_order {fakeram_256x64 fakeregfile_128x64}
 set macro_halo 2.0
 set macro_pin_channel 6.0
 set macro_pin_channel_density 0.3
+# Gap from each memory's pin edge to the nearest vertical pin-layer track
+# outside it, west (mirrored) and east column
+set memory_pin_track_gap {west 0.010 east 0.030}
 set pin_edge bottom
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -49,9 +54,37 @@ set scan_exit_edge bottom
 set sync_first_stages {}
 
 # Placement
+# Every switching port gets a buffer of its own, so that the top sees one
+# driver and one load at each pin.
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
 set place_seed 1
 set setup_margin 0
+
+# Clock tree
+set clock_port sclk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew 25
+set memory_clock_levels 2
+set cts_setup_margin 20
+set cts_hold_margin 15
+set hold_buffer_percent 8
+set hold_buffer_pattern {^hold}
+
+# Routing
+# Capacity held back for vias and pin access, by layer
+set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
+set route_setup_margin 10
+set route_hold_margin 10
+set antenna_margin 10
+set route_iterations 64
+
+# Repair on the routed wires
+set eco_setup_margin 10
+set eco_hold_margin 8
 
 # Timing
 set report_paths 50

@@ -35,6 +35,15 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
+set layer_map_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
+set empty_layouts {fakeram.* fakeregfile.*}
+
+# Fill cells, which carry only the rails, one set for each threshold
+# voltage, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach suffix {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix }
 
 # Cells kept out of the netlist
 # Fractional drives and the dedicated hold buffers (*xp*) leave the kit's

@@ -109,8 +109,9 @@ the first full layout pass.
      - medium
      - The lane is sized from its routed area, and 53% is measured on the
        routed layout.
-     - the utilization check on the routed lane
-     - first full pass
+     - the utilization check on the routed lane (52.9%, lane sign-off and
+       ``scripts/check_targets.py``)
+     - first full pass (exists)
    * - R11
      - ``c3 * x^3`` at 16 by 34 bits needs about 854 ps before wiring, against
        970 ps.

@@ -15,32 +15,35 @@ placed eight times inside the top level, `bgcal`, with 32 memories in all.
 The picture shows the top after detailed placement: lanes 0, 2, 4 and 6 in the
 north row, the mirrored lanes 1, 3, 5 and 7 in the south row, the spine between
 them, the west strip (ingress, tone loop) and the east strip (egress, error
-path, estimator, configuration). The lane alone is in
-`doc/images/bgcal_lane_placed.png`.
+path, estimator, configuration). The routed lane is in
+`doc/images/bgcal_lane_routed.png`.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. The testbench passes on the RTL. Clock trees, routing, GDS, the whole
-sign-off run and the kit-update ECO are still to come.
+**Status: not signed off.** The lane partition passes the whole sign-off
+(SIGNOFF PASS, run `runs/lane-first-signoff.rst`). The top level is placed, but
+its first global route overflows in the spine, so the top has no routed
+layout, GDS or sign-off run yet, and the kit-update ECO has not started.
 
 ## Targets and results
 
-Figures at placement use ideal clocks, SS with 5% OCV and the clock
-uncertainties; they are not sign-off figures.
+Lane figures are from the sign-off run of the routed lane; top figures are at
+placement (ideal clocks, SS with 5% OCV and the uncertainties) and are not
+sign-off figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sample clock | 1.0 GHz at SS | top +10.5 ps register to register at placement; -9.3 ps on one scan input timed in `func` | `runs/first-placement.rst`, commit `61a91c0` |
-| configuration clock | 400 MHz | +812 ps at placement | commit `61a91c0` |
+| sample clock, lane | 1.0 GHz at SS | +48.0 ps setup at SS, +14.7 ps hold at FF | lane sign-off, `runs/lane-first-signoff.rst`, commit `a0a6862` |
+| sample clock, top | 1.0 GHz at SS | -9.3 ps at placement, on one scan input timed in `func`; +10.5 ps register to register | `runs/first-placement.rst`, commit `61a91c0` |
+| configuration clock | 400 MHz | +860 ps at placement | top placement, commit `a0a6862` |
 | throughput | 8 GS/s | 8.0 GS/s | sign-off bench, commit `eee2a48` |
 | latency, sample to output | at most 19 cycles, equal for all lanes | 16 cycles on every lane and run | sign-off bench, commit `eee2a48` |
 | update latency | at most 18 cycles | 8 cycles | sign-off bench, commit `eee2a48` |
-| SLVT share | at most 32% per level | lane 8.7%, top 12.4% at placement | commit `61a91c0` |
-| lane utilization | 53% routed | 50.6% placed (order 3) | `runs/first-placement.rst` |
-| top channels | at most 12 um | spine 11.88 um, column channels 5.99 um | `doc/floorplan.rst` |
-| sample-clock skew | at most 100 ps | not yet measured (no clock tree) | |
-| hold buffers | under 8% of cell area | not yet measured | |
-| static IR drop | at most 3% (1% lane, 2% top) | not yet measured | |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 power | set in the flow; no routing yet | |
+| SLVT share | at most 32% per level | lane 6.6% routed, top 6.5% placed | `scripts/check_targets.py`, commit `a0a6862` |
+| lane utilization | 53% routed | 52.9% | lane sign-off, commit `a0a6862` |
+| top channels | at most 12 um | within 12 um (floorplan check passes) | `scripts/check_floorplan.py`, commit `a0a6862` |
+| sample-clock skew | at most 100 ps through the hierarchy | lane alone 16.4 ps; top not yet measured (no top clock tree) | lane sign-off |
+| hold buffers | under 8% of cell area | lane 2.42%; top not yet measured | `scripts/check_targets.py`, commit `a0a6862` |
+| static IR drop | at most 3% (1% lane, 2% top) | lane 0.82%; top not yet measured | lane sign-off |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane: no signal above M6; top not routed | `scripts/check_targets.py` |
 | kit-update ECO | zero banned cells, at most 5% changed | not started | |
 
 ## What is closed and what is open
@@ -48,14 +51,20 @@ uncertainties; they are not sign-off figures.
 Closed: the specification and interface (`doc/`), the reference model
 (`model/`), the RTL at full size with `CORR_ORDER` = 4, the self-checking
 testbench (twelve runs, all passing in Verilator and in the simulator), the
-constraints for both modes at both levels, and the flow through placement at
-both levels with an equivalence check of the lane's netlist.
+constraints for both modes at both levels, the flow through placement at both
+levels with an equivalence check of the lane's netlist, the lane's layout to
+GDS with its sign-off, and the project's own checks (scan shift, four-state
+reset, layout targets, combined IR drop and flat timing), each seen to fail on
+a bad case.
 
-Open: clock trees, routing, GDS and the whole sign-off run at both levels,
-coverage, flat timing across the hierarchy, the project's own checks of skew,
-hold-buffer area and IR drop, and the ECO for the kit update. The lane came out
-at about 13,000 cells against the planned 25,000 (see
-`runs/trial-synthesis.rst`), so the block is about 124,000 cells, not 215,000.
+Open: the top's routing, which overflows in the spine (east-west wiring has
+only the spine, since the lanes block M1 to M6 and M7 runs north-south), and
+with it the top's clock tree balance, GDS, sign-off, flat timing with
+parasitics, skew through the hierarchy and the combined IR drop. Also open are
+the top's mutant score (25 of 30 at the last full run), the declaration of RTL
+freeze, and the ECO for the kit update. The lane came out at about 13,000
+cells against the planned 25,000 (see `runs/trial-synthesis.rst`), so the
+block is about 124,000 cells, not 215,000.
 
 ## Running
 

@@ -68,6 +68,7 @@
       "tests/cases/adapt.hex",
       "tests/cases/gaps.hex",
       "tests/cases/plain.hex",
+      "tests/cases/replica.hex",
       "tests/cases/saturate.hex",
       "tests/cases/skew.hex"
     ],

@@ -19,6 +19,8 @@ module bgcal_tb;
   real sclk_period = 1.0;
   real cclk_period = 2.5;
   real cclk_start = 0.37;
+  real cclk_stretch = 0.0;
+  real cclk_half = 1.25;
   int unsigned seed = 1;
   int watchdog_cycles = 0;
 
@@ -910,10 +912,36 @@ module bgcal_tb;
     return setup;
   endfunction
 
+  // constants for phases 1 to 7 from the loop's own frequency word, the
+  // whole turns of the step angle taken from the nominal frequency
+  function automatic tone_setup_t refined_configuration(real frequency_ghz, int period, logic [31:0] freq_word);
+    tone_setup_t setup;
+    real theta;
+    real turns;
+    real theta0;
+    real step;
+    real half_tan;
+    setup = tone_configuration(frequency_ghz, period, 0.8, -4);
+    theta = 2.0 * PI * frequency_ghz / 8.0;
+    turns = $floor(8.0 * period * theta / (2.0 * PI));
+    setup.w_f = real'(signed'(freq_word)) / 2147483648.0;
+    theta0 = $acos(setup.w_f);
+    step = (setup.sigma > 0) ? theta0 : 2.0 * PI - theta0;
+    theta = (2.0 * PI * turns + step) / (8.0 * period);
+    half_tan = $tan(theta0 / 2.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      setup.c[lane] = 32'(round_clamp($cos(lane * theta) * 32768.0, -131072, 131071)) & 32'h3FFFF;
+      setup.d[lane] = 32'(round_clamp(-setup.sigma * $sin(lane * theta) * half_tan * 32768.0, -131072, 131071)) & 32'h3FFFF;
+    end
+    return setup;
+  endfunction
+
   // stop the loop, load a tone and start it with the given control bits
-  task automatic start_tone(input real frequency_ghz, input int period, input real amplitude, input logic [31:0] control);
+  task automatic start_tone(input real frequency_ghz, input int period, input real amplitude, input logic [31:0] control,
+                            input real init_scale = 1.0);
     tone_setup_t setup;
     setup = tone_configuration(frequency_ghz, period, amplitude, -4);
+    setup.init = 32'(round_clamp(init_scale * amplitude * 65536.0, -524288, 524287)) & 32'h000F_FFFF;
     $display("  tone %0.4f GHz, P %0d, sigma %0d, w_f %0.4f", frequency_ghz, period, setup.sigma, setup.w_f);
     top_write(TOP_CTRL, 32'h0);
     top_write(TOP_UPD_PERIOD, 32'(period));
@@ -1257,6 +1285,27 @@ module bgcal_tb;
     cfg.expect_silence(100);
   endtask
 
+  // cclk cycles from a read header's acceptance to its first response word,
+  // sent on a fixed phase of the two clocks
+  task automatic answer_cycles(input logic [3:0] target, input logic [10:0] address, inout int residue,
+                               output int cycles);
+    logic [31:0] words[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    bit accepted;
+    bit got;
+    cycles = -1;
+    do @(negedge cclk); while (residue >= 0 && sclk_edge % 5 != residue);
+    residue = sclk_edge % 5;
+    words = '{header(OP_READ, target, address)};
+    cfg.send(words, 100, accepted);
+    cfg.receive(1000, first, got);
+    if (got) cycles = cfg.last_receive_cycle - cfg.last_accept_cycle;
+    cfg.receive(100, second, got);
+    if (!got) fail($sformatf("no response to a read of %0h:%03h", target, address));
+    else cfg.check_response(words[0], first, second);
+  endtask
+
   // framing: a cut packet, late data, bad opcodes and targets, backpressure
   task automatic run_packet();
     logic [31:0] words[$];
@@ -1267,6 +1316,9 @@ module bgcal_tb;
     bit got;
     int header_cycle;
     int waited;
+    int lane_answer[LANES];
+    int residue;
+    real nominal_period;
 
     $display("packet: cut write packet times out");
     lane_write(2, LANE_GAIN_ACC, 32'h4123_0000);
@@ -1317,6 +1369,49 @@ module bgcal_tb;
     end
     for (int lane = 0; lane < LANES; lane++) lane_check(lane, LANE_TAU);
 
+    $display("packet: every lane answers in the same cclk cycle at each phase of the clocks");
+    for (int shift = 0; shift < 10; shift++) begin
+      residue = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        answer_cycles(4'(lane), LANE_STEP_C, residue, lane_answer[lane]);
+        if (lane_answer[lane] != lane_answer[0])
+          fail($sformatf("lane %0d answered %0d cclk cycles after its header, lane 0 %0d, at phase step %0d", lane,
+                         lane_answer[lane], lane_answer[0], shift));
+      end
+      $display("  phase step %0d: %0d cclk cycles", shift, lane_answer[0]);
+      cclk_stretch = 0.11;
+      repeat (2) @(negedge cclk);
+    end
+
+    // With sclk slowed to 4 ns the acknowledge of the first request is still
+    // high when the second header is checked, so the parser must wait for it.
+    $display("packet: a header waiting while the response before it goes out, sclk at 1 ns and 4 ns");
+    nominal_period = sclk_period;
+    for (int slowing = 1; slowing <= 4; slowing += 3) begin
+      sclk_period = nominal_period * slowing;
+      repeat (4) @(negedge sclk);
+      words = '{header(OP_READ, 4'd5, LANE_TAU), header(OP_READ, 4'd6, LANE_TAU)};
+      cfg.send(words, 100, accepted);
+      for (int index = 0; index < 2; index++) begin
+        cfg.receive(1000, first, got);
+        cfg.receive(100, second, got);
+        if (!got) begin
+          fail("no response to a header sent while the response before it went out");
+        end else begin
+          cfg.check_response(words[index], first, second);
+          if (first[23:20] != STATUS_OK || second != shadow_reg[5 + index][LANE_TAU - 11'h400])
+            fail($sformatf("back-to-back read %0d answered %08h %08h", index, first, second));
+        end
+        if (index == 0) waited = cfg.last_receive_cycle;
+      end
+      $display("  sclk %0.1f ns: second header taken %0d cclk cycles after the first response ended", sclk_period,
+               cfg.last_accept_cycle - waited);
+      if (cfg.last_accept_cycle - waited > 2)
+        fail($sformatf("second header taken %0d cclk cycles after the first response", cfg.last_accept_cycle - waited));
+    end
+    sclk_period = nominal_period;
+    repeat (4) @(negedge sclk);
+
     $display("packet: responses under backpressure");
     cfg.stall_per_256 = 200;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1337,10 +1432,19 @@ module bgcal_tb;
     bit got;
     int cycles;
     int ready_cycle;
+    int edge_words[16] = '{11'h000, 11'h001, 11'h002, 11'h003, 11'h1FC, 11'h1FD, 11'h1FE, 11'h1FF,
+                           11'h200, 11'h201, 11'h202, 11'h203, 11'h3FC, 11'h3FD, 11'h3FE, 11'h3FF};
 
     $display("srst: traffic with configured coefficients");
     load_random_coefficients(16, 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (edge_words[index])
+        lane_write(lane, 11'(edge_words[index]), {16'(1000 * lane - 3000 + 97 * index), 16'(index + 1)});
+    end
     settle_exact();
+    stim_kind = STIM_RANDOM;
+    random_span = 4096;
+    run_cycles(1500);
     stim_kind = STIM_TONE;
     run_cycles(400);
 
@@ -1353,11 +1457,15 @@ module bgcal_tb;
     if (first_valid_edge < 0) fail("no valid output after the reset");
     sb_mode = SB_EXACT;
     sb_exact_from = reset_rise_edge;
-    $display("srst: registers back at reset values");
+    $display("srst: registers back at reset values, first and last table entries cleared");
     for (int lane = 0; lane < LANES; lane++) begin
       for (int index = 0; index <= 12; index++) lane_check(lane, 11'h400 + 11'(index));
+      foreach (edge_words[index]) lane_check(lane, 11'(edge_words[index]));
     end
     cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'h4);
+    stim_kind = STIM_RANDOM;
+    run_cycles(1500);
+    stim_kind = STIM_TONE;
 
     $display("srst: reset between a write header and its data");
     load_random_coefficients(0, 1);
@@ -1412,6 +1520,42 @@ module bgcal_tb;
       fail($sformatf("first read after reset: %08h %08h", first, second));
     run_cycles(LATENCY + 20);
     cfg.expect_silence(50);
+
+    // In scan mode both resets reach every register without their
+    // synchronizers, the request crossing included, so requests still work
+    // with scan_en low, and srst_n and crst_n act at once.
+    $display("srst: scan mode with scan_en low");
+    scan_mode = 1'b1;
+    run_cycles(8);
+    cfg.expect_read(TARGET_TOP, TOP_ID, ID_VALUE);
+    lane_write(2, LANE_TAU, 32'h0000_0123);
+    lane_check(2, LANE_TAU);
+    lane_write(6, 11'h3FF, 32'h1234_5678);
+    lane_check(6, 11'h3FF);
+    pulse_sample_reset(12);
+    if (valid_fall_edge - reset_fall_edge > 2)
+      fail($sformatf("dfe_valid fell %0d edges after srst_n in scan mode", valid_fall_edge - reset_fall_edge));
+    wait_ready(cycles);
+    $display("  sample side ready %0d edges after srst_n rose in scan mode", cycles);
+    if (cycles >= 0 && (cycles < CLEAR_CYCLES - 4 || cycles > CLEAR_CYCLES + CLEAR_SLACK))
+      fail($sformatf("sample side ready after %0d edges in scan mode", cycles));
+    lane_check(2, LANE_TAU);
+    lane_check(6, 11'h3FF);
+    lane_write(3, LANE_GAIN_ACC, 32'h3F00_0000);
+    fork
+      pulse_config_reset(4);
+      begin
+        @(negedge crst_n);
+        @(posedge cclk);
+        @(negedge cclk);
+        if (cfg_in_ready !== 1'b0) fail("cfg_in_ready high one cclk edge after crst_n fell in scan mode");
+      end
+    join
+    lane_check(3, LANE_GAIN_ACC);
+    scan_mode = 1'b0;
+    run_cycles(8);
+    lane_check(3, LANE_GAIN_ACC);
+    cfg.expect_silence(20);
   endtask
 
   // crst_n alone, in mid-traffic, mid-packet and mid-request
@@ -1546,6 +1690,16 @@ module bgcal_tb;
     lane_write(TARGET_ALL, LANE_STEP_A, 32'h1F1F_1F09);
     lane_write(TARGET_ALL, LANE_STEP_B, 32'h1F1F_1F1F);
     lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_001F);
+
+    // Lane 0's gain of 1.125 puts its word below the replica exactly when the
+    // sample is negative, as the sign-driven samples of lanes 1 to 7 do, so a
+    // frozen accumulator that moved at all would keep moving one way.
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_write(lane, LANE_GAIN_ACC, (lane == 0 ? 32'h4800_0000 : 32'h4000_0000) | 32'h1357 ^ 32'(lane));
+      lane_write(lane, LANE_C2_ACC, 32'h0000_2468 ^ 32'(lane));
+      lane_write(lane, LANE_C3_ACC, 32'h0000_3579 ^ 32'(lane));
+      lane_write(lane, LANE_C4_ACC, 32'h0000_4680 ^ 32'(lane));
+    end
     start_tone(0.9775, 4, 0.6, CTRL_WINDOW | CTRL_ADAPT);
     wait_lock(40000, cycles);
     run_cycles(300);
@@ -1571,6 +1725,12 @@ module bgcal_tb;
       $display("FIGURE update_latency_cycles %0d", distance - 8);
       if (distance - 8 != 8) fail($sformatf("update latency %0d cycles, specified 8", distance - 8));
     end
+
+    $display("workload: frozen accumulators kept every bit");
+    check_frozen();
+    read_lane(0, LANE_UPDATES_DONE, value);
+    if (value < 32'd40) fail($sformatf("lane 0 applied only %0d updates while the frozen accumulators were watched", value));
+    lane_write(0, LANE_GAIN_ACC, 32'h4000_0000);
 
     $display("workload: mismatched converter, every lane on the tone, default steps");
     set_converter(1'b1, no_skew);
@@ -1600,6 +1760,24 @@ module bgcal_tb;
     end
   endtask
 
+  // Every coefficient but the offset is frozen. Lanes 1 to 7 carry levels of
+  // +-1950 (segments 3 and 124 of either slope sign), and lane 0 the tone of
+  // amplitude 1229 (segments 25 to 102).
+  task automatic check_frozen();
+    int segments[$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int address = LANE_GAIN_ACC; address <= LANE_C4_ACC; address++) lane_check(lane, 11'(address));
+      segments.delete();
+      if (lane == 0) for (int segment = 25; segment <= 102; segment++) segments.push_back(segment);
+      else segments = '{3, 124};
+      foreach (segments[index]) begin
+        for (int sign = 0; sign < 2; sign++) begin
+          for (int word = 1; word < 4; word++) lane_check(lane, 11'((sign << 9) | (segments[index] << 2) | word));
+        end
+      end
+    end
+  endtask
+
   // table accesses during adaptation (R7), and updates cut by a closing window (R6)
   task automatic run_table();
     int cycles;
@@ -1618,6 +1796,9 @@ module bgcal_tb;
     longint steps;
     logic [31:0] value;
     logic [31:0] written[LANES];
+    longint previous;
+    longint target;
+    int lost;
 
     $display("table: lane 0 on the tone, fixed levels elsewhere, h0 adapting on lanes 2 to 6");
     set_converter(1'b0, no_skew);
@@ -1691,9 +1872,43 @@ module bgcal_tb;
     $display("  %0d grants dropped during the sweep", int'(value) - dropped);
     if (int'(value) == dropped) fail("no grant dropped by 64 table writes swept across the grant period");
 
+    // A write that lands on G+16 of an update is lost, because the update
+    // writes back on G+17 a sum formed from the value before it. Each write
+    // moves the accumulator off the lattice of offset steps (32767) that
+    // the value before it stands on, so the read-back tells which one won.
+    $display("table: offset writes swept across the update period of lane 0");
+    lane_write(0, LANE_STEP_A, 32'h1F1F_1F10);
+    read_lane(0, LANE_OFFSET_ACC, value);
+    previous = longint'(signed'(value));
+    lost = 0;
+    start = cfg.cycle;
+    for (int step = 0; step < 64; step++) begin
+      if (cfg.cycle > start + 27 * step) fail("offset write sweep fell behind its schedule");
+      while (cfg.cycle < start + 27 * step) @(negedge cclk);
+      target = previous + ((step % 2) ? 64'sd11111 : -64'sd11111);
+      cfg.write(4'd0, LANE_OFFSET_ACC, 32'(target), STATUS_OK);
+      read_lane(0, LANE_OFFSET_ACC, value);
+      acc = longint'(signed'(value));
+      if ((acc - target) % 32767 == 0 && (acc - target) / 32767 <= 4 && (acc - target) / 32767 >= -4) begin
+        previous = acc;
+      end else if ((acc - previous) % 32767 == 0 && (acc - previous) / 32767 <= 6 && (acc - previous) / 32767 >= -6) begin
+        lost++;
+        previous = acc;
+      end else begin
+        fail($sformatf("lane 0 offset %08h after a write of %08h, neither that write nor the value before it", value,
+                       32'(target)));
+        previous = acc;
+      end
+    end
+    lane_write(0, LANE_STEP_A, 32'h1F1F_1F1F);
+    $display("  %0d of 64 offset writes lost to an update", lost);
+    if (lost == 0) fail("no offset write landed on G+16 of an update in 64 writes swept across the update period");
+
     $display("table: counters and accumulators after the window closes");
     top_write(TOP_CTRL, CTRL_RUN);
     run_cycles(64);
+    read_lane(0, LANE_OFFSET_ACC, value);
+    shadow_write(0, LANE_OFFSET_ACC, value);
     increment = (64'sd32767 <<< 16) >>> 10;
     sum_taken = 0;
     sum_dropped = 0;
@@ -1867,16 +2082,48 @@ module bgcal_tb;
         fail($sformatf("lane %0d tau %0d, expected near %0.0f", lane, tau, target));
       shadow_write(lane, LANE_TAU, value);
     end
+
+    // Levels of 0, 1500 and 500 on lanes 3 to 5 give lane 4 a positive D in
+    // every window (y4 stays near 4000 with tau at its limit), so each
+    // window steps its tau up by 32 from 0x7FE0.
+    $display("skew: tau stepped up into its limit");
+    foreach (lane_source[lane]) begin
+      lane_source[lane] = LANE_LEVEL;
+      lane_level[lane] = 0;
+    end
+    lane_level[4] = 1500;
+    lane_level[5] = 500;
+    lane_write(TARGET_ALL, LANE_TAU, 32'h0);
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_051F);
+    lane_write(4, LANE_TAU, 32'h0000_7FE0);
+    top_write(SKEW_WINDOW, 32'd16);
+    top_write(SKEW_THRESH, 32'h100);
+    top_write(TOP_CTRL, CTRL_SKEW);
+    run_cycles(200);
+    top_write(TOP_CTRL, 32'h0);
+    read_top(SKEW_LAST, value);
+    if (value[9:8] != 2'b01) fail($sformatf("SKEW_LAST %04h without an up step for lane 4", value[15:0]));
+    read_lane(4, LANE_TAU, value);
+    if (value != 32'h0000_7FFF) fail($sformatf("lane 4 tau %08h after up steps from 0x7FE0, expected 0x7FFF", value));
+    shadow_write(4, LANE_TAU, value);
   endtask
 
   // tones in each half of the fold and near a band edge (R4)
   task automatic run_tone();
     real frequencies[3] = '{0.3275, 0.9225, 0.52125};
+    // initial states within the factor of four that Setting up a tone allows
+    real init_scales[3] = '{3.0, -3.0, 1.0};
     int cycles;
     logic [31:0] value;
     tone_setup_t setup;
     int gain;
     real expected;
+
+    $display("tone: model case of a clean tone, where one LSB of replica decides a sign");
+    run_case_aligned("replica", 1, 40);
+    pulse_sample_reset(8);
+    wait_ready(cycles);
+    run_cycles(LATENCY + 8);
 
     set_converter(1'b1, no_skew);
     tone_amplitude = 0.8 * 2048.0;
@@ -1892,7 +2139,7 @@ module bgcal_tb;
       run_cycles(40);
       lane_write(TARGET_ALL, LANE_GAIN_ACC, 32'h4000_0000);
       lane_write(TARGET_ALL, LANE_OFFSET_ACC, 32'h0);
-      start_tone(frequencies[index], 4, 0.8, CTRL_WINDOW | CTRL_ADAPT);
+      start_tone(frequencies[index], 4, 0.8, CTRL_WINDOW | CTRL_ADAPT, init_scales[index]);
       wait_lock(40000, cycles);
       read_top(TONE_STATUS, value);
       if (!value[0]) fail($sformatf("TONE_STATUS %08h without lock", value));
@@ -1914,6 +2161,42 @@ module bgcal_tb;
       read_top(TOP_STATUS, value);
       if (value[2:0] != 3'b111) fail($sformatf("STATUS %08h after adaptation", value));
     end
+
+    // Write the constants again from the frequency word that the loop found,
+    // while it runs, as Setting up a tone asks for an imprecise tone.
+    $display("tone: constants refined from TONE_FREQ while the loop runs");
+    read_top(TONE_FREQ, value);
+    setup = refined_configuration(frequencies[2], 4, value);
+    for (int lane = 1; lane < LANES; lane++) begin
+      top_write(TONE_ROT + 11'(2 * lane), setup.c[lane]);
+      top_write(TONE_ROT + 11'(2 * lane + 1), setup.d[lane]);
+    end
+    run_cycles(3000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, LANE_GAIN_ACC, value);
+      gain = sext(value[31:16], 16);
+      expected = 16384.0 * converter_gain[0] / converter_gain[lane];
+      if (gain - expected > 0.005 * expected || expected - gain > 0.005 * expected)
+        fail($sformatf("lane %0d gain %0d with refined constants, expected near %0.0f", lane, gain, expected));
+    end
+    read_top(TOP_STATUS, value);
+    if (value[2:0] != 3'b111) fail($sformatf("STATUS %08h after refined constants", value));
+
+    // A replica three times the tone asks for a gain beyond 2.0, and minus
+    // three times for one beyond -2.0, so both accumulators must saturate.
+    $display("tone: replicas of 3 and -3 times the tone drive two gains into their limits");
+    lane_write(3, LANE_STEP_A, 32'h1F1F_061F);
+    lane_write(5, LANE_STEP_A, 32'h1F1F_061F);
+    lane_write(5, LANE_GAIN_ACC, 32'hC000_0000);
+    top_write(TONE_ROT + 11'd6, 32'(3 * sext(setup.c[3], 18)) & 32'h3FFFF);
+    top_write(TONE_ROT + 11'd7, 32'(3 * sext(setup.d[3], 18)) & 32'h3FFFF);
+    top_write(TONE_ROT + 11'd10, 32'(-3 * sext(setup.c[5], 18)) & 32'h3FFFF);
+    top_write(TONE_ROT + 11'd11, 32'(-3 * sext(setup.d[5], 18)) & 32'h3FFFF);
+    run_cycles(4000);
+    read_lane(3, LANE_GAIN_ACC, value);
+    if (value[31:16] != 16'h7FFF) fail($sformatf("lane 3 gain accumulator %08h, expected at the top of its range", value));
+    read_lane(5, LANE_GAIN_ACC, value);
+    if (value[31:16] != 16'h8000) fail($sformatf("lane 5 gain accumulator %08h, expected at the bottom of its range", value));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1945,7 +2228,12 @@ module bgcal_tb;
       forever #(sclk_period / 2.0) sclk = ~sclk;
       begin
         #(cclk_start);
-        forever #(cclk_period / 2.0) cclk = ~cclk;
+        forever begin
+          cclk_half = cclk_period / 2.0 + cclk_stretch;
+          cclk_stretch = 0.0;
+          #(cclk_half);
+          cclk = ~cclk;
+        end
       end
       begin
         repeat (watchdog_cycles) @(posedge sclk);

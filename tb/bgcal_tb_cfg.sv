@@ -27,6 +27,7 @@ module bgcal_tb_cfg (
   logic [31:0] response_words[$];
   int response_cycles[$];
   int last_accept_cycle = 0;
+  int last_receive_cycle = 0;
 
   // in-stream framing as the monitor sees it
   typedef enum int {FRAME_HEADER, FRAME_DATA, FRAME_WAIT_RESPONSE} frame_t;
@@ -143,7 +144,7 @@ module bgcal_tb_cfg (
       if (waited > limit) return;
     end
     word = response_words.pop_front();
-    void'(response_cycles.pop_front());
+    last_receive_cycle = response_cycles.pop_front();
     got = 1'b1;
   endtask
 

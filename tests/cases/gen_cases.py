@@ -21,6 +21,7 @@ KIND_READ = 3
 KIND_SYNC = 4
 DRAIN = 24
 TONE_FREQUENCY = 977e6
+REPLICA_FREQUENCY = 327.5e6
 LOCK_SLOTS = 48
 
 
@@ -66,7 +67,7 @@ class Case:
     def read(self, target, address):
         self.reads.append((target, address))
 
-    def run(self, valid, data):
+    def run(self, valid, data, pick_reads=None):
         """Apply the writes to a fresh model, run the stream with a drain and return the file lines."""
         valid = np.concatenate((np.asarray(valid, dtype=np.int64), np.zeros(DRAIN, dtype=np.int64)))
         data = np.concatenate((np.asarray(data, dtype=np.int64), np.zeros((DRAIN, 8), dtype=np.int64)))
@@ -82,6 +83,8 @@ class Case:
         for cycle in range(len(valid)):
             lines.append(cycle_record(cycle, valid[cycle], data[cycle], result.dfe_valid[cycle],
                                       result.dfe_data[cycle]))
+        if pick_reads is not None:
+            self.reads += pick_reads(model)
         lines += [read_record(target, address, model.read(target, address)) for target, address in self.reads]
         return lines, result
 
@@ -213,7 +216,53 @@ def case_adapt(rng):
     return case.run(valid, tone_and_noise(rng, cycles, scatter=False))
 
 
-CASES = {"plain": case_plain, "gaps": case_gaps, "saturate": case_saturate, "skew": case_skew, "adapt": case_adapt}
+def busiest_entries(model, lane, count):
+    """Table words of the lane's entries whose h2 and h3 accumulators moved furthest."""
+    moved = []
+    for entry in range(256):
+        h2 = lane_model.signed(model.read(lane, (entry << 2) | 2), 32)
+        h3 = lane_model.signed(model.read(lane, (entry << 2) | 3), 32)
+        if h2 or h3:
+            moved.append((abs(h2) + abs(h3), entry))
+    moved.sort(reverse=True)
+    return [(lane, (entry << 2) | k) for _, entry in sorted(moved[:count], key=lambda item: item[1]) for k in range(4)]
+
+
+def case_replica(rng):
+    case = Case("replica", "clean tone, so that one LSB of replica decides many signs; small steps, frozen c2 to c4, "
+                "h2 and h3 adapting")
+    frequency, _ = adc.coherent_frequency(REPLICA_FREQUENCY, 8192)
+    converter = adc.Adc(seed=int(rng.integers(1 << 30)), noise=0.3)
+    for offset, value in tone_model.configuration(frequency, 4, 0.9, bandwidth=-4):
+        case.write(bgcal.TARGET_TOP, bgcal.TONE_FIRST + offset, value)
+    case.write(bgcal.TARGET_TOP, bgcal.TONE_FIRST + tone_model.LOCK_TIME,
+               (tone_model.LOCK_TIME_RESET & 0xFFFF_0000) | LOCK_SLOTS)
+    case.write(bgcal.TARGET_TOP, bgcal.UPD_PERIOD, 4)
+    case.write(bgcal.TARGET_ALL, lane_model.STEP_A, 0x1F1F_1414)
+    case.write(bgcal.TARGET_ALL, lane_model.STEP_B, 0x1014_141F)
+    case.write(bgcal.TARGET_ALL, lane_model.STEP_C, 0x0000_000E)
+    for lane in range(8):
+        case.write(lane, lane_model.C2_ACC, int(rng.integers(1, 1 << 16)))
+        case.write(lane, lane_model.C3_ACC, int(rng.integers(1, 1 << 16)))
+        case.write(lane, lane_model.C4_ACC, int(rng.integers(1, 1 << 16)))
+    case.sync(bgcal.TARGET_TOP, bgcal.CTRL, bgcal.CTRL_WINDOW | bgcal.CTRL_ADAPT | bgcal.CTRL_RUN)
+    for lane in range(8):
+        for address in (lane_model.OFFSET_ACC, lane_model.GAIN_ACC, lane_model.C2_ACC, lane_model.C3_ACC,
+                        lane_model.C4_ACC, lane_model.GRANTS_TAKEN, lane_model.GRANTS_DROPPED,
+                        lane_model.UPDATES_DONE):
+            case.read(lane, address)
+    for address in (bgcal.SLOTS_GRANTED, bgcal.SIGNS_SENT, bgcal.STATUS, bgcal.TONE_FIRST + tone_model.FREQ,
+                    bgcal.TONE_FIRST + tone_model.AMP):
+        case.read(bgcal.TARGET_TOP, address)
+    cycles = 6000
+    valid = np.ones(cycles, dtype=np.int64)
+    valid[:8] = 0
+    return case.run(valid, converter.sample(cycles, [(0.9, frequency, 1.1)]),
+                    pick_reads=lambda model: [read for lane in range(8) for read in busiest_entries(model, lane, 8)])
+
+
+CASES = {"plain": case_plain, "gaps": case_gaps, "saturate": case_saturate, "skew": case_skew, "adapt": case_adapt,
+         "replica": case_replica}
 
 
 def main():

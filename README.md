@@ -61,8 +61,7 @@ Open: the top's routing, which overflows in the spine (east-west wiring has
 only the spine, since the lanes block M1 to M6 and M7 runs north-south), and
 with it the top's clock tree balance, GDS, sign-off, flat timing with
 parasitics, skew through the hierarchy and the combined IR drop. Also open are
-the top's mutant score (25 of 30 at the last full run), the declaration of RTL
-freeze, and the ECO for the kit update. The lane came out at about 13,000
+the declaration of RTL freeze and the ECO for the kit update. The lane came out at about 13,000
 cells against the planned 25,000 (see `runs/trial-synthesis.rst`), so the
 block is about 124,000 cells, not 215,000.
 
@@ -75,8 +74,8 @@ bash .ci/run
 ```
 
 It installs pytest and NumPy, then runs `make ci`: the model's tests, the tone
-and estimator unit check, the sign-off command's lock, design and bench checks
-on both levels, the lane through global placement with its equivalence check,
+and estimator unit check, the sign-off command's lock, design, bench and mutant
+checks on both levels, the lane through global placement with its equivalence check,
 early sign-off of both levels and the floorplan check. `make lane-place
 top-place` builds both levels through placement, and `make -f tools/bench.mk
 bench-sim` runs the testbench in the simulator. `build/` is where everything is

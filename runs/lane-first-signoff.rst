@@ -75,3 +75,9 @@ fifth run ended::
 
 Antenna is not applicable on this kit. Through the top's bench, sign-off
 found 96.7% of the mutants killed and 99.3% of the branches covered.
+
+A sixth run, made with ``--record`` on commit ``055d53a`` after the bench was
+strengthened against surviving mutants, ended the same way, with the same
+layout figures::
+
+   SIGNOFF PASS bgcal_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

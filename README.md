@@ -19,7 +19,7 @@ path, estimator, configuration). The routed lane is in
 `doc/images/bgcal_lane_routed.png`.
 
 **Status: not signed off.** The lane partition passes the whole sign-off
-(SIGNOFF PASS, run `runs/lane-first-signoff.rst`). The top level is placed, but
+(SIGNOFF PASS on commit `055d53a`, run `runs/lane-first-signoff.rst`). The top level is placed, but
 its first global route overflows in the spine, so the top has no routed
 layout, GDS or sign-off run yet, and the kit-update ECO has not started.
 
@@ -31,7 +31,7 @@ sign-off figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sample clock, lane | 1.0 GHz at SS | +48.0 ps setup at SS, +14.7 ps hold at FF | lane sign-off, `runs/lane-first-signoff.rst`, commit `a0a6862` |
+| sample clock, lane | 1.0 GHz at SS | +48.0 ps setup at SS, +14.7 ps hold at FF | lane sign-off, `runs/lane-first-signoff.rst`, commit `055d53a` |
 | sample clock, top | 1.0 GHz at SS | -9.3 ps at placement, on one scan input timed in `func`; +10.5 ps register to register | `runs/first-placement.rst`, commit `61a91c0` |
 | configuration clock | 400 MHz | +860 ps at placement | top placement, commit `a0a6862` |
 | throughput | 8 GS/s | 8.0 GS/s | sign-off bench, commit `eee2a48` |

@@ -6,9 +6,9 @@ include tools/tools.mk
 
 LANE := build/lane
 LANE_LIST ?= rtl/bgcal_lane.f
-# Lane views that the top reads: those of the placed lane by default, or
-# $(LANE)/routed_views for those of the routed lane
-LANE_VIEWS ?= $(LANE)/views
+# Lane views that the top reads: those of the routed lane by default, or
+# $(LANE)/views for those of the placed lane, which let the top start early
+LANE_VIEWS ?= $(LANE)/routed_views
 # Options of the place-and-route tool that OpenROAD's commands lack
 LAYOUT_TOOL_OPTIONS ?= tools/layout_options.tcl
 TOP := build/top
@@ -17,7 +17,7 @@ TOP_LIST ?= rtl/bgcal.f
 .PHONY: all lane top lane-synth lane-floorplan lane-taps lane-pdn lane-scan-swap lane-global-place \
 	lane-scan-stitch lane-place lane-timing lane-views lane-cts lane-global-route lane-antenna lane-route \
 	lane-eco lane-fill lane-final lane-routed-views lane-signoff top-synth top-floorplan top-taps top-pdn \
-	top-cts top-global-route top-antenna top-route top-eco top-fill top-final top-bumps \
+	top-cts top-global-route top-antenna top-route top-eco top-fill top-final top-bumps top-signoff signoff \
 	top-scan-swap top-global-place top-scan-stitch top-place top-timing lane-early top-early early \
 	check-floorplan check-floorplan-case ci clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -109,7 +109,7 @@ $(eval $(call layout_stage,$(LANE),bgcal_lane,17_final,$(LANE)/16_fill.odb))
 $(LANE)/17_final.def $(LANE)/17_final.v $(LANE)/17_final.gds: $(LANE)/17_final.odb
 
 # Lane views of the routed lane, one corner a session
-$(LANE)/18_views.sum: $(LANE)/17_final.odb flow/18_views.tcl $(flow_common) $(level_inputs_bgcal_lane) FORCE
+$(LANE)/18_views.sum: $(LANE)/17_final.odb flow/18_views.tcl scripts/open_abstract_layers.py $(flow_common) $(level_inputs_bgcal_lane) FORCE
 	$(content_sum)
 
 $(LANE)/routed_views/bgcal_lane_ss.lib: $(LANE)/18_views.sum
@@ -220,6 +220,20 @@ early: lane-early top-early
 lane-signoff: $(LANE)/17_final.def $(LANE)/17_final.gds $(LANE)/1_synth.v
 	signoff run signoff/bgcal_lane.toml --out build/signoff/bgcal_lane
 
+# Whole sign-off of the routed top with the routed lane's views
+top-signoff: $(TOP)/17_final.def $(TOP)/17_final.gds $(TOP)/1_synth.v $(LANE)/routed_views/bgcal_lane_ss.lib \
+		$(LANE)/17_final.gds
+	signoff run signoff/bgcal.toml --out build/signoff/bgcal
+
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks on the routed layouts; it runs outside CI
+signoff:
+	$(MAKE) lane lane-routed-views
+	$(MAKE) lane-signoff
+	$(MAKE) top-final
+	$(MAKE) top-signoff
+	$(MAKE) checks CHECK_STAGE=routed
+
 # Floorplan and scan targets of the placed layouts
 check-floorplan: $(LANE)/8_detail_place.def $(TOP)/8_detail_place.def
 	$(PYTHON) scripts/check_floorplan.py bgcal_lane $(LANE)/8_detail_place.def
@@ -232,15 +246,16 @@ check-floorplan-case: $(LANE)/8_detail_place.def
 
 # Continuous integration: model and unit checks, the function checks of the
 # sign-off command on both levels with mutants, the lane through global placement with its
-# equivalence check, early sign-off of both levels and the floorplan check
+# equivalence check, early sign-off of both levels and the floorplan check; the
+# top reads the placed lane's views there
 ci:
 	$(PYTHON) -m pytest -q tests/model
 	$(PYTHON) tests/dsp/check_units.py
 	signoff run signoff/bgcal_lane.toml --only lock,design,bench,mutants --out build/signoff/bgcal_lane.function
 	signoff run signoff/bgcal.toml --only lock,design,bench,mutants --out build/signoff/bgcal.function
 	$(MAKE) lane-global-place lane-equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) early LANE_VIEWS=$(LANE)/views
+	$(MAKE) check-floorplan check-floorplan-case LANE_VIEWS=$(LANE)/views
 
 clean-lane:
 	rm -rf $(LANE)

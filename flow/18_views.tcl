@@ -12,5 +12,13 @@ file mkdir $build/routed_views
 time_extracted_wires
 foreach sdc $flow_sdc { read_sdc $sdc }
 set name [string tolower $corner]
-if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $build/routed_views/$design.lef }
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/routed_views/$design.lef
+
+    # open the layers that carry only supply straps
+    if {[llength $abstract_open_layers]} {
+        puts [exec python3 scripts/open_abstract_layers.py --def $build/17_final.def \
+            --lef $build/routed_views/$design.lef {*}$abstract_open_layers]
+    }
+}
 write_timing_model -library_name ${design}_$name $build/routed_views/${design}_$name.lib

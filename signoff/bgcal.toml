@@ -18,9 +18,9 @@ sdc = ["constraints/bgcal/shift.sdc", "constraints/bgcal/shift_case.sdc"]
 
 [[macro]]
 name = "bgcal_lane"
-lef = "build/lane/views/bgcal_lane.lef"
+lef = "build/lane/routed_views/bgcal_lane.lef"
 gds = "build/lane/17_final.gds"
-lib = { slow = "build/lane/views/bgcal_lane_ss.lib", typical = "build/lane/views/bgcal_lane_tt.lib", fast = "build/lane/views/bgcal_lane_ff.lib" }
+lib = { slow = "build/lane/routed_views/bgcal_lane_ss.lib", typical = "build/lane/routed_views/bgcal_lane_tt.lib", fast = "build/lane/routed_views/bgcal_lane_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -57,5 +57,5 @@ reason = "request, acknowledge and ready levels of the four-phase handshake"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.5]

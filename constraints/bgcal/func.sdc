@@ -35,15 +35,18 @@ set_output_delay {*}$config_side -max 1000 [get_ports {cfg_in_ready cfg_out_vali
 set_output_delay {*}$config_side -min 0 [get_ports {cfg_in_ready cfg_out_valid cfg_out_data*}]
 
 # Scan, south edge
-# The chain on cclk is timed against cclk, the others against sclk.
+# The scan ports carry no functional data, since scan_en is low in this mode
+# and each scan_in meets only a flop's SI pin. They take a quarter of the
+# period outside, as in the shift mode, and the chain on cclk is timed
+# against cclk, the others against sclk.
 set config_chain [get_ports {scan_in[2] scan_out[2]}]
-set_input_delay {*}$sample_side -max 500 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$sample_side -max 250 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$sample_side -min 0 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$sample_side -max 500 [delete_from_list [get_ports scan_in*] $config_chain]
+set_input_delay {*}$sample_side -max 250 [delete_from_list [get_ports scan_in*] $config_chain]
 set_input_delay {*}$sample_side -min 0 [delete_from_list [get_ports scan_in*] $config_chain]
 set_output_delay {*}$sample_side -max 500 [delete_from_list [get_ports scan_out*] $config_chain]
 set_output_delay {*}$sample_side -min 0 [delete_from_list [get_ports scan_out*] $config_chain]
-set_input_delay {*}$config_side -max 500 [get_ports {scan_in[2]}]
+set_input_delay {*}$config_side -max 250 [get_ports {scan_in[2]}]
 set_input_delay {*}$config_side -min 0 [get_ports {scan_in[2]}]
 set_output_delay {*}$config_side -max 500 [get_ports {scan_out[2]}]
 set_output_delay {*}$config_side -min 0 [get_ports {scan_out[2]}]

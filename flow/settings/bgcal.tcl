@@ -9,6 +9,7 @@ foreach view_corner {SS TT FF} {
     set corner_block_libs($view_corner) [list $lane_views/bgcal_lane_[string tolower $view_corner].lib]
 }
 set block_libs $corner_block_libs($corner)
+set abstract_open_layers {}
 set block_lefs [list $lane_views/bgcal_lane.lef]
 set block_gds [list $lane_build/17_final.gds]
 

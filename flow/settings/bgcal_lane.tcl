@@ -32,8 +32,11 @@ set pin_spacing 0.192
 set input_span {0.04 0.48}
 set clock_span {0.49 0.51}
 set output_span {0.52 0.96}
-set signal_layers M2-M6
-set clock_layers M4-M6
+# Signals stop at M5, so that M6 holds only the supply straps and the top
+# can route east and west over the lane between them
+set signal_layers M2-M5
+set clock_layers M4-M5
+set abstract_open_layers {M6}
 
 # Taps
 set tap_distance 25
@@ -76,7 +79,7 @@ set hold_buffer_pattern {^hold}
 
 # Routing
 # Capacity held back for vias and pin access, by layer
-set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
+set route_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15}
 set route_setup_margin 10
 set route_hold_margin 10
 set antenna_margin 10

@@ -249,7 +249,7 @@ check-floorplan-case: $(LANE)/8_detail_place.def
 # equivalence check, early sign-off of both levels and the floorplan check; the
 # top reads the placed lane's views there
 ci:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/scripts
 	$(PYTHON) tests/dsp/check_units.py
 	signoff run signoff/bgcal_lane.toml --only lock,design,bench,mutants --out build/signoff/bgcal_lane.function
 	signoff run signoff/bgcal.toml --only lock,design,bench,mutants --out build/signoff/bgcal.function

@@ -212,7 +212,7 @@ lane-early: $(LANE)/8_detail_place.def
 	signoff run signoff/bgcal_lane.toml --early $< --out build/signoff/bgcal_lane.early
 
 top-early: $(TOP)/8_detail_place.def
-	signoff run signoff/bgcal.toml --early $< --out build/signoff/bgcal.early
+	signoff run signoff/bgcal.toml --early $< -D lane_views=$(LANE_VIEWS) --out build/signoff/bgcal.early
 
 early: lane-early top-early
 

@@ -141,9 +141,17 @@ Power grid
 
 M1 and M2 carry the rails. M5 straps (0.12 um, 5.4 um pitch) run north and
 south and M6 straps (0.288 um, 5.4 um pitch) east and west, and the M6 straps
-are the lane's supply pins, which the top reaches from M7. The memories'
-supply pins run on M4 and join the M5 straps over them. Signals use M2 to M6,
-the clock M4 to M6.
+are the lane's supply pins, which the top reaches from M7. The M6 straps
+alternate between the rails every 2.7 um, with VDD centred 2.16 um above the
+lane's south edge. Mirrored about the x axis in the top's south row, the lane
+then keeps every M6 strap exactly on a top strap of the same rail, as it does
+upright in the north row (see the top's power grid). The memories'
+supply pins run on M4 and join the M5 straps over them. Signals use M2 to M5
+and the clock M4 to M5, so that M6 holds nothing but the straps. The routed
+lane's abstract then blocks M1 to M5 whole and M6 only at the straps, and the
+top routes its east-west wiring on M6 over the lanes. The views stage opens
+M6 in the abstract only after it has found no signal wire or via on M6 in the
+routed lane.
 
 Clock tree
 ~~~~~~~~~~
@@ -192,10 +200,10 @@ nets are routed again.
 Routing
 ~~~~~~~
 
-Global routing holds back 30% of M2, 25% of M3, 20% of M4 and 15% of M5 and
-M6 for the detailed router's vias and pin access. The routed lane has no
-overflow, no rule marker and no antenna violation, and its wires run on M2 to
-M6 only. Every gap in the rows is filled with ``FILLER`` and ``FILLERxp5``
+Global routing holds back 30% of M2, 25% of M3, 20% of M4 and 15% of M5 for
+the detailed router's vias and pin access. The routed lane has no overflow,
+no rule marker and no antenna violation, and its wires run on M2 to M5 only.
+Every gap in the rows is filled with ``FILLER`` and ``FILLERxp5``
 cells of the threshold of the cells beside it, and the taps stay.
 
 Views
@@ -284,11 +292,18 @@ sit on M4 (west, east) and M5 (south).
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails and M5 and M6 straps serve the strips, spine and channels.
-M7 straps (0.544 um, 10.8 um pitch) run over the whole die and join the
-lanes' M6 pins, and an M8 and M9 mesh (1.6 um, 21.6 um pitch) carries the
-supply from the bumps. The cuts between M6 and M7, and between M8 and M9, are
-spread to meet the via spacing rules. Signals use M2 to M7.
+M1 and M2 rails and M5 straps serve the strips, spine and channels. M6
+straps in the lane's pattern (0.288 um, the rails alternating every 2.7 um,
+VDD centred 2.16 um above the die's south edge) run the whole width. The north
+row stands at 118.80 um, a whole number of 5.4 um pitches, and the south row's
+mirrored straps fall on the pattern too, because twice the VDD offset plus the
+spine's height (2 x 2.16 + 11.88 = 16.2 um) is a whole number of pitches. Over the lanes the
+top's M6 straps therefore lie exactly on the lanes' supply pins of the same
+rail, and the tracks between them stay free for signals. M7 straps (0.544 um,
+10.8 um pitch) run over the whole die and join the M6 straps, and an M8 and
+M9 mesh (1.6 um wide, 1.0 um apart, 21.6 um pitch) carries the supply from the
+bumps. The cuts between M6 and M7, and between M8 and M9, are spread to meet
+the via spacing rules. Signals use M2 to M7.
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -309,8 +324,8 @@ Bumps
 
 The grid is fed only at the bumps, which stand over the M9 straps. The
 straps come in VDD and VSS pairs 21.6 um apart, and the rails take alternate
-pairs from west to east, so that a VDD column and a VSS column lie 19.2 or
-24.0 um apart. In each column the bumps stand 43.2 um apart, from 17.28 um
+pairs from west to east, so that a VDD column and a VSS column lie 19.0 or
+24.2 um apart. In each column the bumps stand 43.2 um apart, from 17.28 um
 above the die's south edge for VDD and half a pitch higher for VSS, so each
 rail's bumps lie 43.2 um apart both ways and the nearest bumps of the two
 rails about 30 um apart. A pad is 16 um across and feeds its strap at its
@@ -325,11 +340,11 @@ leaves the westmost strap pair without a bump.
      - rows (y of the pad centre)
      - bumps
    * - VDD
-     - 50.14 um, then every 43.2 um to 395.74 um
+     - 50.34 um, then every 43.2 um to 395.94 um
      - 17.28 um, then every 43.2 um to 190.08 um
      - 45
    * - VSS
-     - 30.94 um, then every 43.2 um to 376.54 um
+     - 26.14 um, then every 43.2 um to 371.74 um
      - 38.88 um, then every 43.2 um to 211.68 um
      - 45
 

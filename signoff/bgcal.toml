@@ -3,6 +3,11 @@
 include = ["signoff/bgcal.limits.toml", "signoff/bgcal_bumps.toml"]
 design = "designs/bgcal.json"
 
+# The lane's views: those of the routed lane, or of the placed lane for an
+# early check before the lane is routed (-D lane_views=build/lane/views)
+[vars]
+lane_views = "build/lane/routed_views"
+
 [files]
 synth = "build/top/1_synth.v"
 def = "build/top/17_final.def"
@@ -18,9 +23,9 @@ sdc = ["constraints/bgcal/shift.sdc", "constraints/bgcal/shift_case.sdc"]
 
 [[macro]]
 name = "bgcal_lane"
-lef = "build/lane/routed_views/bgcal_lane.lef"
+lef = "$lane_views/bgcal_lane.lef"
 gds = "build/lane/17_final.gds"
-lib = { slow = "build/lane/routed_views/bgcal_lane_ss.lib", typical = "build/lane/routed_views/bgcal_lane_tt.lib", fast = "build/lane/routed_views/bgcal_lane_ff.lib" }
+lib = { slow = "$lane_views/bgcal_lane_ss.lib", typical = "$lane_views/bgcal_lane_tt.lib", fast = "$lane_views/bgcal_lane_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

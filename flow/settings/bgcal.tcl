@@ -56,12 +56,15 @@ set tap_distance 25
 # Power grid
 # Rails and M5 and M6 straps in the strips and channels, M7 over the whole
 # die down to the lanes' M6 pins, and an M8 and M9 mesh that the bumps feed.
+# The M6 straps run over the lanes too, exactly on the lanes' own M6 straps
+# of the same rail in both rows, since the lanes' pattern matches this one
+# under mirroring. The 1.6 um straps on M8 and M9 need 1.0 um between them.
 set rail_width 0.018
 set strap_layers {M5 M6 M7 M8 M9}
 set strap_widths {0.12 0.288 0.544 1.6 1.6}
-set strap_spacings {0.072 0.096 0.256 0.8 0.8}
+set strap_spacings {0.072 2.412 0.256 1.0 1.0}
 set strap_pitches {5.4 5.4 10.8 21.6 21.6}
-set strap_offsets {0.300 0.513 2.0 4.0 4.0}
+set strap_offsets {0.300 1.620 2.0 4.0 4.0}
 
 # Bumps
 # One rail's bumps on every other M9 strap pair, the other rail's on the

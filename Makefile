@@ -38,7 +38,7 @@ define content_sum
 endef
 
 # Inputs that every layout stage reads
-flow_common := flow/open.tcl flow/report.tcl flow/stream_gds.py flow/settings/kit.tcl constraints/derate.sdc \
+flow_common := flow/open.tcl flow/report.tcl flow/settings/kit.tcl constraints/derate.sdc \
 	tools/tools.mk $(LAYOUT_TOOL_OPTIONS) /opt/signoff/sdc.tcl
 level_inputs_bgcal_lane := flow/settings/bgcal_lane.tcl flow/floorplan/bgcal_lane.tcl flow/pdn/bgcal_lane.tcl \
 	$(wildcard constraints/bgcal_lane/*.sdc)
@@ -105,7 +105,7 @@ $(eval $(call layout_stage,$(LANE),bgcal_lane,13_antenna,$(LANE)/12_global_route
 $(eval $(call layout_stage,$(LANE),bgcal_lane,14_detail_route,$(LANE)/13_antenna.odb))
 $(eval $(call layout_stage,$(LANE),bgcal_lane,15_eco,$(LANE)/14_detail_route.odb))
 $(eval $(call layout_stage,$(LANE),bgcal_lane,16_fill,$(LANE)/15_eco.odb))
-$(eval $(call layout_stage,$(LANE),bgcal_lane,17_final,$(LANE)/16_fill.odb))
+$(eval $(call layout_stage,$(LANE),bgcal_lane,17_final,$(LANE)/16_fill.odb flow/stream_gds.py))
 $(LANE)/17_final.def $(LANE)/17_final.v $(LANE)/17_final.gds: $(LANE)/17_final.odb
 
 # Lane views of the routed lane, one corner a session
@@ -157,7 +157,7 @@ $(eval $(call layout_stage,$(TOP),bgcal,13_antenna,$(TOP)/12_global_route.odb))
 $(eval $(call layout_stage,$(TOP),bgcal,14_detail_route,$(TOP)/13_antenna.odb))
 $(eval $(call layout_stage,$(TOP),bgcal,15_eco,$(TOP)/14_detail_route.odb))
 $(eval $(call layout_stage,$(TOP),bgcal,16_fill,$(TOP)/15_eco.odb))
-$(eval $(call layout_stage,$(TOP),bgcal,17_final,$(TOP)/16_fill.odb $(LANE)/17_final.gds))
+$(eval $(call layout_stage,$(TOP),bgcal,17_final,$(TOP)/16_fill.odb $(LANE)/17_final.gds flow/stream_gds.py))
 $(TOP)/17_final.def $(TOP)/17_final.v $(TOP)/17_final.gds: $(TOP)/17_final.odb
 
 # Bump feed points of the top's grid for sign-off, from the straps of the

@@ -16,7 +16,7 @@ def settings():
     tcl.eval("set ::env(LANE_BUILD_DIR) build/lane")
     for path in ["flow/settings/kit.tcl", "flow/settings/bgcal.tcl"]:
         tcl.eval(f"source {{{os.path.join(ROOT, path)}}}")
-    names = ["bump_layer", "bump_row_pitch", "bump_first_row", "bump_pad", "bump_points"]
+    names = ["bump_layer", "bump_column_step", "bump_row_pitch", "bump_first_row", "bump_pad", "bump_points"]
     return {name: tcl.eval(f"set ::{name}") for name in names}
 
 
@@ -59,13 +59,15 @@ def main():
             print(f"bumps: error: no {layer} strap of {net} in {arguments.def_file}", flush=True)
             return 1
 
-    # Take the straps that run the die's height and give the rails alternate
-    # strap pairs, west to east, with the rows of one rail half a row pitch
-    # from those of the other
+    # Take the straps that run the die's height, put a column on every
+    # step-th strap pair from west to east, and give the rails alternate
+    # columns, with the rows of one rail half a row pitch from those of the
+    # other
+    step = int(plan["bump_column_step"])
     upright = {net: sorted((x1, min(y1, y2), max(y1, y2)) for x1, y1, x2, y2, width in found[net] if x1 == x2)
                for net in ("VDD", "VSS")}
     columns = []
-    for index, (x, low, high) in enumerate(upright["VDD"]):
+    for index, (x, low, high) in enumerate(upright["VDD"][::step]):
         if index % 2:
             x, low, high = min(upright["VSS"], key=lambda strap: abs(strap[0] - x))
             columns.append((x, "VSS", low, high))

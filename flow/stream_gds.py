@@ -48,6 +48,43 @@ for path in gds.split():
     layout.read(path, merge)
     print(f"stream: merged {path}", flush=True)
 
+# Place each hardened block as the DEF places it. The DEF reader turns a
+# block that is mirrored about the x axis about its own origin, which leaves
+# it outside its place, so each block instance is moved until its layout's
+# lower left corner stands at the DEF's location.
+blocks = {}
+for path in lefs.split():
+    with open(path) as lef:
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", lef.read(), re.M | re.S):
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M) and name in [c.name for c in layout.each_cell()]:
+                blocks[name] = layout.cell(name)
+placements = []
+with open(def_file) as handle:
+    units = None
+    for line in handle:
+        match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+        if match:
+            units = int(match.group(1))
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+        if match and match.group(2) in blocks and not blocks[match.group(2)].is_empty():
+            if units is None:
+                fail(f"no UNITS line ahead of the components in {def_file}")
+            placements.append((match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units))
+instances = [inst for inst in top_cell.each_inst() if inst.cell.name in blocks and not inst.cell.is_empty()]
+if len(instances) != len(placements):
+    fail(f"{len(instances)} block instances in the layout, {len(placements)} in the DEF's components")
+for name, master, x, y in placements:
+    corner = pya.DPoint(x, y)
+    placed = [inst for inst in instances if inst.cell.name == master and inst.dbbox().p1 == corner]
+    if placed:
+        continue
+    shifted = [inst for inst in instances if inst.cell.name == master and inst.dcplx_trans.disp == pya.DVector(x, y)]
+    if len(shifted) != 1:
+        fail(f"no layout instance of {master} for {name} at {x:.3f} {y:.3f}")
+    inst = shifted[0]
+    inst.transform(pya.DTrans(corner - inst.dbbox().p1))
+    print(f"stream: moved {name} ({master}) to its place at {x:.3f} {y:.3f}", flush=True)
+
 # Copy the design's tree alone into the stream, and refuse a cell with no
 # layout unless it is one of the memories, which ship none
 stream = pya.Layout()

@@ -6,7 +6,8 @@ source flow/settings/kit.tcl
 set level $::env(LEVEL)
 set block_lefs {}
 if {$level eq "bgcal"} {
-    set block_lefs [list build/lane/views/bgcal_lane.lef]
+    set lane_views [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/lane/routed_views"}]
+    set block_lefs [list $lane_views/bgcal_lane.lef]
 }
 
 # Read the abstracts and the placed design

@@ -48,15 +48,19 @@ modes = ["func"]
 reason = "each reset passes a two-flop synchronizer in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["srst_n", "crst_n"]
-modes = ["shift"]
-reason = "in scan mode the tester drives the resets straight past the synchronizers"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cross.req_q", "u_cross.ack_q", "u_cross.ready_q"]
 reason = "request, acknowledge and ready levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_parser.opcode_q", "u_parser.target_q", "u_parser.addr_q", "u_parser.wdata_q"]
+reason = "request word, held by the packet parser from the request until the acknowledge; the sample side loads it through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbus.rdata_q"]
+reason = "read data, held by the register bus from its completion until the next request; the configuration side loads it through a clock gate that the synchronized acknowledge opens"
 
 # Scan ports in the functional mode, where scan_en holds them idle
 [[timing.port]]

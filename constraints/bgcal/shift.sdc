@@ -23,12 +23,15 @@ set config_side [at_mean_arrival cclk]
 # Tester budgets
 # Every port is given a quarter of the shift period on the outside, against the
 # clock of the logic behind it. The tester holds both resets steady while it
-# shifts, so they are timed as its other inputs, srst_n against sclk and
-# crst_n against cclk.
-set config_ports [get_ports {cclk crst_n cfg_* scan_in[2] scan_out[2]}]
+# shifts, so they are timed as its other inputs, both against sclk. In scan
+# mode each reset also reaches the other domain, through its synchronizer's
+# first stage and the request crossing's reset, and the cclk registers are
+# clocked about 250 ps ahead of the sclk ones, so crst_n timed against cclk
+# would miss hold at every sclk register it reaches.
+set config_ports [get_ports {cclk cfg_* scan_in[2] scan_out[2]}]
 set sample_inputs [delete_from_list [all_inputs -no_clocks] $config_ports]
 set sample_outputs [delete_from_list [all_outputs] $config_ports]
-set config_inputs [get_ports {crst_n cfg_in_valid cfg_in_data* cfg_out_ready scan_in[2]}]
+set config_inputs [get_ports {cfg_in_valid cfg_in_data* cfg_out_ready scan_in[2]}]
 set config_outputs [get_ports {cfg_in_ready cfg_out_valid cfg_out_data* scan_out[2]}]
 set_input_delay {*}$sample_side -max 2500 $sample_inputs
 set_input_delay {*}$sample_side -min 0 $sample_inputs

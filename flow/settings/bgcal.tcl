@@ -56,21 +56,25 @@ set tap_distance 25
 # Power grid
 # Rails and M5 and M6 straps in the strips and channels, M7 over the whole
 # die down to the lanes' M6 pins, and an M8 and M9 mesh that the bumps feed.
+# The M7 pairs stand 5.4 um apart, so that a lane's current reaches M7 within
+# 2.7 um along its M6 straps.
 # The M6 straps run over the lanes too, exactly on the lanes' own M6 straps
 # of the same rail in both rows, since the lanes' pattern matches this one
-# under mirroring. The 1.6 um straps on M8 and M9 need 1.0 um between them.
+# under mirroring. Straps of 1.0 um and wider on M8 and M9 need 1.0 um
+# between them, and 2.0 um is the widest that the rules allow.
 set rail_width 0.018
 set strap_layers {M5 M6 M7 M8 M9}
-set strap_widths {0.12 0.288 0.544 1.6 1.6}
+set strap_widths {0.12 0.288 0.544 2.0 2.0}
 set strap_spacings {0.072 2.412 0.256 1.0 1.0}
-set strap_pitches {5.4 5.4 10.8 21.6 21.6}
+set strap_pitches {5.4 5.4 5.4 10.8 10.8}
 set strap_offsets {0.300 1.620 2.0 4.0 4.0}
 
 # Bumps
-# One rail's bumps on every other M9 strap pair, the other rail's on the
-# pairs between, each rail's rows 43.2 um apart and half a row from the
-# other's. Each 16 um pad feeds its M9 strap at three points.
+# A bump column on every other M9 strap pair, 21.6 um apart, the rails
+# taking alternate columns, each rail's rows 43.2 um apart and half a row
+# from the other's. Each 16 um pad feeds its M9 strap at three points.
 set bump_layer M9
+set bump_column_step 2
 set bump_row_pitch 43.2
 set bump_first_row 17.28
 set bump_pad 16.0
@@ -84,7 +88,9 @@ set scan_exit_edge bottom
 set sync_first_stages {*.meta_q*}
 
 # Placement
+# Every switching port gets a buffer of its own at its pin.
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
 set place_seed 1
 set setup_margin 0
 

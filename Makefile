@@ -245,14 +245,14 @@ check-floorplan-case: $(LANE)/8_detail_place.def
 	then echo "floorplan check passed a bad case"; exit 1; else echo "floorplan check failed the bad case, as it must"; fi
 
 # Continuous integration: model and unit checks, the function checks of the
-# sign-off command on both levels with mutants, the lane through global placement with its
+# sign-off command on both levels with mutants and coverage, the lane through global placement with its
 # equivalence check, early sign-off of both levels and the floorplan check; the
 # top reads the placed lane's views there
 ci:
 	$(PYTHON) -m pytest -q tests/model tests/scripts
 	$(PYTHON) tests/dsp/check_units.py
-	signoff run signoff/bgcal_lane.toml --only lock,design,bench,mutants --out build/signoff/bgcal_lane.function
-	signoff run signoff/bgcal.toml --only lock,design,bench,mutants --out build/signoff/bgcal.function
+	signoff run signoff/bgcal_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/bgcal_lane.function
+	signoff run signoff/bgcal.toml --only lock,design,bench,mutants,coverage --out build/signoff/bgcal.function
 	$(MAKE) lane-global-place lane-equiv
 	$(MAKE) early LANE_VIEWS=$(LANE)/views
 	$(MAKE) check-floorplan check-floorplan-case LANE_VIEWS=$(LANE)/views

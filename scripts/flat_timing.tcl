@@ -88,6 +88,7 @@ if {$extra_sdc ne ""} {
 set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
 set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
 puts "flat: note: worst $check slack of every path $worst ps"
+report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1 > $out/${stem}_worst.rpt
 
 # Report the worst paths across the lane boundary, each way
 set failures 0

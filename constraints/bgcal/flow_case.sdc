@@ -11,3 +11,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # pins at 1 ns.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival sclk] -max 0 [get_ports scan_en]
+
+# Time the resets' hold against sclk with no outside delay, as the shift mode
+# does, where the tester holds them steady and the scan-mode bypass takes them
+# to registers as well as to the synchronizers.
+set_input_delay {*}[at_mean_arrival sclk] -min 0 [get_ports {srst_n crst_n}]

@@ -66,6 +66,7 @@
     "inc": [],
     "data": [
       "tests/cases/adapt.hex",
+      "tests/cases/edges.hex",
       "tests/cases/gaps.hex",
       "tests/cases/plain.hex",
       "tests/cases/replica.hex",
@@ -76,10 +77,10 @@
     "plusargs": [
       "+test=workload",
       "+test=correct",
-      "+test=gaps",
+      "+test=gaps,edge_grant",
       "+test=saturate",
-      "+test=srst",
-      "+test=crst",
+      "+test=srst,srst_packet,srst_read",
+      "+test=crst,crst_ready,crst_stale",
       "+test=regmap",
       "+test=packet",
       "+test=table",

@@ -54,6 +54,7 @@
     "inc": [],
     "data": [
       "tests/cases/adapt.hex",
+      "tests/cases/edges.hex",
       "tests/cases/gaps.hex",
       "tests/cases/plain.hex",
       "tests/cases/replica.hex",
@@ -65,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=correct",
-      "+test=gaps",
+      "+test=gaps,edge_grant",
       "+test=saturate",
       "+test=srst",
       "+test=crst",

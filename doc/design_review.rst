@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below gives the failing case that was
+The plan was reviewed before design work, from the requirements and the plan
+alone. Each finding below gives the failing case that was
 shown, its severity, the fix now in :doc:`specification`, and the testbench run
 (``+test=NAME`` in ``tb/bgcal_tb.sv``) or flow run that covers it. The column
 "when" says whether that test or run exists at the trial netlist or comes with
-the first full layout pass.
+the first full layout pass. Findings R12 to R15 come from a second review of
+the plan, and each was checked on the RTL by the run named. R16 was found by
+reasoning about the request crossing, and the run named was added for it.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +122,70 @@ the first full layout pass.
        stages; the lane takes 11 cycles and the block 16 of 19.
      - placed timing at SS of the lane after trial synthesis
      - trial netlist
+   * - R12
+     - ``cfg_in_ready`` was taken to stay high through a ``crst_n`` reset and
+       for about two ``cclk`` cycles after it, so that request words would be
+       accepted and lost.
+     - low
+     - None needed. The parser's ready falls on the third ``cclk`` edge after
+       ``crst_n`` falls and rises only after the reset, with the sample-side
+       ready. A word taken on the first two edges belongs to the packet that
+       the reset discards. The interface description now gives these edges.
+     - run ``crst_ready``: ``crst_n`` pulses of 10 to 40 ns at five phases
+       against a stream that never pauses, ready checked edge by edge, no
+       stale response, the first header taken and answered
+     - exists
+   * - R13
+     - A table read of lane 3 waits behind an update when ``crst_n`` pulses,
+       and the completion of that read could answer the next read, of lane 5.
+       After a 5 ns pulse the sample side of the crossing left its reset while
+       the cut request was still high, took it again, and answered a lane 5
+       read with lane 3's word.
+     - medium
+     - The sample side of the crossing takes a request only once it has seen
+       the request low since its own reset, so a cut request is never carried
+       out again and its completion never answers the next request. The
+       interface minimum for either reset is two ``cclk`` cycles (5 ns).
+     - run ``crst_stale``: ``crst_n`` pulses of 5, 7.5 and 12.5 ns, 0 to 25
+       ``cclk`` cycles after a lane 3 table read or write with updates in
+       flight, then a lane 5 read, or a write read back
+     - exists
+   * - R14
+     - A write header is taken, ``srst_n`` holds the data word back past the
+       packet timeout, and the data word is then taken as a header.
+     - medium
+     - None needed. The parser keeps ``cfg_in_ready`` high while it waits for
+       a data word, so the word is taken at once and the write is answered
+       with status 3. The interface description now says so.
+     - run ``srst_packet``: a data word that reads as a write to all lanes,
+       offered 4 to 250 ``cclk`` cycles after the header while ``srst_n`` is
+       held for 300, the next header answered and every gain unchanged; a data
+       word that never comes
+     - exists
+   * - R15
+     - Lane 7 granted on the last vector of a valid run, or lane 0 on the
+       first, adapts on a slope formed with its own sample in place of the
+       missing neighbour.
+     - medium
+     - None needed. A slot is granted only with both neighbours valid, and a
+       slot that passes unused is not counted in ``SLOTS_GRANTED``. The
+       specification now says so, and the reference model agrees.
+     - run ``edge_grant``: a model case in which every slot of lane 0 opens a
+       run and every slot of lane 7 closes one; lanes 0 and 7 see no grant
+       and keep every coefficient, and ``SLOTS_GRANTED`` equals the grants
+       that the lanes saw
+     - exists
+   * - R16
+     - ``srst_n`` falls after the sample side has raised the acknowledge of a
+       read but before the configuration side has taken the read data, up to
+       about three ``cclk`` cycles later. A read data register cleared by the
+       reset gives status 0 with zero or metastable data.
+     - medium
+     - The sample side's read data register has no reset and loads only at a
+       completion, so the data under the crossing stays stable through the
+       reset. The read is answered with status 0 and its data, or with status
+       3 when the reset comes before the acknowledge.
+     - run ``srst_read``: ``srst_n`` swept from 12 ns before to 12 ns after
+       the answer of a lane register read and of a top register read, at two
+       phases of ``cclk``, then a read after the table clear
+     - exists

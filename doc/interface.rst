@@ -259,9 +259,7 @@ status 0.
      - the sample domain was not ready when the packet was complete, or its
        ready fell before the request was acknowledged
 
-``cfg_in_ready`` is low from the second ``cclk`` edge after ``crst_n`` falls
-until after the reset ends, because every register behind it has a synchronous
-reset. A header is accepted only
+A header is accepted only
 while the synchronized sample-side ready is high, which needs the sample domain
 out of reset and every lane's table clear done. A write's data word is accepted
 whenever the parser waits for it. ``cfg_in_ready`` is low from the acceptance of
@@ -405,7 +403,8 @@ Top registers are in the sample domain.
      - ``SLOTS_GRANTED``
      - RO
      - 0
-     - grants issued by the scheduler, 32 bits, wrapping
+     - grants issued by the scheduler, 32 bits, wrapping; a slot that passes
+       unused is not counted
    * - 0x051
      - ``SIGNS_SENT``
      - RO
@@ -561,15 +560,38 @@ reaches a unit of the sample domain (only the sample side of the request
 crossing takes it directly), so samples are accepted from the fourth ``sclk``
 edge after ``srst_n`` rises.
 
+The packet parser runs in the configuration domain, so a write whose header
+was taken before ``srst_n`` falls still takes its data word at once, and
+``cfg_in_ready`` stays high while the parser waits for that word. The write is
+answered with status 3 and is not carried out. If the data word does not come
+within the timeout, the write is answered with status 2, whether or not the
+sample domain is still in reset. In both cases the next word is taken as a
+header, once ``cfg_in_ready`` is high again.
+
 A reset of ``crst_n`` alone discards a partly received packet and any response
 not yet sent, and holds the sample side of the crossing in reset. The sample
-domain keeps running and keeps every coefficient. A request that the sample
-domain was carrying out is completed there, but its response is discarded. A
-header is accepted in the first ``cclk`` cycle in which ``cfg_in_ready`` is high
-after the reset ends.
+domain keeps running and keeps every coefficient. ``crst_n`` passes a two-flop
+synchronizer, so the parser is reset on the third ``cclk`` edge after
+``crst_n`` falls. A request word or response word can still move on the first
+two edges, and such a word belongs to the packet that the reset discards. From
+the third edge on, ``cfg_in_ready`` and ``cfg_out_valid`` are low, and no
+response word of a packet begun before the reset is sent. ``cfg_in_ready``
+stays low up to and including the second ``cclk`` edge after ``crst_n`` rises,
+and rises within eight ``cclk`` cycles of the rise when the sample domain is
+ready. A header is accepted in the first ``cclk`` cycle in which
+``cfg_in_ready`` is high after the reset ends, and the first word after the
+reset is always taken as a header. A request that the sample domain was
+carrying out is completed there, but its response is discarded. The sample
+domain takes the next request only once that access has ended, and answers it
+with its own status and data.
 
-Each reset must be held low for at least 10 ns (four ``cclk`` cycles), so that
-both sides of the request crossing see it.
+Each reset must be held low for at least two ``cclk`` cycles (5 ns), so that
+the synchronizers of both domains see it. The configuration side drops its
+request on the third ``cclk`` edge after ``crst_n`` falls, which can be after
+the sample side of the crossing has left its own reset. The sample side
+therefore takes a request only once it has seen the request level low since
+its reset, so a request that the reset cut is never carried out a second time,
+and its completion never answers the next request.
 
 Collisions
 ----------
@@ -603,6 +625,8 @@ Collisions
    * - read to all lanes
      - status 1, nothing is sent to a lane
    * - ``srst_n`` while a request is outstanding
-     - status 3
+     - status 3, unless the sample side had already completed the request, in
+       which case it is answered with status 0 and its read data, which the
+       reset leaves unchanged
    * - ``crst_n`` while a request is outstanding
      - no response; the next request starts afresh

@@ -338,8 +338,12 @@ whenever the tone loop is stopped, and the first slot strobe comes one cycle
 after the run bit is seen. The grant travels with the aligned
 vector, and it is issued only if ``upd_enable`` is high and that vector and
 both neighbours of the granted phase are valid. Otherwise the slot passes
-unused. ``upd_enable`` is a register set when the calibration window is open,
-adaptation is enabled and the tone-replica loop reports lock.
+unused. Such a slot is no grant, so no lane sees it, counts it as dropped or
+adapts from it. In particular the slot of lane 0 on the first vector of a
+valid run, and that of lane 7 on the last one, pass unused, because the
+lane's outer neighbour is missing and the substituted sample would give it a
+false slope ``d``. ``upd_enable`` is a register set when the calibration
+window is open, adaptation is enabled and the tone-replica loop reports lock.
 
 The slot strobe is registered one edge before the alignment register (edge A =
 e+1 of the vector it travels with), so the first slot comes two edges after

@@ -36,6 +36,7 @@ module bgcal_cfg_cross
   logic              ack_config;
   logic              ready_config;
   logic              req_sample;
+  logic              armed_q;
   logic              ready_q;
   logic              busy_q;
   logic              ack_q;
@@ -93,14 +94,22 @@ module bgcal_cfg_cross
     .q_o  (req_sample)
   );
 
-  assign capture = req_sample & ~busy_q & ~ack_q & bus_idle;
+  // Take a request only once the request level has been seen low since
+  // this side's reset. A short crst_n pulse can release this side while the
+  // configuration side still holds the request that the reset cut, and that
+  // request must not be taken again.
+  assign capture = req_sample & armed_q & ~busy_q & ~ack_q & bus_idle;
 
   always_ff @(posedge sclk) begin
     if (!sample_rst_n) begin
+      armed_q <= 1'b0;
       busy_q <= 1'b0;
       ack_q <= 1'b0;
       start_q <= 1'b0;
     end else begin
+      if (!req_sample) begin
+        armed_q <= 1'b1;
+      end
       start_q <= capture;
       if (capture) begin
         busy_q <= 1'b1;

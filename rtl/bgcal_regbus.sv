@@ -295,9 +295,12 @@ module bgcal_regbus
   end
 
   // return the completion and its read data
+  // The read data has no reset. The configuration side may take it up to
+  // three cclk cycles after the acknowledge, and a sample-side reset in that
+  // window must not change it under the crossing.
   assign done_d = (state_q == TOP_RETURN) | lanes_done;
   assign rdata_d = (state_q == TOP_RETURN) ? (tone_rdata | skew_rdata | local_rdata_q) : lane_rdata;
-  assign rdata_enable = done_d | ~rst_n;
+  assign rdata_enable = done_d;
 
   bgcal_clock_gate u_rdata_cg (
     .clk_i        (sclk),
@@ -307,11 +310,7 @@ module bgcal_regbus
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!rst_n) begin
-      rdata_q <= '0;
-    end else begin
-      rdata_q <= rdata_d;
-    end
+    rdata_q <= rdata_d;
   end
 
   always_ff @(posedge sclk) begin

@@ -15,6 +15,8 @@ module bgcal_tb;
 
   // run settings
   string test_name = "";
+  string run_list[$];
+  string current_run = "";
   string case_folder = "tests/cases";
   real sclk_period = 1.0;
   real cclk_period = 2.5;
@@ -81,7 +83,9 @@ module bgcal_tb;
 
   // state shared by the monitors and the runs
   bit run_names[string] = '{"workload": 1, "correct": 1, "gaps": 1, "saturate": 1, "srst": 1, "crst": 1,
-                            "regmap": 1, "packet": 1, "table": 1, "adapt": 1, "skew": 1, "tone": 1};
+                            "regmap": 1, "packet": 1, "table": 1, "adapt": 1, "skew": 1, "tone": 1,
+                            "crst_ready": 1, "crst_stale": 1, "srst_packet": 1, "edge_grant": 1,
+                            "srst_read": 1};
   localparam int WATCH_LOW = 9;
   localparam int WATCH_HIGH = 63;
   bit update_watch = 1'b0;
@@ -2200,10 +2204,911 @@ module bgcal_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Resets against a busy stream, and slots at the edges of a valid run
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [3:0] opcode;
+    logic [3:0] target;
+    logic [10:0] address;
+    logic [31:0] data;
+    logic [31:0] answer;
+  } packet_t;
+
+  function automatic packet_t lane_packet(logic [3:0] opcode, int lane, logic [10:0] address, logic [31:0] data);
+    packet_t packet;
+    packet.opcode = opcode;
+    packet.target = 4'(lane);
+    packet.address = address;
+    packet.data = data & lane_write_mask(address);
+    packet.answer = (opcode == OP_READ) ? shadow_reg[lane][address - 11'h400] : 32'h0;
+    return packet;
+  endfunction
+
+  function automatic packet_t top_packet(logic [10:0] address, logic [31:0] answer);
+    packet_t packet;
+    packet.opcode = OP_READ;
+    packet.target = TARGET_TOP;
+    packet.address = address;
+    packet.data = 32'h0;
+    packet.answer = answer;
+    return packet;
+  endfunction
+
+  function automatic logic [31:0] answer_header(packet_t packet);
+    return {packet.opcode, packet.target, STATUS_OK, 9'd0, packet.address};
+  endfunction
+
+  // flatten packets into request words and expected response words
+  function automatic void stream_of(packet_t packets[$], ref logic [31:0] words[$], ref int owner[$],
+                                    ref logic [31:0] answers[$]);
+    words.delete();
+    owner.delete();
+    answers.delete();
+    foreach (packets[index]) begin
+      words.push_back(header(packets[index].opcode, packets[index].target, packets[index].address));
+      owner.push_back(index);
+      if (packets[index].opcode == OP_WRITE) begin
+        words.push_back(packets[index].data);
+        owner.push_back(index);
+      end
+      answers.push_back(answer_header(packets[index]));
+      answers.push_back(packets[index].answer);
+    end
+  endfunction
+
+  // One crst_n pulse of width cclk cycles, starting delay cycles after the
+  // first header of a stream that offers a word in every cycle. The stream
+  // restarts at the header of a fresh packet in the cycle after crst_n
+  // falls, and a word taken before the reset ends is offered again.
+  // Cycle j is the cclk cycle after the j-th negative edge of the round, so a
+  // value seen in cycle fall + k was set by the k-th edge after crst_n fell.
+  task automatic crst_round(input int round, input int delay, input int width, input real phase, input bit stalled,
+                            input int gap);
+    packet_t old_packets[$];
+    packet_t new_packets[$];
+    logic [31:0] old_words[$];
+    logic [31:0] new_words[$];
+    logic [31:0] old_answers[$];
+    logic [31:0] new_answers[$];
+    int old_owner[$];
+    int new_owner[$];
+    logic [31:0] got_words[$];
+    int got_cycles[$];
+    bit data_taken[$];
+    bit answered[$];
+    int lane_a;
+    int lane_b;
+    int lane_c;
+    int lane_d;
+    int position;
+    int j;
+    int fall;
+    int rise;
+    int first_header;
+    int ready_from;
+    int header_taken;
+    int index;
+    int pre_count;
+    int hold_until;
+    bit cut_write;
+    bit late_data;
+    bit offered;
+    string note;
+    logic [31:0] value;
+    logic [31:0] previous;
+
+    lane_a = round % LANES;
+    lane_b = (round + 3) % LANES;
+    lane_c = (round + 5) % LANES;
+    lane_d = (round + 6) % LANES;
+
+    // packets before the reset: reads, and writes to STEP_B, which no read in the round touches
+    old_packets.push_back(lane_packet(OP_READ, lane_a, LANE_STEP_A, 32'h0));
+    old_packets.push_back(lane_packet(OP_WRITE, lane_b, LANE_STEP_B, 32'h0102_0300 + 32'(round)));
+    old_packets.push_back(top_packet(TOP_ID, ID_VALUE));
+    old_packets.push_back(lane_packet(OP_WRITE, lane_c, LANE_STEP_B, 32'h0403_0200 + 32'(round)));
+    old_packets.push_back(lane_packet(OP_READ, lane_d, LANE_STEP_C, 32'h0));
+    old_packets.push_back(lane_packet(OP_READ, lane_b, LANE_STEP_A, 32'h0));
+
+    // packets after it: a read, then a write and its read-back
+    new_packets.push_back(lane_packet(OP_READ, lane_d, LANE_STEP_A, 32'h0));
+    new_packets.push_back(lane_packet(OP_WRITE, lane_a, LANE_STEP_C, 32'h0000_0300 + 32'(round % 31)));
+    new_packets.push_back(lane_packet(OP_READ, lane_a, LANE_STEP_C, 32'h0));
+    new_packets[2].answer = new_packets[1].data;
+
+    stream_of(old_packets, old_words, old_owner, old_answers);
+    stream_of(new_packets, new_words, new_owner, new_answers);
+    foreach (old_packets[index]) begin
+      data_taken.push_back(1'b0);
+      answered.push_back(1'b0);
+    end
+
+    cfg.hold_response = stalled;
+    cfg.forget_responses();
+    hold_until = -1;
+    cut_write = 1'b0;
+    position = 0;
+    fall = -1;
+    rise = -1;
+    first_header = -1;
+    ready_from = -1;
+    header_taken = -1;
+    j = 0;
+    forever begin
+      @(negedge cclk);
+      #(0.01);
+      j++;
+
+      // a response word that moves on the coming edge
+      if (cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1) begin
+        got_words.push_back(cfg_out_data);
+        got_cycles.push_back(j);
+      end
+
+      // ready from the third edge after crst_n falls to the second after it rises
+      if (fall >= 0 && j >= fall + 3 && (rise < 0 || j <= rise + 2) && cfg_in_ready !== 1'b0)
+        fail($sformatf("crst_ready round %0d: cfg_in_ready %b in cycle %0d after crst_n fell (rose after %0d)",
+                       round, cfg_in_ready, j - fall, rise < 0 ? -1 : rise - fall));
+      if (rise >= 0 && j > rise + 2 && ready_from < 0 && cfg_in_ready === 1'b1) ready_from = j;
+
+      // offer a word for the coming edge
+      offered = 1'b0;
+      late_data = position > 0 && position < old_words.size() && old_owner[position - 1] == old_owner[position];
+      if ((fall < 0 || j <= fall) && late_data && j < hold_until) begin
+        cfg.drive(1'b0, 32'h0);
+      end else if (fall < 0 || j <= fall) begin
+        if (position < old_words.size()) begin
+          cfg.drive(1'b1, old_words[position]);
+          offered = 1'b1;
+        end else begin
+          cfg.drive(1'b0, 32'h0);
+        end
+      end else begin
+        if (position < new_words.size()) begin
+          cfg.drive(1'b1, new_words[position]);
+          offered = 1'b1;
+        end else begin
+          cfg.drive(1'b0, 32'h0);
+        end
+      end
+
+      // follow the word that moves on the coming edge
+      if (offered && cfg_in_ready === 1'b1) begin
+        if (fall < 0 || j <= fall) begin
+          if (position == 0) first_header = j;
+          if (position > 0 && old_owner[position - 1] == old_owner[position])
+            data_taken[old_owner[position]] = 1'b1;
+          else if (old_packets[old_owner[position]].opcode == OP_WRITE)
+            hold_until = j + gap;
+          position++;
+        end else if (rise >= 0 && j > rise + 2) begin
+          if (position == 0) begin
+            header_taken = j;
+            if (j != ready_from)
+              fail($sformatf("crst_ready round %0d: header taken in cycle %0d, ready from cycle %0d", round, j - rise,
+                             ready_from - rise));
+          end
+          position++;
+        end
+      end
+
+      // crst_n edges, a fraction of a cycle after this negative edge
+      if (fall < 0 && first_header >= 0 && j == first_header + delay) begin
+        #(phase * cclk_period - 0.01);
+        crst_n = 1'b0;
+        fall = j;
+        cut_write = position > 0 && position < old_words.size() && old_owner[position - 1] == old_owner[position];
+        position = 0;
+      end else if (fall >= 0 && rise < 0 && j == fall + width) begin
+        #(phase * cclk_period - 0.01);
+        crst_n = 1'b1;
+        rise = j;
+        cfg.hold_response = 1'b0;
+      end
+
+      // end once the last answer has had time to be followed by a stray word
+      if (rise >= 0 && got_words.size() > 0 && got_cycles[got_cycles.size() - 1] >= fall + 3) begin
+        index = 0;
+        foreach (got_cycles[k]) if (got_cycles[k] >= fall + 3) index++;
+        if (index >= new_answers.size() && j > got_cycles[got_cycles.size() - 1] + 40) break;
+      end
+      if (fall >= 0 && j > fall + width + 300) break;
+      if (fall < 0 && j > 400) begin
+        fail($sformatf("crst_ready round %0d: the stream never started", round));
+        break;
+      end
+    end
+    cfg.drive(1'b0, 32'h0);
+
+    if (rise >= 0 && ready_from < 0) fail($sformatf("crst_ready round %0d: cfg_in_ready never rose after crst_n", round));
+    else if (ready_from - rise > 8)
+      fail($sformatf("crst_ready round %0d: cfg_in_ready rose %0d cycles after crst_n", round, ready_from - rise));
+    if (header_taken < 0) fail($sformatf("crst_ready round %0d: no header taken after crst_n", round));
+
+    // words that moved before the reset took hold answer the packets in order, the last one perhaps cut
+    pre_count = 0;
+    foreach (got_cycles[k]) if (got_cycles[k] < fall + 3) pre_count++;
+    for (int k = 0; k < pre_count; k++) begin
+      if (k >= old_answers.size() || got_words[k] !== old_answers[k]) begin
+        fail($sformatf("crst_ready round %0d: response word %0d before the reset %08h, expected %08h", round, k,
+                       got_words[k], k < old_answers.size() ? old_answers[k] : 32'hX));
+        break;
+      end
+      if (k % 2 == 1) answered[k / 2] = 1'b1;
+    end
+
+    // words after it answer exactly the packets sent after it
+    for (int k = pre_count; k < got_words.size(); k++) begin
+      if (k - pre_count >= new_answers.size()) begin
+        fail($sformatf("crst_ready round %0d: stray response word %08h after the reset", round, got_words[k]));
+      end else if (got_words[k] !== new_answers[k - pre_count]) begin
+        fail($sformatf("crst_ready round %0d: response word %0d after the reset %08h, expected %08h", round,
+                       k - pre_count, got_words[k], new_answers[k - pre_count]));
+      end
+    end
+    if (got_words.size() - pre_count < new_answers.size())
+      fail($sformatf("crst_ready round %0d: %0d of %0d response words after the reset", round,
+                     got_words.size() - pre_count, new_answers.size()));
+    note = stalled ? ", responses held" : "";
+    if (gap > 0) note = $sformatf(", data words %0d cycles late", gap);
+    if (cut_write) note = {note, ", a write cut before its data word"};
+    $display("  round %0d: crst_n %0d cycles after the first header for %0d cycles%s: %0d words before it, ready after %0d",
+             round, delay, width, note, pre_count, ready_from - rise);
+
+    // A write that was answered landed, one whose data word was not taken
+    // did not, and one in between may have landed or not.
+    cfg.forget_responses();
+    shadow_write(lane_a, LANE_STEP_C, new_packets[1].data);
+    foreach (old_packets[index]) begin
+      if (old_packets[index].opcode != OP_WRITE) continue;
+      previous = shadow_reg[old_packets[index].target][LANE_STEP_B - 11'h400];
+      cfg.read(old_packets[index].target, LANE_STEP_B, value, STATUS_OK);
+      if (answered[index] || !data_taken[index]) begin
+        if (value !== (answered[index] ? old_packets[index].data : previous))
+          fail($sformatf("crst_ready round %0d: STEP_B of lane %0d %08h after a write %s", round, old_packets[index].target,
+                         value, answered[index] ? "that was answered" : "whose data word was not taken"));
+      end else if (value !== old_packets[index].data && value !== previous) begin
+        fail($sformatf("crst_ready round %0d: STEP_B of lane %0d %08h, neither the cut write nor the value before it",
+                       round, old_packets[index].target, value));
+      end
+      shadow_write(old_packets[index].target, LANE_STEP_B, value);
+    end
+  endtask
+
+  // crst_n pulses of several widths and phases against a busy stream
+  task automatic run_crst_ready();
+    int widths[5] = '{4, 5, 6, 9, 16};
+    real phases[5] = '{0.08, 0.19, 0.29, 0.38, 0.13};
+    $display("crst_ready: traffic with configured coefficients");
+    load_random_coefficients(4, 1);
+    settle_exact();
+    stim_kind = STIM_RANDOM;
+    run_cycles(100);
+    $display("crst_ready: crst_n swept across the stream, responses taken at once");
+    for (int round = 0; round < 25; round++)
+      crst_round(round, round, widths[(2 * round + round / 5) % 5], phases[(3 * round + 1) % 5], 1'b0, 0);
+    $display("crst_ready: crst_n swept across the stream, responses held through the reset");
+    for (int round = 25; round < 50; round++)
+      crst_round(round, round - 25, widths[(2 * round + round / 5) % 5], phases[(3 * round + 1) % 5], 1'b1, 0);
+    $display("crst_ready: crst_n swept across the stream, each data word 10 cycles after its header");
+    for (int round = 50; round < 75; round++)
+      crst_round(round, round - 50, widths[(2 * round + round / 5) % 5], phases[(3 * round + 1) % 5], 1'b0, 10);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_check(lane, LANE_STEP_A);
+      lane_check(lane, LANE_STEP_B);
+      lane_check(lane, LANE_STEP_C);
+      lane_check(lane, LANE_GAIN_ACC);
+    end
+    cfg.expect_silence(20);
+  endtask
+
+  // One crst_n pulse while a table access of lane 3 may wait behind an
+  // update, followed by an access of lane 5 that must get its own answer.
+  localparam logic [10:0] STALE_ENTRY_3 = 11'h1E1;
+  localparam logic [10:0] STALE_ENTRY_5 = 11'h3E6;
+  int stale_answers[3];
+  int stale_rounds = 0;
+
+  task automatic crst_stale_round(input int delay, input bit write, input real width_ns, input real phase);
+    logic [31:0] words[$];
+    logic [31:0] next[$];
+    logic [31:0] early[$];
+    logic [31:0] late[$];
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] fresh;
+    logic [31:0] answer[2];
+    bit accepted;
+    bit got;
+    int fall_cycle;
+
+    // start the lane 3 access
+    cfg.forget_responses();
+    previous = shadow_acc[3][STALE_ENTRY_3];
+    stale_rounds++;
+    fresh = {16'(16'h3A00 + stale_rounds), 16'(16'h1200 + delay)};
+    words = '{header(write ? OP_WRITE : OP_READ, 4'd3, STALE_ENTRY_3)};
+    if (write) words.push_back(fresh);
+    value = {16'(16'h5C00 + stale_rounds), 16'(16'h4300 + delay)};
+    next = '{header(write ? OP_WRITE : OP_READ, 4'd5, STALE_ENTRY_5)};
+    if (write) next.push_back(value);
+    cfg.send(words, 100, accepted);
+
+    // Pulse crst_n, and offer the lane 5 access from the edge on which the
+    // reset takes hold, so that it is taken in the first cycle of ready.
+    repeat (delay) @(negedge cclk);
+    #(cclk_period * phase);
+    crst_n = 1'b0;
+    fall_cycle = cfg.cycle;
+    fork
+      begin
+        #(width_ns);
+        crst_n = 1'b1;
+      end
+      begin
+        while (cfg.cycle < fall_cycle + 3) @(posedge cclk);
+        cfg.send(next, 200, accepted);
+      end
+    join
+
+    // Words that moved up to the third cclk edge after crst_n fell answer
+    // lane 3, and the next two answer lane 5. The monitor records no word
+    // while crst_n is low, so the data word of lane 3 can be recorded alone.
+    forever begin
+      cfg.receive(1000, word, got);
+      if (!got) break;
+      if (cfg.last_receive_cycle < fall_cycle + 3) early.push_back(word);
+      else late.push_back(word);
+      if (late.size() == 2) break;
+    end
+    answer[0] = {words[0][31:24], STATUS_OK, 9'd0, STALE_ENTRY_3};
+    answer[1] = write ? 32'h0 : previous;
+    foreach (early[index]) begin
+      if (early[index] !== answer[index]
+          && !(index == 0 && early.size() == 1 && early[0] === answer[1]))
+        fail($sformatf("crst_stale delay %0d: response word %08h to the lane 3 access, expected %08h", delay,
+                       early[index], answer[index]));
+    end
+    if (early.size() > 2) fail($sformatf("crst_stale delay %0d: %0d response words to one access", delay, early.size()));
+    else stale_answers[early.size()]++;
+    answer[0] = {next[0][31:24], STATUS_OK, 9'd0, STALE_ENTRY_5};
+    answer[1] = write ? 32'h0 : shadow_acc[5][STALE_ENTRY_5];
+    if (late.size() < 2) fail($sformatf("crst_stale delay %0d: %0d response words to the lane 5 access", delay, late.size()));
+    foreach (late[index]) begin
+      if (late[index] !== answer[index])
+        fail($sformatf("crst_stale delay %0d: response word %08h to the lane 5 access, expected %08h", delay, late[index],
+                       answer[index]));
+    end
+
+    // a write lands before it is answered, and the cut one lands or not
+    if (write) begin
+      shadow_write(5, STALE_ENTRY_5, value);
+      lane_check(5, STALE_ENTRY_5);
+      cfg.read(4'd3, STALE_ENTRY_3, value, STATUS_OK);
+      if (value !== previous && value !== fresh)
+        fail($sformatf("crst_stale delay %0d: lane 3 word %08h, neither the cut write %08h nor %08h", delay, value,
+                       fresh, previous));
+      shadow_write(3, STALE_ENTRY_3, value);
+    end
+    cfg.expect_silence(30);
+  endtask
+
+  // crst_n while a table access waits behind an update
+  task automatic run_crst_stale();
+    real widths[3] = '{5.0, 7.5, 12.5};
+    real forced;
+    int cycles;
+    int start;
+    int shortest;
+    int longest;
+    logic [31:0] value;
+
+    if ($value$plusargs("crst_ns=%f", forced)) begin
+      foreach (widths[index]) widths[index] = forced;
+      $display("crst_stale: crst_n pulses of %0.2f ns", forced);
+    end
+
+    $display("crst_stale: updates on every lane with frozen steps, table words of lanes 3 and 5 set");
+    set_converter(1'b0, no_skew);
+    tone_amplitude = 0.6 * 2048.0;
+    tone_noise = 1.0;
+    stim_kind = STIM_TONE;
+    lane_write(3, STALE_ENTRY_3, 32'h3A3A_1234);
+    lane_write(5, STALE_ENTRY_5, 32'h5B5B_4321);
+    lane_write(3, LANE_TAU, 32'h0000_0333);
+    lane_write(5, LANE_TAU, 32'h0000_0555);
+    start_tone(0.9775, 4, 0.6, CTRL_WINDOW | CTRL_ADAPT);
+    wait_lock(40000, cycles);
+    settle_exact();
+
+    // The table words sit in segments that the tone never reaches, so the
+    // words and the frozen steps leave every corrected word exact.
+    $display("crst_stale: lane 3 table reads wait behind its updates");
+    shortest = 1000;
+    longest = 0;
+    for (int round = 0; round < 16; round++) begin
+      run_cycles(3 + 7 * round % 29);
+      lane_check(3, STALE_ENTRY_3);
+      cycles = cfg.last_receive_cycle - cfg.last_accept_cycle;
+      if (cycles < shortest) shortest = cycles;
+      if (cycles > longest) longest = cycles;
+    end
+    $display("  lane 3 table reads answered in %0d to %0d cclk cycles", shortest, longest);
+    if (longest - shortest < 3) fail("no lane 3 table read waited behind an update");
+
+    $display("crst_stale: crst_n 0 to 25 cclk cycles after a lane 3 table read, then a lane 5 read");
+    for (int write = 0; write < 2; write++) begin
+      if (write) $display("crst_stale: crst_n 0 to 25 cclk cycles after a lane 3 table write, then a lane 5 write");
+      foreach (stale_answers[index]) stale_answers[index] = 0;
+      for (int delay = 0; delay <= 25; delay++)
+        crst_stale_round(delay, write[0], widths[(delay + write) % 3], 0.11 + 0.07 * (delay % 5));
+      $display("  lane 3 access cut by the reset %0d times, its answer cut %0d times, answered %0d times",
+               stale_answers[0], stale_answers[1], stale_answers[2]);
+    end
+
+    // The old access ends latest when it waited for a whole update, so a
+    // reset at once after its header lets the lane 5 access start first.
+    $display("crst_stale: crst_n at once after a lane 3 access, at 16 phases of its update");
+    for (int round = 0; round < 16; round++) begin
+      run_cycles(1 + 5 * round % 32);
+      crst_stale_round(0, round[0], widths[0], 0.05 + 0.02 * round);
+    end
+
+    read_top(TOP_STATUS, value);
+    if (value[2:0] != 3'b111) fail($sformatf("STATUS %08h at the end, expected lock and upd_enable", value));
+    read_lane(3, LANE_GRANTS_TAKEN, value);
+    $display("  lane 3 took %0d grants", value);
+    if (value < 32'd40) fail($sformatf("lane 3 took only %0d grants", value));
+    lane_check(3, LANE_TAU);
+    lane_check(5, LANE_TAU);
+  endtask
+
+  // A write header, then srst_n from fall cclk cycles after it until hold
+  // cycles after it. The data word, which reads as a write of GAIN_ACC to all
+  // lanes, is offered offer cycles after the header, or never when offer is
+  // negative. The network offers the next header as soon as it may.
+  localparam logic [31:0] LOOKALIKE = {OP_WRITE, TARGET_ALL, 13'd0, LANE_GAIN_ACC};
+
+  task automatic srst_packet_round(input int lane, input int fall, input int offer, input int hold);
+    logic [31:0] words[$];
+    logic [31:0] head;
+    logic [31:0] next;
+    logic [31:0] first;
+    logic [31:0] second;
+    bit accepted;
+    bit got;
+    int header_cycle;
+    int answer_cycle;
+    int last_wait;
+    logic [3:0] expected;
+
+    head = header(OP_WRITE, 4'(lane), LANE_TAU);
+    next = header(OP_READ, 4'(lane), LANE_GAIN_ACC);
+    expected = (offer < 0) ? STATUS_TIMEOUT : STATUS_ABORTED;
+    cfg.forget_responses();
+    words = '{head};
+    cfg.send(words, 100, accepted);
+    header_cycle = cfg.last_accept_cycle;
+    last_wait = (offer < 0) ? PACKET_TIMEOUT - 1 : offer;
+
+    fork
+      // cfg_in_ready stays high while the parser waits for the data word
+      begin
+        while (cfg.cycle < header_cycle + last_wait) begin
+          @(negedge cclk);
+          #(0.01);
+          if (cfg_in_ready !== 1'b1) begin
+            fail($sformatf("srst_packet: cfg_in_ready low %0d cclk cycles after a write header", cfg.cycle - header_cycle));
+            break;
+          end
+        end
+      end
+
+      // srst_n, held past the timeout
+      begin
+        while (cfg.cycle < header_cycle + fall) @(negedge cclk);
+        assert_sample_reset();
+        while (cfg.cycle < header_cycle + hold) @(negedge cclk);
+        release_sample_reset();
+      end
+
+      // The network holds the data word until it is taken, which must be at
+      // once, and offers the next header right after it.
+      begin
+        if (offer >= 0) begin
+          while (cfg.cycle < header_cycle + offer - 1) @(negedge cclk);
+          words = '{LOOKALIKE};
+          cfg.send(words, 3000, accepted);
+          if (!accepted || cfg.last_accept_cycle != header_cycle + offer + 1)
+            fail($sformatf("srst_packet: data word offered %0d cycles after the header taken %0d cycles later", offer,
+                           cfg.last_accept_cycle - header_cycle - offer - 1));
+        end
+        cfg.receive(PACKET_TIMEOUT + 100, first, got);
+        answer_cycle = cfg.last_receive_cycle;
+        cfg.receive(100, second, got);
+        if (!got) begin
+          fail("srst_packet: no response to the write");
+        end else begin
+          cfg.check_response(head, first, second);
+          if (first[23:20] != expected)
+            fail($sformatf("srst_packet: write with srst_n %0d and data %0d cycles after the header: status %0d, expected %0d",
+                           fall, offer, first[23:20], expected));
+          if (offer < 0 && (answer_cycle - header_cycle < PACKET_TIMEOUT || answer_cycle - header_cycle > PACKET_TIMEOUT + 16))
+            fail($sformatf("srst_packet: timeout answered %0d cycles after the header", answer_cycle - header_cycle));
+        end
+        words = '{next};
+        cfg.send(words, 3000, accepted);
+      end
+    join
+
+    // the next header is a header, and the data word changed nothing
+    cfg.receive(1000, first, got);
+    cfg.receive(100, second, got);
+    if (!got) begin
+      fail("srst_packet: no response to the header after the write");
+    end else begin
+      cfg.check_response(next, first, second);
+      if (first[23:20] != STATUS_OK || second !== 32'h4000_0000)
+        fail($sformatf("srst_packet: read after the write answered %08h %08h", first, second));
+    end
+    $display("  srst_n %0d to %0d cycles after the header, data word %s: status %0d", fall, hold,
+             offer < 0 ? "never sent" : $sformatf("%0d cycles after it", offer), expected);
+    for (int other = 0; other < LANES; other++) lane_check(other, LANE_GAIN_ACC);
+    lane_check(lane, LANE_TAU);
+    cfg.expect_silence(10);
+  endtask
+
+  // srst_n between a write header and its data word, longer than the timeout
+  task automatic run_srst_packet();
+    int falls[8] = '{1, 1, 1, 3, 20, 100, 200, 245};
+    int offers[8] = '{4, 40, 250, 4, 21, 130, 201, 250};
+    sb_mode = SB_EXACT;
+    sb_exact_from = sclk_edge;
+    stim_kind = STIM_RANDOM;
+    $display("srst_packet: data word offered while srst_n is held past the timeout");
+    foreach (falls[index]) srst_packet_round(index, falls[index], offers[index], 300);
+    $display("srst_packet: data word never sent, srst_n held past the timeout and released before it");
+    srst_packet_round(6, 2, -1, 300);
+    srst_packet_round(1, 2, -1, 60);
+  endtask
+
+  // A read of a lane's STEP_B or of the top's UPD_PERIOD, written with a value
+  // of its own just before, and srst_n falling delay ns after the header was
+  // taken (no reset when delay is negative). The sample side keeps its read
+  // data through the reset, so the answer is status 0 with the written value
+  // or status 3, and never status 0 with other data.
+  int srst_read_rounds = 0;
+  real srst_read_header_phase = 0.0;
+
+  // time since the last rising edge of sclk
+  function automatic real sclk_phase_of(real moment);
+    real shifted;
+    shifted = moment - sclk_period / 2.0;
+    return shifted - sclk_period * $floor(shifted / sclk_period);
+  endfunction
+
+  // wait for a falling edge of cclk within a quarter sclk period of a phase
+  task automatic align_cclk(input real phase);
+    real distance;
+    do begin
+      @(negedge cclk);
+      distance = sclk_phase_of($realtime) - phase;
+      distance = distance - sclk_period * $floor(distance / sclk_period + 0.5);
+    end while (distance > 0.25 * sclk_period || distance < -0.25 * sclk_period);
+  endtask
+
+  task automatic srst_read_round(input bit top, input real phase, input real delay, output real answer_ns,
+                                 output logic [3:0] status);
+    logic [31:0] words[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] value;
+    int lane;
+    int cycles;
+    bit accepted;
+    bit got;
+
+    // write the round's value
+    srst_read_rounds++;
+    lane = srst_read_rounds % LANES;
+    if (top) begin
+      value = 32'(5 + srst_read_rounds % 250);
+      top_write(TOP_UPD_PERIOD, value);
+      words = '{header(OP_READ, TARGET_TOP, TOP_UPD_PERIOD)};
+    end else begin
+      value = 32'h0001_0203 + 32'h0101_0101 * 32'(srst_read_rounds % 29);
+      lane_write(lane, LANE_STEP_B, value);
+      words = '{header(OP_READ, 4'(lane), LANE_STEP_B)};
+    end
+
+    // read it, with srst_n falling delay ns after the header edge
+    align_cclk(phase);
+    cfg.forget_responses();
+    status = 4'hF;
+    answer_ns = -1.0;
+    got = 1'b0;
+    fork
+      cfg.send(words, 100, accepted);
+      begin
+        @(posedge cclk iff (cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1));
+        srst_read_header_phase = sclk_phase_of($realtime);
+        if (delay >= 0.0) begin
+          #(delay - sclk_period * 0.31);
+          assert_sample_reset();
+          repeat (24) @(negedge sclk);
+          if (cfg_in_ready !== 1'b0) fail("srst_read: cfg_in_ready high 24 cycles into srst_n");
+          release_sample_reset();
+        end
+      end
+      begin
+        cfg.receive(1000, first, got);
+        if (got) begin
+          answer_ns = cclk_period * (cfg.last_receive_cycle - cfg.last_accept_cycle);
+          cfg.receive(100, second, got);
+        end
+      end
+    join
+
+    // status 0 with the written value, or status 3
+    if (!got) begin
+      fail($sformatf("srst_read: no answer to %08h with srst_n %0.2f ns after it", words[0], delay));
+    end else begin
+      cfg.check_response(words[0], first, second);
+      status = first[23:20];
+      if (status == STATUS_OK && second !== value)
+        fail($sformatf("srst_read: read %08h with srst_n %0.2f ns after it answered status 0 with %08h, expected %08h",
+                       words[0], delay, second, value));
+      else if (status != STATUS_OK && (delay < 0.0 || status != STATUS_ABORTED))
+        fail($sformatf("srst_read: read %08h with srst_n %0.2f ns after it answered status %0d", words[0], delay,
+                       status));
+    end
+
+    // the next read after the table clear finds the reset value
+    if (delay >= 0.0) begin
+      wait_ready(cycles);
+      if (cycles >= 0 && (cycles < CLEAR_CYCLES || cycles > CLEAR_CYCLES + CLEAR_SLACK))
+        fail($sformatf("srst_read: sample side ready %0d edges after srst_n rose", cycles));
+      if (top) cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'h4);
+      else lane_check(lane, LANE_STEP_B);
+    end
+  endtask
+
+  // Sweep srst_n in quarter nanoseconds from 12 ns before the answer to 2 ns
+  // after it, then in whole nanoseconds to 12 ns after it. Every fall is
+  // 0.1 ns off the quarter grid, so that it never meets a cclk edge in the
+  // same time step and the outcome does not hang on the simulator's order.
+  task automatic srst_read_sweep(input bit top, input real phase, inout int answered, inout int aborted);
+    real answer_ns;
+    real ignored;
+    real delay;
+    real last_aborted;
+    real first_answered;
+    real header_phase;
+    logic [3:0] status;
+    int sweep_answered;
+    int sweep_aborted;
+    string name;
+
+    srst_read_round(top, phase, -1.0, answer_ns, status);
+    header_phase = srst_read_header_phase;
+    sweep_answered = 0;
+    sweep_aborted = 0;
+    last_aborted = -1.0;
+    first_answered = -1.0;
+    for (int quarter = -48; quarter <= 48; quarter += (quarter < 8) ? 1 : 4) begin
+      delay = answer_ns + 0.25 * quarter + 0.1;
+      srst_read_round(top, phase, delay, ignored, status);
+      if (status == STATUS_OK) begin
+        sweep_answered++;
+        if (first_answered < 0.0) first_answered = delay;
+      end else if (status == STATUS_ABORTED) begin
+        sweep_aborted++;
+        last_aborted = delay;
+      end
+    end
+    name = top ? "top UPD_PERIOD" : "lane STEP_B";
+    $display("  %s, header %0.2f ns after sclk rises, answer %0.1f ns after it: %s", name, header_phase, answer_ns,
+             $sformatf("status 0 %0d times (from %0.2f ns), status 3 %0d times (up to %0.2f ns)", sweep_answered,
+                       first_answered, sweep_aborted, last_aborted));
+    answered += sweep_answered;
+    aborted += sweep_aborted;
+  endtask
+
+  // srst_n alone across the completion of a register read
+  task automatic run_srst_read();
+    real phase;
+    int answered[2];
+    int aborted[2];
+    sb_mode = SB_EXACT;
+    sb_exact_from = sclk_edge;
+    stim_kind = STIM_RANDOM;
+    foreach (answered[kind]) begin
+      answered[kind] = 0;
+      aborted[kind] = 0;
+    end
+    @(negedge cclk);
+    phase = sclk_phase_of($realtime);
+
+    // The second phase is half an sclk period and 0.11 ns later, so srst_n
+    // meets sclk at eight points of its period over the two sweeps.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        cclk_stretch = 0.11;
+        repeat (2) @(negedge cclk);
+        phase = phase + 0.5 * sclk_period;
+      end
+      $display("srst_read: srst_n swept across a lane register read, cclk phase %0d", pass);
+      srst_read_sweep(1'b0, phase, answered[0], aborted[0]);
+      $display("srst_read: srst_n swept across a top register read, cclk phase %0d", pass);
+      srst_read_sweep(1'b1, phase, answered[1], aborted[1]);
+    end
+
+    $display("srst_read: lane reads %0d answered, %0d aborted; top reads %0d answered, %0d aborted", answered[0],
+             aborted[0], answered[1], aborted[1]);
+    foreach (answered[kind]) begin
+      if (answered[kind] == 0 || aborted[kind] == 0)
+        fail($sformatf("srst_read: the %s sweep did not cross the completion", kind == 1 ? "top" : "lane"));
+    end
+  endtask
+
+  // slots of lane 0 on the first and of lane 7 on the last vector of a run
+  task automatic run_edge_grant();
+    int cycles;
+    logic [31:0] value;
+    int taken;
+    int dropped;
+    int updates;
+    int issued;
+    $display("edge_grant: model case, lane 0's slots open runs and lane 7's close them");
+    run_case_aligned("edges", 1, 40);
+    if (case_first_mismatch >= 0 && !$test$plusargs("landing=")) begin
+      $display("edge_grant: model case again at its best landing edge, with bounded reads");
+      pulse_sample_reset(8);
+      wait_ready(cycles);
+      run_cycles(LATENCY + 8);
+      run_case_aligned("edges", adapt_best_landing, adapt_best_landing);
+    end
+
+    $display("edge_grant: counters and coefficients from the ports");
+    issued = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, LANE_GRANTS_TAKEN, value);
+      taken = int'(value);
+      read_lane(lane, LANE_GRANTS_DROPPED, value);
+      dropped = int'(value);
+      read_lane(lane, LANE_UPDATES_DONE, value);
+      updates = int'(value);
+      issued += taken + dropped;
+      $display("  lane %0d: %0d grants taken, %0d dropped, %0d updates", lane, taken, dropped, updates);
+      if (lane == 0 || lane == LANES - 1) begin
+        if (taken != 0 || dropped != 0 || updates != 0)
+          fail($sformatf("lane %0d saw %0d grants and applied %0d updates with a neighbour missing", lane,
+                         taken + dropped, updates));
+        for (int address = LANE_OFFSET_ACC; address <= LANE_C4_ACC; address++) begin
+          read_lane(lane, 11'(address), value);
+          if (value !== lane_reset_value(address - 11'h400))
+            fail($sformatf("lane %0d register %03h moved to %08h", lane, address, value));
+        end
+      end else begin
+        if (updates < 20) fail($sformatf("lane %0d applied only %0d updates", lane, updates));
+        read_lane(lane, LANE_OFFSET_ACC, value);
+        if (value == 32'h0) fail($sformatf("lane %0d offset did not move", lane));
+      end
+    end
+    read_top(TOP_SLOTS_GRANTED, value);
+    $display("  SLOTS_GRANTED %0d, grants seen by the lanes %0d", value, issued);
+    if (int'(value) != issued) fail($sformatf("SLOTS_GRANTED %0d, but the lanes saw %0d grants", value, issued));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
-  initial begin
+  real sclk_nominal = 1.0;
+  real cclk_nominal = 2.5;
+  int run_errors_from = 0;
+  longint total_cycles = 0;
+  int total_outputs = 0;
+  int total_words = 0;
+  int total_requests = 0;
+  string failed_runs[$];
+
+  // Both clocks stop low between the runs of a list and start again at a
+  // whole number of their common period, so that each run meets the clocks
+  // on the phases it would have alone.
+  bit clocks_held = 1'b1;
+  bit sclk_parked = 1'b1;
+  bit cclk_parked = 1'b1;
+
+  initial forever begin
+    sclk_parked = 1'b1;
+    wait (!clocks_held);
+    sclk_parked = 1'b0;
+    do begin
+      #(sclk_period / 2.0);
+      sclk = ~sclk;
+    end while (sclk || !clocks_held);
+  end
+
+  initial forever begin
+    cclk_parked = 1'b1;
+    wait (!clocks_held);
+    cclk_parked = 1'b0;
+    #(cclk_start);
+    do begin
+      cclk_half = cclk_period / 2.0 + cclk_stretch;
+      cclk_stretch = 0.0;
+      #(cclk_half);
+      cclk = ~cclk;
+    end while (cclk || !clocks_held);
+  end
+
+  // stop both clocks and wait for the next start of their common period
+  task automatic stop_clocks();
+    longint sclk_ps;
+    longint cclk_ps;
+    longint divisor;
+    longint remainder;
+    longint next;
+    longint common_ps;
+    longint now_ps;
+    realtime now;
+    clocks_held = 1'b1;
+    wait (sclk_parked && cclk_parked);
+
+    // find the common period in picoseconds
+    sclk_ps = longint'(sclk_nominal * 1000.0);
+    cclk_ps = longint'(cclk_nominal * 1000.0);
+    divisor = cclk_ps;
+    remainder = sclk_ps;
+    while (remainder != 0) begin
+      next = divisor % remainder;
+      divisor = remainder;
+      remainder = next;
+    end
+    common_ps = sclk_ps / divisor * cclk_ps;
+
+    // Wait at least one common period with both clocks low. The time is read
+    // into a variable first, because Verilator 5.046 drops the fraction of a
+    // nanosecond from $realtime inside a cast.
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    #(real'((now_ps / common_ps + 2) * common_ps - now_ps) / 1000.0);
+  endtask
+
+  // Every setting that a run may change goes back to its value at time zero,
+  // so that a run in a list sees the bench as it would alone.
+  function automatic void bench_defaults();
+    sclk_period = sclk_nominal;
+    cclk_period = cclk_nominal;
+    cclk_stretch = 0.0;
+    sclk_edge = 0;
+    srst_n = 1'b0;
+    crst_n = 1'b0;
+    adc_valid = 1'b0;
+    adc_data = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    run_errors_from = errors + cfg.errors;
+    cfg.defaults(seed);
+
+    // converter model and stimulus
+    stim_kind = STIM_IDLE;
+    stim_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    gap_per_256 = 0;
+    random_span = 4096;
+    extreme_per_256 = 0;
+    tone_amplitude = 1500.0;
+    tone_frequency = 0.0371;
+    tone_phase = 0.0;
+    tone_dc = 0.0;
+    tone_square = 0.0;
+    tone_cube = 0.0;
+    tone_noise = 0.0;
+    tone_index = 0;
     foreach (lane_skew[lane]) begin
       lane_source[lane] = LANE_TONE;
       lane_level[lane] = 0;
@@ -2212,161 +3117,284 @@ module bgcal_tb;
       lane_offset[lane] = 0.0;
       hold_sample[lane] = 0;
     end
+    hold_valid = 1'b0;
+    probe_request = 1'b0;
+    force_invalid = 1'b0;
+    probe_edge = 0;
     foreach (in_valid[slot]) in_valid[slot] = 1'b0;
+    foreach (in_sample[slot, lane]) in_sample[slot][lane] = 0;
+    valid_vectors = 0;
+
+    // model cases
+    case_input.delete();
+    case_output.delete();
+    case_writes.delete();
+    case_reads.delete();
+    case_starts.delete();
+    case_length = 0;
+    case_index = 0;
+    case_start_edge = -1;
+    case_begin_edge = 0;
+    case_first_mismatch = -1;
+    case_cycles_compared = 0;
+    case_quiet = 1'b0;
+    adapt_best_landing = -1;
+
+    // shadow and scoreboard
+    shadow_reset();
+    sb_mode = SB_OFF;
+    sb_phase = PHASE_STARTUP;
+    sb_exact_from = 0;
+    reset_fall_edge = 0;
+    reset_rise_edge = 0;
+    accept_from_edge = 0;
+    first_valid_edge = -1;
+    valid_fall_edge = -1;
+    outputs_checked = 0;
+    words_compared = 0;
+    mismatches = 0;
+    output_valid_count = 0;
+    update_watch = 1'b0;
+    watch_reset();
+    foreach (watch_level[lane]) watch_level[lane] = 0;
+    latency_measured = -1;
+    clear_measured = -1;
+
+    // counters of single runs
+    stale_rounds = 0;
+    foreach (stale_answers[index]) stale_answers[index] = 0;
+    srst_read_rounds = 0;
+    srst_read_header_phase = 0.0;
+  endfunction
+
+  initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "correct";
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     if (!$value$plusargs("period_ns=%f", sclk_period)) sclk_period = 1.0;
     if (!$value$plusargs("cclk_ns=%f", cclk_period)) cclk_period = 2.5;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
-    stim_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
-    cfg.stall_state = 32'h1234_5678 ^ seed;
+    sclk_nominal = sclk_period;
+    cclk_nominal = cclk_period;
     cclk_start = 0.37 + 0.11 * (seed % 7);
     $display("bench: run %s, sclk %0.3f ns, cclk %0.3f ns, seed %0d", test_name, sclk_period, cclk_period, seed);
 
-    fork
-      forever #(sclk_period / 2.0) sclk = ~sclk;
-      begin
-        #(cclk_start);
-        forever begin
-          cclk_half = cclk_period / 2.0 + cclk_stretch;
-          cclk_stretch = 0.0;
-          #(cclk_half);
-          cclk = ~cclk;
+    // split a list of runs at its commas
+    begin
+      int first;
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          run_list.push_back(test_name.substr(first, index - 1));
+          first = index + 1;
         end
       end
-      begin
-        repeat (watchdog_cycles) @(posedge sclk);
-        $display("ERROR watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles);
-        $display("BENCH FAIL");
-        $finish;
-      end
-    join_none
-
-    bring_up();
-    measure_latency();
-    $display("FIGURE latency_cycles %0d", latency_measured);
-    sb_mode = SB_VALID;
-
-    if (!run_names.exists(test_name)) begin
-      fail($sformatf("unknown run %s", test_name));
-    end else begin
-      -> run_start;
-      @(run_end);
+    end
+    foreach (run_list[index]) begin
+      if (!run_names.exists(run_list[index])) fail($sformatf("unknown run \"%s\" in %s", run_list[index], test_name));
+    end
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $finish;
     end
 
-    run_cycles(LATENCY + 4);
+    // each run from a fresh bench, reset and table clear
+    foreach (run_list[index]) begin
+      current_run = run_list[index];
+      if (index > 0) begin
+        $display("bench: run %s follows", current_run);
+        stop_clocks();
+      end
+      bench_defaults();
+      clocks_held = 1'b0;
+      bring_up();
+      measure_latency();
+      if (index == 0) $display("FIGURE latency_cycles %0d", latency_measured);
+      sb_mode = SB_VALID;
+      -> run_start;
+      @(run_end);
+      run_cycles(LATENCY + 4);
+      end_run();
+    end
+
     finish_run();
+  end
+
+  // end a run that is still going after the watchdog's count of sclk cycles
+  always @(posedge sclk) begin
+    if (sclk_edge + 1 >= watchdog_cycles) begin
+      $display("ERROR watchdog: run %s still going after %0d cycles", current_run, watchdog_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
   // one process per run
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "correct") begin
+    if (current_run == "correct") begin
       run_correct();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "gaps") begin
+    if (current_run == "gaps") begin
       run_gaps();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "saturate") begin
+    if (current_run == "saturate") begin
       run_saturate();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "regmap") begin
+    if (current_run == "regmap") begin
       run_regmap();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "packet") begin
+    if (current_run == "packet") begin
       run_packet();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "srst") begin
+    if (current_run == "srst") begin
       run_srst();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "crst") begin
+    if (current_run == "crst") begin
       run_crst();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "workload") begin
+    if (current_run == "workload") begin
       run_workload();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "table") begin
+    if (current_run == "table") begin
       run_table();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "adapt") begin
+    if (current_run == "adapt") begin
       run_adapt();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "skew") begin
+    if (current_run == "skew") begin
       run_skew();
       -> run_end;
     end
   end
 
-  initial begin
+  initial forever begin
     @(run_start);
-    if (test_name == "tone") begin
+    if (current_run == "tone") begin
       run_tone();
       -> run_end;
     end
   end
 
+  initial forever begin
+    @(run_start);
+    if (current_run == "crst_ready") begin
+      run_crst_ready();
+      -> run_end;
+    end
+  end
+
+  initial forever begin
+    @(run_start);
+    if (current_run == "crst_stale") begin
+      run_crst_stale();
+      -> run_end;
+    end
+  end
+
+  initial forever begin
+    @(run_start);
+    if (current_run == "srst_packet") begin
+      run_srst_packet();
+      -> run_end;
+    end
+  end
+
+  initial forever begin
+    @(run_start);
+    if (current_run == "edge_grant") begin
+      run_edge_grant();
+      -> run_end;
+    end
+  end
+
+  initial forever begin
+    @(run_start);
+    if (current_run == "srst_read") begin
+      run_srst_read();
+      -> run_end;
+    end
+  end
+
+  // counts of one run, taken before the next run clears them
+  task automatic end_run();
+    int run_errors;
+    sb_mode = SB_OFF;
+    cfg.checks_on = 1'b0;
+    run_errors = errors + cfg.errors - run_errors_from;
+    $display("bench: run %s: %0d output cycles checked, %0d words compared, %0d requests, %0d errors", current_run,
+             outputs_checked, words_compared, cfg.requests, run_errors);
+    if (run_errors != 0) failed_runs.push_back(current_run);
+    total_cycles += sclk_edge;
+    total_outputs += outputs_checked;
+    total_words += words_compared;
+    total_requests += cfg.requests;
+  endtask
+
   task automatic finish_run();
     int total;
+    string names;
     total = errors + cfg.errors;
-    $display("bench: %0d output cycles checked, %0d words compared, %0d requests", outputs_checked, words_compared,
-             cfg.requests);
-    $display("FIGURE cycles %0d", sclk_edge);
+    $display("bench: %0d output cycles checked, %0d words compared, %0d requests", total_outputs, total_words,
+             total_requests);
+    $display("FIGURE cycles %0d", total_cycles);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("bench: %0d errors", total);
+      names = "";
+      foreach (failed_runs[index]) names = {names, index > 0 ? ", " : "", failed_runs[index]};
+      $display("bench: %0d errors, failing runs: %s", total, names);
       $display("BENCH FAIL");
     end
     $finish;

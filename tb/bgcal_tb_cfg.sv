@@ -22,6 +22,7 @@ module bgcal_tb_cfg (
   int stall_per_256 = 0;
   int unsigned stall_state = 32'h1234_5678;
   bit checks_on = 1'b0;
+  bit hold_response = 1'b0;
 
   // response words in arrival order, with the cclk cycle of each
   logic [31:0] response_words[$];
@@ -53,7 +54,8 @@ module bgcal_tb_cfg (
 
   // drive the response ready
   always @(negedge cclk) begin
-    if (!crst_n || stall_per_256 == 0) cfg_out_ready = 1'b1;
+    if (hold_response) cfg_out_ready = 1'b0;
+    else if (!crst_n || stall_per_256 == 0) cfg_out_ready = 1'b1;
     else cfg_out_ready = (next_random(stall_state) % 256) >= stall_per_256;
   end
 
@@ -131,6 +133,18 @@ module bgcal_tb_cfg (
     cfg_in_valid = 1'b0;
     cfg_in_data = '0;
   endtask
+
+  // drive the request stream directly, for runs that step it cycle by cycle
+  function automatic void drive(input logic valid, input logic [31:0] data);
+    cfg_in_valid = valid;
+    cfg_in_data = data;
+  endfunction
+
+  // drop every response word recorded so far
+  function automatic void forget_responses();
+    response_words.delete();
+    response_cycles.delete();
+  endfunction
 
   // take the next response word, or time out
   task automatic receive(input int limit, output logic [31:0] word, output bit got);
@@ -260,5 +274,31 @@ module bgcal_tb_cfg (
       response_cycles.delete();
     end
   endtask
+
+  // return the driver and monitor to their start-of-simulation state, with
+  // the clocks stopped and no request under way
+  function automatic void defaults(input int unsigned seed);
+    cycle = 0;
+    requests = 0;
+    stall_per_256 = 0;
+    stall_state = 32'h1234_5678 ^ seed;
+    checks_on = 1'b0;
+    hold_response = 1'b0;
+    response_words.delete();
+    response_cycles.delete();
+    last_accept_cycle = 0;
+    last_receive_cycle = 0;
+    frame = FRAME_HEADER;
+    response_count = 0;
+    held_valid = 1'b0;
+    held_data = '0;
+    crst_low_cycles = 0;
+    crst_high_cycles = 0;
+    job_status = '0;
+    job_data = '0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_out_ready = 1'b0;
+  endfunction
 
 endmodule

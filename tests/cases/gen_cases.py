@@ -261,8 +261,89 @@ def case_replica(rng):
                     pick_reads=lambda model: [read for lane in range(8) for read in busiest_entries(model, lane, 8)])
 
 
+def run_edge_pattern(cycles):
+    """adc_valid for the edges case: every slot of lane 0 on the first vector of a run, every slot of lane 7 on
+    the last.
+
+    With the start write landing on edge 0 and UPD_PERIOD at 4, slot k grants vector 4k to lane k mod 8, so
+    lane 0 owns vectors 32m and lane 7 vectors 32m + 28. Vectors 32m + 29 and 32m + 31 are always invalid.
+    Before cycle 2800 all other vectors are valid, up to cycle 3600 every even vector stands alone in a run
+    of one, and after that 85% are valid at random.
+    """
+    rng = np.random.default_rng(29)
+    n = np.arange(cycles)
+    valid = np.ones(cycles, dtype=np.int64)
+    valid[(n >= 2800) & (n < 3600) & (n % 2 == 1)] = 0
+    late = n >= 3600
+    valid[late] = (rng.random(int(late.sum())) < 0.85).astype(np.int64)
+    valid[(n % 32 == 29) | (n % 32 == 31)] = 0
+    valid[:8] = 0
+    return valid
+
+
+def edge_entries(data, valid, lane, first, count):
+    """Table words that lane 0 or 7 would have updated at its own slots from vector first on, had its missing
+    neighbour been substituted."""
+    entries = []
+    for vector in range(first + (4 * lane - first) % 32, len(valid), 32):
+        if not valid[vector]:
+            continue
+        x = int(data[vector][lane])
+        if lane == 0:
+            d = int(data[vector][1]) - x
+        else:
+            d = x - int(data[vector][6])
+        entry = (int(d < 0) << 7) | ((x + 2048) >> 5)
+        if entry not in entries:
+            entries.append(entry)
+    return [(lane, (entry << 2) | k) for entry in sorted(entries[:count]) for k in range(3)]
+
+
+def case_edges(rng):
+    case = Case("edges", "adaptation with the slots of lane 0 on the first and of lane 7 on the last vector of "
+                "every run")
+    frequency, _ = adc.coherent_frequency(TONE_FREQUENCY, 8192)
+    for offset, value in tone_model.configuration(frequency, 4, 0.9, bandwidth=-4):
+        case.write(bgcal.TARGET_TOP, bgcal.TONE_FIRST + offset, value)
+    case.write(bgcal.TARGET_TOP, bgcal.TONE_FIRST + tone_model.LOCK_TIME,
+               (tone_model.LOCK_TIME_RESET & 0xFFFF_0000) | LOCK_SLOTS)
+    case.write(bgcal.TARGET_TOP, bgcal.UPD_PERIOD, 4)
+    case.write(bgcal.TARGET_ALL, lane_model.STEP_A, 0x0B0B_0A0A)
+    case.write(bgcal.TARGET_ALL, lane_model.STEP_B, 0x0E0E_0E1F)
+    case.write(bgcal.TARGET_ALL, lane_model.STEP_C, 0x0000_001F)
+    case.sync(bgcal.TARGET_TOP, bgcal.CTRL, bgcal.CTRL_WINDOW | bgcal.CTRL_ADAPT | bgcal.CTRL_RUN)
+    for lane in range(8):
+        for address in (lane_model.OFFSET_ACC, lane_model.GAIN_ACC, lane_model.C2_ACC, lane_model.C3_ACC,
+                        lane_model.C4_ACC, lane_model.GRANTS_TAKEN, lane_model.GRANTS_DROPPED,
+                        lane_model.UPDATES_DONE):
+            case.read(lane, address)
+    for address in (bgcal.SLOTS_GRANTED, bgcal.SIGNS_SENT, bgcal.STATUS):
+        case.read(bgcal.TARGET_TOP, address)
+    cycles = 4400
+    valid = run_edge_pattern(cycles)
+    data = tone_and_noise(rng, cycles, scatter=False)
+
+    def pick_reads(model):
+        for t, lane, accepted in model.grant_log:
+            vector = t - bgcal.L1_EDGE
+            if (vector - 4 * lane) % 32 != 0 or lane in (0, 7):
+                raise RuntimeError(f"grant of lane {lane} on vector {vector} breaks the edges pattern")
+        for lane in range(8):
+            updates = model.read(lane, lane_model.UPDATES_DONE)
+            if (updates == 0) != (lane in (0, 7)):
+                raise RuntimeError(f"lane {lane} applied {updates} updates")
+        first = min(t for t, _, _ in model.grant_log) - bgcal.L1_EDGE
+        reads = edge_entries(data, valid, 0, first, 8) + edge_entries(data, valid, 7, first, 8)
+        if any(model.read(lane, address) != 0 for lane, address in reads):
+            raise RuntimeError("a table word of lane 0 or 7 moved")
+        return reads + [read for lane in range(1, 7) for read in busiest_entries(model, lane, 2)]
+
+    return case.run(valid, data, pick_reads=pick_reads)
+
+
 CASES = {"plain": case_plain, "gaps": case_gaps, "saturate": case_saturate, "skew": case_skew, "adapt": case_adapt,
-         "replica": case_replica}
+         "replica": case_replica,
+         "edges": case_edges}
 
 
 def main():

@@ -7,7 +7,7 @@ from pathlib import Path
 import pytest
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
-NAMES = ["plain", "gaps", "saturate", "skew", "adapt", "replica"]
+NAMES = ["plain", "gaps", "saturate", "skew", "adapt", "replica", "edges"]
 
 
 @pytest.mark.parametrize("name", NAMES)

@@ -50,7 +50,7 @@ sign-off figures.
 
 Closed: the specification and interface (`doc/`), the reference model
 (`model/`), the RTL at full size with `CORR_ORDER` = 4, the self-checking
-testbench (twelve runs, all passing in Verilator and in the simulator), the
+testbench (seventeen runs, all passing in Verilator and in the simulator), the
 constraints for both modes at both levels, the flow through placement at both
 levels with an equivalence check of the lane's netlist, the lane's layout to
 GDS with its sign-off, and the project's own checks (scan shift, four-state

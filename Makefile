@@ -17,7 +17,7 @@ TOP_LIST ?= rtl/bgcal.f
 .PHONY: all lane top lane-synth lane-floorplan lane-taps lane-pdn lane-scan-swap lane-global-place \
 	lane-scan-stitch lane-place lane-timing lane-views lane-cts lane-global-route lane-antenna lane-route \
 	lane-eco lane-fill lane-final lane-routed-views lane-signoff top-synth top-floorplan top-taps top-pdn \
-	top-cts top-global-route top-antenna top-route top-eco top-fill top-final top-bumps top-signoff signoff \
+	top-cts top-global-route top-antenna top-route top-eco top-fill top-final top-bumps top-signoff signoff handoff \
 	top-scan-swap top-global-place top-scan-stitch top-place top-timing lane-early top-early early \
 	check-floorplan check-floorplan-case ci clean-lane clean-top FORCE
 .DELETE_ON_ERROR:
@@ -233,6 +233,18 @@ signoff:
 	$(MAKE) top-final
 	$(MAKE) top-signoff
 	$(MAKE) checks CHECK_STAGE=routed
+
+# Hand-off views of both levels: databases, GDS, netlists, parasitics,
+# constraints, and the lane's abstract and timing views
+HANDOFF := build/handoff
+handoff: $(LANE)/routed_views/bgcal_lane_ss.lib $(LANE)/17_final.odb $(TOP)/17_final.odb
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bgcal_lane $(HANDOFF)/bgcal
+	cp $(LANE)/17_final.odb $(LANE)/17_final.def $(LANE)/17_final.gds $(LANE)/17_final.v $(LANE)/extracted.spef \
+		$(LANE)/routed_views/bgcal_lane.lef $(LANE)/routed_views/bgcal_lane_*.lib $(HANDOFF)/bgcal_lane/
+	cp $(TOP)/17_final.odb $(TOP)/17_final.def $(TOP)/17_final.gds $(TOP)/17_final.v $(TOP)/extracted.spef \
+		$(HANDOFF)/bgcal/
+	cp -r constraints $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"
 
 # Floorplan and scan targets of the placed layouts
 check-floorplan: $(LANE)/8_detail_place.def $(TOP)/8_detail_place.def

@@ -141,7 +141,12 @@ Power grid
 
 M1 and M2 carry the rails. M5 straps (0.12 um, 5.4 um pitch) run north and
 south and M6 straps (0.288 um, 5.4 um pitch) east and west, and the M6 straps
-are the lane's supply pins, which the top reaches from M7. The M6 straps
+are the lane's supply pins, which the top reaches from M7. The M5 pairs are
+centred 1.74 um from the die's west edge and every 5.4 um after it, which
+keeps them at least 0.5 um clear of every memory's pin edge. A strap over a
+pin edge drops its via onto the memory's M4 supply pin at the pin's end, and
+that via's M4 landing stood 32 nm from the signal pins' wires (``M4.S.2``,
+found by the top's DRC inside the west accumulator banks). The M6 straps
 alternate between the rails every 2.7 um, with VDD centred 2.16 um above the
 lane's south edge. Mirrored about the x axis in the top's south row, the lane
 then keeps every M6 strap exactly on a top strap of the same rail, as it does
@@ -299,11 +304,18 @@ row stands at 118.80 um, a whole number of 5.4 um pitches, and the south row's
 mirrored straps fall on the pattern too, because twice the VDD offset plus the
 spine's height (2 x 2.16 + 11.88 = 16.2 um) is a whole number of pitches. Over the lanes the
 top's M6 straps therefore lie exactly on the lanes' supply pins of the same
-rail, and the tracks between them stay free for signals. M7 straps (0.544 um,
-10.8 um pitch) run over the whole die and join the M6 straps, and an M8 and
-M9 mesh (1.6 um wide, 1.0 um apart, 21.6 um pitch) carries the supply from the
-bumps. The cuts between M6 and M7, and between M8 and M9, are spread to meet
-the via spacing rules. Signals use M2 to M7.
+rail, and the tracks between them stay free for signals. M7 straps (0.544 um)
+run over the whole die in VDD and VSS pairs every 5.4 um and join the M6
+straps, and an M8 and M9 mesh (2.0 um wide, the widest the rules allow, 1.0 um
+apart, a pair every 10.8 um) carries the supply from the bumps. The cuts
+between M6 and M7, and between M8 and M9, are spread to meet the via spacing
+rules. Signals use M2 to M7.
+
+The M7 pitch is set by the lanes. The drop analysis takes a lane's current
+from its M6 straps at the lane's centre line, and M7 pairs every 5.4 um keep
+that point within 2.7 um of an M7 strap. With pairs every 10.8 um and M8 and
+M9 straps of 1.6 um every 21.6 um the drop was 4.6% at the lanes; the grid
+above gives 1.92% (``runs/top-first-signoff.rst``).
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -312,20 +324,25 @@ The top's stages after placement are the lane's scripts with the top's
 settings. ``sclk`` and ``cclk`` get trees of ``BUFx12f_ASAP7_75t_L``
 buffers under a ``BUFx16f_ASAP7_75t_L`` root. The lanes' clock pins stay on
 the ``sclk`` tree, which balances them by the insertion delay of the lane's
-timing views (177 to 209 ps at SS for the routed lane), so that the lanes'
-registers and the top's meet within the 100 ps skew limit. Signals route on
-M2 to M7 and nothing but the grid uses M8 and M9. Over the lanes only M7 is
-free, and it runs north and south, so the top's east-west wiring passes
-through the spine alone. The final stage streams the routed lane's layout
-into the top's.
+timing views (about 177 ps at SS for the routed lane), so that the lanes'
+registers and the top's meet within the 100 ps skew limit. The root stands at
+``sclk``'s pin on the west edge, and the tree's upper levels run east along
+the spine, with drops north and south to the lanes' pins and into both strips.
+Flat timing reads 31.5 ps of skew over every ``sclk`` register of both levels.
+
+Signals route on M2 to M7 and nothing but the grid uses M8 and M9. East-west
+wiring runs in the spine on M2, M4 and M6, and over the lanes on M6 between
+their straps; M7 runs north and south over everything. The final stage
+streams the routed lane's layout into the top's, and places each lane's
+layout where the DEF places the lane, mirrored ones included.
 
 Bumps
 ~~~~~
 
 The grid is fed only at the bumps, which stand over the M9 straps. The
-straps come in VDD and VSS pairs 21.6 um apart, and the rails take alternate
-pairs from west to east, so that a VDD column and a VSS column lie 19.0 or
-24.2 um apart. In each column the bumps stand 43.2 um apart, from 17.28 um
+straps come in VDD and VSS pairs 10.8 um apart, a bump column stands on every
+other pair, and the rails take alternate columns from west to east, so that a
+VDD column and a VSS column lie 18.6 or 24.6 um apart. In each column the bumps stand 43.2 um apart, from 17.28 um
 above the die's south edge for VDD and half a pitch higher for VSS, so each
 rail's bumps lie 43.2 um apart both ways and the nearest bumps of the two
 rails about 30 um apart. A pad is 16 um across and feeds its strap at its
@@ -340,7 +357,7 @@ leaves the westmost strap pair without a bump.
      - rows (y of the pad centre)
      - bumps
    * - VDD
-     - 50.34 um, then every 43.2 um to 395.94 um
+     - 50.74 um, then every 43.2 um to 396.34 um
      - 17.28 um, then every 43.2 um to 190.08 um
      - 45
    * - VSS
@@ -350,15 +367,15 @@ leaves the westmost strap pair without a bump.
 
 ``make top-bumps`` writes the feed points from the placed top's straps into
 ``signoff/bgcal_bumps.toml``, which the top's sign-off configuration includes.
-Run it again when the die or the grid moves. The drop that these bumps give
-has not been analysed yet.
+Run it again when the die or the grid moves.
 
 The pitch was chosen from the lane's sign-off power, 28.8 mW a lane at TT,
-which puts the die near 2.9 W/mm2 with the top's own logic. At 1.6 W/mm2
-and 50 um between each rail's bumps, with feed points on the straps under a
-16 um pad, this kit's grid has been seen to drop 1.3%. Scaled by power
-density and the square of the pitch, 43.2 um gives about 1.8%, inside the
-top's 2% share.
+which puts the die near 2.6 W/mm2 with the top's own logic (239 mW in the
+top's sign-off). At 1.6 W/mm2 and 50 um between each rail's bumps, with feed
+points on the straps under a 16 um pad, this kit's grid has been seen to drop
+1.3%. Scaled by power density and the square of the pitch, 43.2 um gives
+about 1.6%. The sign-off analysis reads 1.92% with the grid above, inside the
+top's 2% share, and 2.74% with the lane's own 0.82% added, inside 3%.
 
 Scan
 ----

@@ -42,7 +42,9 @@ set abstract_open_layers {M6}
 set tap_distance 25
 
 # Power grid
-# The M6 straps alternate between the rails every 2.7 um, with VDD centred
+# The M5 pairs stand at least 0.2 um clear of every memory's pin edge, where a
+# strap's via onto a memory's M4 supply pin would land 32 nm from the signal
+# pins' wires. The M6 straps alternate between the rails every 2.7 um, with VDD centred
 # 2.16 um above the die's south edge. A lane mirrored about the x axis then
 # keeps every strap on a strap of the same rail in the top's M6 pattern.
 set grid_pin_layer M6
@@ -51,7 +53,7 @@ set strap_layers {M5 M6}
 set strap_widths {0.12 0.288}
 set strap_spacings {0.072 2.412}
 set strap_pitches {5.4 5.4}
-set strap_offsets {0.300 1.620}
+set strap_offsets {1.200 1.620}
 
 # Scan
 # Chains by clock, as the indices of their scan_in and scan_out ports.

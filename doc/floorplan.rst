@@ -328,7 +328,8 @@ timing views (about 177 ps at SS for the routed lane), so that the lanes'
 registers and the top's meet within the 100 ps skew limit. The root stands at
 ``sclk``'s pin on the west edge, and the tree's upper levels run east along
 the spine, with drops north and south to the lanes' pins and into both strips.
-Flat timing reads 31.5 ps of skew over every ``sclk`` register of both levels.
+Flat timing reads 60.2 ps of skew over every ``sclk`` register of both levels
+(SS, functional mode).
 
 Signals route on M2 to M7 and nothing but the grid uses M8 and M9. East-west
 wiring runs in the spine on M2, M4 and M6, and over the lanes on M6 between
@@ -375,7 +376,8 @@ top's sign-off). At 1.6 W/mm2 and 50 um between each rail's bumps, with feed
 points on the straps under a 16 um pad, this kit's grid has been seen to drop
 1.3%. Scaled by power density and the square of the pitch, 43.2 um gives
 about 1.6%. The sign-off analysis reads 1.92% with the grid above, inside the
-top's 2% share, and 2.74% with the lane's own 0.82% added, inside 3%.
+top's 2% share, and 2.72% with the lane's own 0.87% added rail by rail
+(``scripts/ir_combined.py``), inside 3%.
 
 Scan
 ----

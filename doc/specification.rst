@@ -26,6 +26,14 @@ planned size is corrected to about 13,000 cells a lane and 19,000 of the top's
 own, about 124,000 cells with the 32 memories. The floorplan, its sizes and its
 margins are derived in :doc:`floorplan`.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5da4faa``, after the first whole sign-off of
+both levels and the directed runs for the second review of the plan. A later
+change to ``rtl/`` needs a reason from a sign-off report, a review finding or
+a failing test, and its commit names that reason.
+
 Number formats
 --------------
 

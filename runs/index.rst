@@ -129,6 +129,66 @@ file.
      - 61,504 tracks
      - not run
      - 3,842 own cells
+   * - `top-first-signoff`_
+     - 2026-12-20
+     - lane
+     - final layout, signals on M2 to M5
+     - +43.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 2,195
+   * - `top-first-signoff`_
+     - 2026-12-20
+     - top
+     - global route, lane abstract open on M6
+     - +0.0 (repaired to)
+     - 0
+     - +11.8
+     - within free tracks
+     - not run
+     - 4,584 own cells
+   * - `top-first-signoff`_
+     - 2026-12-20
+     - top
+     - detailed route, first
+     - +33.2
+     - 0
+     - +15.1
+     - 0
+     - 4,590 (route)
+     - 4,597
+   * - `top-first-signoff`_
+     - 2026-12-20
+     - top
+     - sign-off, first pass (no DRC), FAIL
+     - +59.6
+     - 0
+     - -270.5 (shift)
+     - 0
+     - 0 (route)
+     - 4,590
+   * - `top-first-signoff`_
+     - 2026-12-20
+     - top
+     - sign-off, second pass (no DRC), FAIL (design, sdc)
+     - +35.3
+     - 0
+     - +14.3
+     - 0
+     - 0 (route)
+     - 4,612
+   * - `top-first-signoff`_
+     - 2026-12-20
+     - top
+     - sign-off, whole, FAIL (DRC)
+     - +35.3
+     - 0
+     - +14.3
+     - 0
+     - 12 (M4.S.2, in lanes)
+     - 4,612
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
@@ -138,3 +198,4 @@ file.
 .. _lane-routed-hold: lane-routed-hold.rst
 .. _lane-first-signoff: lane-first-signoff.rst
 .. _top-first-route: top-first-route.rst
+.. _top-first-signoff: top-first-signoff.rst

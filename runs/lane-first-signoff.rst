@@ -81,3 +81,53 @@ strengthened against surviving mutants, ended the same way, with the same
 layout figures::
 
    SIGNOFF PASS bgcal_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Later runs
+----------
+
+The lane was laid out again twice for the top, and each layout went through
+the whole sign-off with ``--record``:
+
+- with signals and the clock on M2 to M5 and the M6 straps in the top's
+  pattern (commit ``5da4faa``), ending ``SIGNOFF PASS``;
+- with the M5 straps moved clear of the memories' pin edges (commit
+  ``67600b4``), after the top's DRC found ``M4.S.2`` markers at the west
+  accumulator banks that this level's sampled DRC windows had missed::
+
+     SIGNOFF PASS bgcal_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth run (``055d53a``)
+     - last run (``67600b4``)
+   * - setup slack, SS
+     - +48.0 ps
+     - +56.1 ps
+   * - hold slack, FF
+     - +14.7 ps
+     - +13.6 ps
+   * - clock skew and latency, SS
+     - 16.4 and 177 ps
+     - 15.8 and 177 ps
+   * - static IR drop
+     - 0.82%
+     - 0.87%
+   * - utilization
+     - 52.9%
+     - 52.9%
+   * - power at TT
+     - 28.7 mW
+     - 28.75 mW
+   * - coverage, lines and branches
+     - 99.5% and 99.3%
+     - 99.5% and 99.3%
+   * - mutants killed, all and control
+     - 96.7% and 100%
+     - 96.7% and 100%
+
+The DRC deck runs on a sample of windows (36 of 88 here), so a clean lane run
+does not prove the whole lane clean. After the change the deck was also run on
+clips along all four memory pin edges of the lane's GDS, and found no
+``M4.S.2``; the clips' other markers lie on their cut edges.

@@ -10,60 +10,63 @@ calibration tone, which a numerically controlled waveguide oscillator locks to
 lane 0's raw samples. One lane partition, `bgcal_lane`, is hardened once and
 placed eight times inside the top level, `bgcal`, with 32 memories in all.
 
-![The top level after detailed placement](doc/images/bgcal_placed.png)
+![The routed top level](doc/images/bgcal_routed.png)
 
-The picture shows the top after detailed placement: lanes 0, 2, 4 and 6 in the
-north row, the mirrored lanes 1, 3, 5 and 7 in the south row, the spine between
-them, the west strip (ingress, tone loop) and the east strip (egress, error
-path, estimator, configuration). The routed lane is in
-`doc/images/bgcal_lane_routed.png`.
+The picture shows the routed top (`doc/images/bgcal_routed.png`, drawn by
+`scripts/layout_picture.tcl` from `build/top/17_final.def`): lanes 0, 2, 4 and
+6 in the north row, the mirrored lanes 1, 3, 5 and 7 in the south row, the
+spine between them, the west strip (ingress, tone loop) and the east strip
+(egress, error path, estimator, configuration), under the M7, M8 and M9 grid.
+The routed lane is in `doc/images/bgcal_lane_routed.png`.
 
-**Status: not signed off.** The lane partition passes the whole sign-off
-(SIGNOFF PASS on commit `055d53a`, run `runs/lane-first-signoff.rst`). The top level is placed, but
-its first global route overflows in the spine, so the top has no routed
-layout, GDS or sign-off run yet, and the kit-update ECO has not started.
+**Status: both levels signed off.** The lane partition and the top each end their whole sign-off run with SIGNOFF PASS (commit `67600b4`), and the project's own checks pass on the routed layouts. The kit-update ECO has not started.
 
 ## Targets and results
 
-Lane figures are from the sign-off run of the routed lane; top figures are at
-placement (ideal clocks, SS with 5% OCV and the uncertainties) and are not
-sign-off figures.
+Figures come from the whole sign-off runs of commit `67600b4` (records
+`runs/lane-first-signoff.rst` and `runs/top-first-signoff.rst`) and from the
+project's own checks on those layouts (`make checks CHECK_STAGE=routed`).
+Slacks are at SS with 5% OCV for setup and at FF for hold, with extracted
+parasitics. Figures that rest on the memories' typical-only views or on the
+lane's abstract at the top are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sample clock, lane | 1.0 GHz at SS | +48.0 ps setup at SS, +14.7 ps hold at FF | lane sign-off, `runs/lane-first-signoff.rst`, commit `055d53a` |
-| sample clock, top | 1.0 GHz at SS | -9.3 ps at placement, on one scan input timed in `func`; +10.5 ps register to register | `runs/first-placement.rst`, commit `61a91c0` |
-| configuration clock | 400 MHz | +860 ps at placement | top placement, commit `a0a6862` |
-| throughput | 8 GS/s | 8.0 GS/s | sign-off bench, commit `eee2a48` |
-| latency, sample to output | at most 19 cycles, equal for all lanes | 16 cycles on every lane and run | sign-off bench, commit `eee2a48` |
-| update latency | at most 18 cycles | 8 cycles | sign-off bench, commit `eee2a48` |
-| SLVT share | at most 32% per level | lane 6.6% routed, top 6.5% placed | `scripts/check_targets.py`, commit `a0a6862` |
-| lane utilization | 53% routed | 52.9% | lane sign-off, commit `a0a6862` |
-| top channels | at most 12 um | within 12 um (floorplan check passes) | `scripts/check_floorplan.py`, commit `a0a6862` |
-| sample-clock skew | at most 100 ps through the hierarchy | lane alone 16.4 ps; top not yet measured (no top clock tree) | lane sign-off |
-| hold buffers | under 8% of cell area | lane 2.42%; top not yet measured | `scripts/check_targets.py`, commit `a0a6862` |
-| static IR drop | at most 3% (1% lane, 2% top) | lane 0.82%; top not yet measured | lane sign-off |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane: no signal above M6; top not routed | `scripts/check_targets.py` |
+| sample clock, lane | 1.0 GHz at SS | +56.1 ps setup, +13.6 ps hold | lane sign-off |
+| sample clock, top | 1.0 GHz at SS | +49.2 ps setup, +14.5 ps hold, both modes and corners | top sign-off |
+| configuration clock | 400 MHz | met in the same runs (worst paths are on `sclk`) | top sign-off |
+| throughput | 8 GS/s | 8.0 GS/s | sign-off bench, both levels |
+| latency, sample to output | at most 19 cycles, equal for all lanes | 16 cycles on every lane and run | sign-off bench |
+| update latency | at most 18 cycles | 8 cycles | sign-off bench |
+| SLVT share | at most 32% per level | lane 7.4%, top 9.7% | `scripts/check_targets.py` |
+| lane utilization | 53% routed | 52.9% | lane sign-off and `scripts/check_targets.py` |
+| top channels | at most 12 um | columns 5.96 to 6.01 um, spine 11.88 um | `scripts/check_targets.py` |
+| sample-clock skew | at most 100 ps through the hierarchy | 60.2 ps over 21,759 registers (flat, SS, functional mode) | `scripts/flat_timing.tcl`, routed |
+| hold buffers | under 8% of cell area | lane 2.48%, top 3.49% | `scripts/check_targets.py` |
+| static IR drop | at most 3% (1% lane, 2% top) | lane 0.87%, top 1.92%, together 2.72% (VSS) and 2.65% (VDD) | both sign-offs, `scripts/ir_combined.py` |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane signals on M2-M5, top on M2-M7, M8-M9 supply only | `scripts/check_targets.py` |
+| scan chains | every flop, 4 a lane, 3 at the top | 4 and 35 chains shift through | `scripts/scan_shift.py`, routed netlists |
+| reset | no control output unknown after reset | none, RTL and routed netlists | `tools/reset_x.mk` |
+| DRC, LVS | no error class beyond a stock block's | no judged DRC marker in the sampled windows, LVS clean at both levels | both sign-offs |
 | kit-update ECO | zero banned cells, at most 5% changed | not started | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model
-(`model/`), the RTL at full size with `CORR_ORDER` = 4, the self-checking
-testbench (seventeen runs, all passing in Verilator and in the simulator), the
-constraints for both modes at both levels, the flow through placement at both
-levels with an equivalence check of the lane's netlist, the lane's layout to
-GDS with its sign-off, and the project's own checks (scan shift, four-state
-reset, layout targets, combined IR drop and flat timing), each seen to fail on
-a bad case.
+(`model/`), the RTL at full size with `CORR_ORDER` = 4, frozen at commit
+`5da4faa` (later RTL changes need a reason from a report, a review or a
+failing test, named in their commit), the self-checking testbench (seventeen
+runs, grouped into the sign-off command's twelve entries), the constraints for
+both modes at both levels, the flow from RTL to GDS at both levels with the
+lane's layout merged into the top's, the whole sign-off of both levels, flat
+timing across the hierarchy with parasitics, and the project's own checks
+(scan shift, four-state reset, layout targets, combined IR drop, flat timing),
+each seen to fail on a bad case. The cases of the second review of the plan
+are in `doc/design_review.rst` (R12 to R16) with the runs that cover them.
 
-Open: the top's routing, which overflows in the spine (east-west wiring has
-only the spine, since the lanes block M1 to M6 and M7 runs north-south), and
-with it the top's clock tree balance, GDS, sign-off, flat timing with
-parasitics, skew through the hierarchy and the combined IR drop. Also open are
-the declaration of RTL freeze and the ECO for the kit update. The lane came out at about 13,000
-cells against the planned 25,000 (see `runs/trial-synthesis.rst`), so the
-block is about 124,000 cells, not 215,000.
+Open: the kit-update ECO. The DRC deck judges a sample of windows at each level (36 of 88 in the lane, 189 of 943 at the top), coupling between the top's M6 wires and the lanes' M5 wires under them is extracted at neither level, and the memories are typical-only models without layout, so their timing and power are estimates. `make signoff` was not run from a clean checkout in one piece: each of its steps was run on this build. The lane came out at about 13,000 cells against the planned
+25,000 (see `runs/trial-synthesis.rst`), so the block is about 152,000 placed
+cells (14,521 a lane and 36,293 at the top), not 215,000.
 
 ## Running
 
@@ -73,13 +76,20 @@ The test command is:
 bash .ci/run
 ```
 
-It installs pytest and NumPy, then runs `make ci`: the model's tests, the tone
-and estimator unit check, the sign-off command's lock, design, bench and mutant
-checks on both levels, the lane through global placement with its equivalence check,
-early sign-off of both levels and the floorplan check. `make lane-place
-top-place` builds both levels through placement, and `make -f tools/bench.mk
-bench-sim` runs the testbench in the simulator. `build/` is where everything is
-built; point it at a folder of your own if you like.
+It installs pytest and NumPy, then runs `make ci`: the model's and scripts'
+tests, the tone and estimator unit check, the sign-off command's lock, design,
+bench, mutant and coverage checks on both levels, the lane through global
+placement with its equivalence check, early sign-off of both levels and the
+floorplan check. It takes about 20 minutes.
+
+Outside CI, `make signoff` builds both levels from the sources to GDS, runs the
+whole sign-off on each and then the project's own checks on the routed
+layouts (about an hour and a half on 15 cores). `make lane top-final` builds
+the layouts alone, `make handoff` collects the hand-off views (databases, GDS,
+netlists, parasitics, constraints, the lane's abstract and timing views) in
+`build/handoff/`, and `make -f tools/bench.mk bench-sim` runs the testbench in
+the simulator. `build/` is where everything is built; point it at a folder of
+your own if you like.
 
 ## Tools
 
@@ -107,4 +117,4 @@ with NumPy are used as installed on the machine.
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, floorplan and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | the floorplan check and the layout picture |
+| `scripts/` | the project's own checks (floorplan, targets, scan shift, flat timing, combined IR), the abstract's layer opening and the layout picture |

@@ -64,7 +64,7 @@ timing across the hierarchy with parasitics, and the project's own checks
 each seen to fail on a bad case. The cases of the second review of the plan
 are in `doc/design_review.rst` (R12 to R16) with the runs that cover them.
 
-Open: the kit-update ECO. The DRC deck judges a sample of windows at each level (36 of 88 in the lane, 189 of 943 at the top), coupling between the top's M6 wires and the lanes' M5 wires under them is extracted at neither level, and the memories are typical-only models without layout, so their timing and power are estimates. `make signoff` was not run from a clean checkout in one piece: each of its steps was run on this build. The lane came out at about 13,000 cells against the planned
+Open: the kit-update ECO. The DRC deck judges a sample of windows at each level (36 of 88 in the lane, 189 of 943 at the top), coupling between the top's M6 wires and the lanes' M5 wires under them is extracted at neither level, and the memories are typical-only models without layout, so their timing and power are estimates. From a clean clone of commit `74c0d12`, `make signoff` rebuilt both layouts byte for byte and ended SIGNOFF PASS at both levels, with the recorded figures matched; its last step, the project's own checks, was not waited for there (they pass on this build). The lane came out at about 13,000 cells against the planned
 25,000 (see `runs/trial-synthesis.rst`), so the block is about 152,000 placed
 cells (14,521 a lane and 36,293 at the top), not 215,000.
 

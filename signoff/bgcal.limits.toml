@@ -94,3 +94,9 @@ max = 0
 [[goal]]
 figure = "bench_max_update_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: four lane columns of 76.41 um (each lane at 53%
+# utilization), the strips and channels at 1.8 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 92000

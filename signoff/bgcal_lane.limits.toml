@@ -35,3 +35,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 2.5, fakeram_256x64 = 1.0 }
+
+# Outline at RTL freeze: cells and memories at 53% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 8200

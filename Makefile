@@ -225,14 +225,17 @@ top-signoff: $(TOP)/17_final.def $(TOP)/17_final.gds $(TOP)/1_synth.v $(LANE)/ro
 		$(LANE)/17_final.gds
 	signoff run signoff/bgcal.toml --out build/signoff/bgcal
 
-# Every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks on the routed layouts; it runs outside CI
+# Every level from its sources to GDS, the sign-off command on each, the
+# kit-update ECO of both levels and its sign-off, and the project's own checks
+# on the routed and the ECO'd layouts; it runs outside CI
 signoff:
 	$(MAKE) lane lane-routed-views
 	$(MAKE) lane-signoff
 	$(MAKE) top-final
 	$(MAKE) top-signoff
 	$(MAKE) checks CHECK_STAGE=routed
+	$(MAKE) eco-signoff
+	$(MAKE) checks CHECK_STAGE=eco
 
 # Hand-off views of both levels: databases, GDS, netlists, parasitics,
 # constraints, and the lane's abstract and timing views
@@ -277,4 +280,6 @@ clean-top:
 
 FORCE:
 
+include kit.mk
+include eco.mk
 include checks.mk

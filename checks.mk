@@ -4,7 +4,7 @@ LANE ?= build/lane
 TOP ?= build/top
 LANE_VIEWS ?= $(LANE)/views
 PYTHON ?= python3
-CHECKS ?= build/checks
+CHECKS ?= build/checks/$(CHECK_STAGE)
 CHECK_THREADS ?= 4
 
 # Layouts to check: placed, or routed together with the sign-off runs'
@@ -26,6 +26,19 @@ FLAT_TOP_NETLIST ?= build/signoff/bgcal/layout/final.v
 FLAT_LANE_SPEF_DIR ?= build/signoff/bgcal_lane/parasitics
 FLAT_TOP_SPEF_DIR ?= build/signoff/bgcal/parasitics
 FLAT_TREE ?= 1
+else ifeq ($(CHECK_STAGE),eco)
+CHECK_LANE_DEF ?= build/lane_eco/final.def
+CHECK_TOP_DEF ?= build/top_eco/final.def
+CHECK_LANE_NETLIST ?= build/lane_eco/final.v
+CHECK_TOP_NETLIST ?= build/top_eco/final.v
+# Flat timing reads the ECO sign-off runs' netlists and scaled parasitics
+FLAT_LANE_NETLIST ?= build/signoff/bgcal_lane_eco/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/bgcal_eco/layout/final.v
+FLAT_LANE_SPEF_DIR ?= build/signoff/bgcal_lane_eco/parasitics
+FLAT_TOP_SPEF_DIR ?= build/signoff/bgcal_eco/parasitics
+FLAT_TREE ?= 1
+SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane_eco/report.json
+SIGNOFF_TOP_REPORT ?= build/signoff/bgcal_eco/report.json
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def
 CHECK_TOP_DEF ?= $(TOP)/8_detail_place.def
@@ -37,7 +50,7 @@ FLAT_LANE_SPEF_DIR ?=
 FLAT_TOP_SPEF_DIR ?=
 FLAT_TREE ?= 0
 else
-$(error CHECK_STAGE is $(CHECK_STAGE), not placed or routed)
+$(error CHECK_STAGE is $(CHECK_STAGE), not placed, routed or eco)
 endif
 SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane/report.json
 SIGNOFF_TOP_REPORT ?= build/signoff/bgcal/report.json
@@ -49,7 +62,7 @@ include tools/reset_x.mk
 	check-flat-timing-case
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-targets check-flat-timing \
-	$(if $(filter routed,$(CHECK_STAGE)),check-ir)
+	$(if $(filter routed eco,$(CHECK_STAGE)),check-ir)
 checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case
 
 # Netlists of the placed levels, written from their DEF
@@ -99,8 +112,8 @@ check-reset-x-case:
 
 # Layout targets of both levels
 check-targets: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
-	$(PYTHON) scripts/check_targets.py bgcal_lane $(CHECK_LANE_DEF) --stage $(CHECK_STAGE)
-	$(PYTHON) scripts/check_targets.py bgcal $(CHECK_TOP_DEF) --stage $(CHECK_STAGE)
+	$(PYTHON) scripts/check_targets.py bgcal_lane $(CHECK_LANE_DEF) --stage $(if $(filter placed,$(CHECK_STAGE)),placed,routed)
+	$(PYTHON) scripts/check_targets.py bgcal $(CHECK_TOP_DEF) --stage $(if $(filter placed,$(CHECK_STAGE)),placed,routed)
 
 # The target check must fail on each level's bad copy: SLVT cells, renamed
 # hold buffers and a wire above the top layer, with widened channels at the

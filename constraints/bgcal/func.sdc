@@ -13,8 +13,13 @@ set_clock_uncertainty -setup 75 [get_clocks cclk]
 set_clock_uncertainty -hold 10 [get_clocks cclk]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+
+# Leave the drivers out of the block's timing views, which would count them
+# into every arc
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set sample_side [at_mean_arrival sclk]

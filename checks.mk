@@ -39,6 +39,15 @@ FLAT_TOP_SPEF_DIR ?= build/signoff/bgcal_eco/parasitics
 FLAT_TREE ?= 1
 SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane_eco/report.json
 SIGNOFF_TOP_REPORT ?= build/signoff/bgcal_eco/report.json
+ECO_LANE_DEF ?= build/lane_eco/final.def
+ECO_TOP_DEF ?= build/top_eco/final.def
+ECO_LANE_LEF ?= build/lane_eco/views/bgcal_lane.lef
+ECO_LANE_REPORT ?= build/signoff/bgcal_lane_eco/report.json
+ECO_TOP_REPORT ?= build/signoff/bgcal_eco/report.json
+ECO_START_LANE_DEF ?= $(LANE)/17_final.def
+ECO_START_TOP_DEF ?= $(TOP)/17_final.def
+ECO_START_LANE_REPORT ?= build/signoff/bgcal_lane/report.json
+ECO_START_TOP_REPORT ?= build/signoff/bgcal/report.json
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def
 CHECK_TOP_DEF ?= $(TOP)/8_detail_place.def
@@ -62,8 +71,8 @@ include tools/reset_x.mk
 	check-flat-timing-case
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-targets check-flat-timing \
-	$(if $(filter routed eco,$(CHECK_STAGE)),check-ir)
-checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case
+	$(if $(filter routed eco,$(CHECK_STAGE)),check-ir) $(if $(filter eco,$(CHECK_STAGE)),check-eco)
+checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case check-eco-case
 
 # Netlists of the placed levels, written from their DEF
 $(CHECKS)/netlist/bgcal_lane.v: $(LANE)/8_detail_place.def scripts/write_netlist.tcl
@@ -166,3 +175,75 @@ check-flat-timing-case: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
 	@mkdir -p $(CHECKS)/flat_timing_bad
 	@if ( $(call flat_run,func,SS,$(CHECKS)/flat_timing_bad,tests/cases/flat_timing_bad/lane_output_load.sdc,$(CHECK_THREADS)) ); \
 	then echo "flat timing passed a bad case"; exit 1; else echo "flat timing failed the bad case, as it must"; fi
+
+
+# Kit-update ECO conditions, start layouts against the ECO'd ones
+ECO_START_LANE_DEF ?= $(LANE)/$(CHECK_FINAL).def
+ECO_START_TOP_DEF ?= $(TOP)/$(CHECK_FINAL).def
+ECO_START_LANE_LEF ?= $(LANE)/routed_views/bgcal_lane.lef
+ECO_START_LANE_REPORT ?= $(SIGNOFF_LANE_REPORT)
+ECO_START_TOP_REPORT ?= $(SIGNOFF_TOP_REPORT)
+ECO_LANE_DEF ?=
+ECO_TOP_DEF ?=
+ECO_LANE_LEF ?=
+ECO_LANE_REPORT ?=
+ECO_TOP_REPORT ?=
+ECO_BANNED ?= build/kit/banned_cells.txt
+ECO_CELL_LEFS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef \
+	SL_1x_220121a.lef)
+ECO_RECORDED ?= runs/signoff.csv
+ECO_CHECKS ?= $(CHECKS)/eco
+ECO_CASE = tests/cases/eco_conditions_bad
+eco_check = $(PYTHON) scripts/eco_conditions.py
+eco_required = $(foreach name,ECO_LANE_DEF ECO_TOP_DEF ECO_LANE_LEF ECO_LANE_REPORT ECO_TOP_REPORT,\
+	$(if $($(name)),,$(error $(name) is not set; give the ECO'd layouts, abstract and sign-off reports)))
+
+.PHONY: check-eco check-eco-case
+
+# Every condition runs, and the target fails if any of them misses
+check-eco:
+	@: $(eco_required)
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; \
+	$(eco_check) banned --banned $(ECO_BANNED) $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) \
+	  --lane-def $(ECO_LANE_DEF) --top-def $(ECO_TOP_DEF) --json $(ECO_CHECKS)/banned.json || status=1; \
+	$(eco_check) changes --banned $(ECO_BANNED) --start $(ECO_START_LANE_DEF) --eco $(ECO_LANE_DEF) \
+	  --json $(ECO_CHECKS)/changes_bgcal_lane.json || status=1; \
+	$(eco_check) changes --banned $(ECO_BANNED) --start $(ECO_START_TOP_DEF) --eco $(ECO_TOP_DEF) \
+	  --json $(ECO_CHECKS)/changes_bgcal.json || status=1; \
+	$(eco_check) placement --start-lane-def $(ECO_START_LANE_DEF) --eco-lane-def $(ECO_LANE_DEF) \
+	  --start-top-def $(ECO_START_TOP_DEF) --eco-top-def $(ECO_TOP_DEF) \
+	  --start-lef $(ECO_START_LANE_LEF) --eco-lef $(ECO_LANE_LEF) --json $(ECO_CHECKS)/placement.json || status=1; \
+	$(eco_check) latency --start $(ECO_START_LANE_REPORT) --eco $(ECO_LANE_REPORT) --recorded $(ECO_RECORDED) \
+	  --json $(ECO_CHECKS)/latency_bgcal_lane.json || status=1; \
+	$(eco_check) latency --start $(ECO_START_TOP_REPORT) --eco $(ECO_TOP_REPORT) --recorded $(ECO_RECORDED) \
+	  --json $(ECO_CHECKS)/latency_bgcal.json || status=1; \
+	exit $$status
+
+# Each check must miss on its bad case (exit 1, not a read error), and the
+# changes, placement and latency checks must pass on the start against itself
+check-eco-case: $(ECO_START_LANE_DEF) $(ECO_START_TOP_DEF) $(ECO_START_LANE_LEF)
+	@mkdir -p $(ECO_CHECKS)/bad
+	$(PYTHON) $(ECO_CASE)/make_bad.py --lane-def $(ECO_START_LANE_DEF) --top-def $(ECO_START_TOP_DEF) \
+	  --lane-lef $(ECO_START_LANE_LEF) --banned $(ECO_BANNED) --out $(ECO_CHECKS)/bad
+	@status=0; bad=$(ECO_CHECKS)/bad; \
+	expect() { want=$$1; name=$$2; shift 2; "$$@"; code=$$?; \
+	  if [ $$code -eq $$want ]; then echo "eco $$name: exit $$code, as it must"; \
+	  else echo "eco $$name: exit $$code, not $$want"; status=1; fi; }; \
+	expect 1 "banned, bad case" $(eco_check) banned --banned $(ECO_BANNED) \
+	  --lane-def $$bad/banned_lane.def --top-def $$bad/banned_top.def --json $$bad/banned.json; \
+	expect 1 "changes, bad case" $(eco_check) changes --banned $(ECO_BANNED) \
+	  --start $$bad/changes_start.def --eco $$bad/changes_eco.def --json $$bad/changes.json; \
+	expect 1 "placement, bad case" $(eco_check) placement --start-lane-def $(ECO_START_LANE_DEF) \
+	  --eco-lane-def $$bad/placement_lane.def --start-top-def $(ECO_START_TOP_DEF) --eco-top-def $$bad/placement_top.def \
+	  --start-lef $(ECO_START_LANE_LEF) --eco-lef $$bad/placement_lane.lef --json $$bad/placement.json; \
+	expect 1 "latency, bad case" $(eco_check) latency --start $(ECO_CASE)/bench_start.json \
+	  --eco $(ECO_CASE)/bench_eco.json --json $$bad/latency.json; \
+	expect 0 "changes, start against itself" $(eco_check) changes --banned $(ECO_BANNED) \
+	  --start $(ECO_START_LANE_DEF) --eco $(ECO_START_LANE_DEF) --json $$bad/changes_self.json; \
+	expect 0 "placement, start against itself" $(eco_check) placement --start-lane-def $(ECO_START_LANE_DEF) \
+	  --eco-lane-def $(ECO_START_LANE_DEF) --start-top-def $(ECO_START_TOP_DEF) --eco-top-def $(ECO_START_TOP_DEF) \
+	  --start-lef $(ECO_START_LANE_LEF) --eco-lef $(ECO_START_LANE_LEF) --json $$bad/placement_self.json; \
+	expect 0 "latency, start against itself" $(eco_check) latency --start $(ECO_CASE)/bench_start.json \
+	  --eco $(ECO_CASE)/bench_start.json --json $$bad/latency_self.json; \
+	exit $$status

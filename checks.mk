@@ -48,6 +48,12 @@ ECO_START_LANE_DEF ?= $(LANE)/17_final.def
 ECO_START_TOP_DEF ?= $(TOP)/17_final.def
 ECO_START_LANE_REPORT ?= build/signoff/bgcal_lane/report.json
 ECO_START_TOP_REPORT ?= build/signoff/bgcal/report.json
+COUPLING_LANE_DEF ?= build/lane_eco/final.def
+COUPLING_TOP_DEF ?= build/top_eco/final.def
+COUPLING_LANE_NETLIST ?= build/lane_eco/final.v
+COUPLING_TOP_NETLIST ?= build/top_eco/final.v
+COUPLING_LANE_VIEWS ?= build/lane_eco/views
+COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def
 CHECK_TOP_DEF ?= $(TOP)/8_detail_place.def
@@ -71,8 +77,8 @@ include tools/reset_x.mk
 	check-flat-timing-case
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-targets check-flat-timing \
-	$(if $(filter routed eco,$(CHECK_STAGE)),check-ir) $(if $(filter eco,$(CHECK_STAGE)),check-eco)
-checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case check-eco-case
+	$(if $(filter routed eco,$(CHECK_STAGE)),check-ir check-memory-corners check-coupling) $(if $(filter eco,$(CHECK_STAGE)),check-eco)
+checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case check-eco-case check-memory-corners-case check-coupling-case
 
 # Netlists of the placed levels, written from their DEF
 $(CHECKS)/netlist/bgcal_lane.v: $(LANE)/8_detail_place.def scripts/write_netlist.tcl
@@ -246,4 +252,70 @@ check-eco-case: $(ECO_START_LANE_DEF) $(ECO_START_TOP_DEF) $(ECO_START_LANE_LEF)
 	  --start-lef $(ECO_START_LANE_LEF) --eco-lef $(ECO_START_LANE_LEF) --json $$bad/placement_self.json; \
 	expect 0 "latency, start against itself" $(eco_check) latency --start $(ECO_CASE)/bench_start.json \
 	  --eco $(ECO_CASE)/bench_start.json --json $$bad/latency_self.json; \
+	exit $$status
+
+# Memory paths at SS and FF, with the memory views scaled by the kit's flop
+# ratios, on the lane's sign-off netlist and parasitics of the stage
+MEMORY_NETLIST ?= $(FLAT_LANE_NETLIST)
+MEMORY_SPEF_DIR ?= $(FLAT_LANE_SPEF_DIR)
+
+.PHONY: check-memory-corners check-memory-corners-case
+
+check-memory-corners:
+	$(PYTHON) scripts/memory_corners.py --netlist $(MEMORY_NETLIST) --spef-dir '$(MEMORY_SPEF_DIR)' \
+		--out $(CHECKS)/memory_corners --jobs $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+
+# The memory check must fail with memories three times slower than typical at
+# SS, and on a lane netlist without u_acc_bank_b's memory, each for its reason
+check-memory-corners-case:
+	@mkdir -p $(CHECKS)/memory_corners_bad
+	$(PYTHON) tests/cases/memory_corners_bad/make_bad.py $(MEMORY_NETLIST) $(CHECKS)/memory_corners_bad/final.v
+	@status=0; \
+	for case in slow:$(MEMORY_NETLIST):misses missing:$(CHECKS)/memory_corners_bad/final.v:instances; do \
+	  name=$${case%%:*}; rest=$${case#*:}; netlist=$${rest%%:*}; sign=$${rest#*:}; \
+	  $(PYTHON) scripts/memory_corners.py --netlist $$netlist --spef-dir '$(MEMORY_SPEF_DIR)' \
+	    --ratios tests/cases/memory_corners_bad/ratios.json --modes func --corners SS --no-baseline \
+	    --out $(CHECKS)/memory_corners_bad/$$name --jobs 1 --timeout $(CHECK_TIMEOUT) \
+	    > $(CHECKS)/memory_corners_bad/$$name.log 2>&1; code=$$?; \
+	  grep -E '^(memory: FAIL|[0-9]+ passed)' $(CHECKS)/memory_corners_bad/$$name.log | head -4; \
+	  if [ $$code = 0 ]; then echo "memory check passed the $$name case"; status=1; \
+	  elif ! grep -q "FAIL.*$$sign" $(CHECKS)/memory_corners_bad/$$name.log; then \
+	    echo "memory check failed the $$name case for another reason"; status=1; \
+	  else echo "memory check failed the $$name case, as it must"; fi; \
+	done; exit $$status
+
+# Coupling between the top's wires over the lanes and the lanes' wires under
+# them, which neither level's own extraction sees
+COUPLING_LANE_DEF ?= $(LANE)/$(CHECK_FINAL).def
+COUPLING_TOP_DEF ?= $(TOP)/$(CHECK_FINAL).def
+COUPLING_LANE_NETLIST ?= $(LANE)/$(CHECK_FINAL).v
+COUPLING_TOP_NETLIST ?= $(TOP)/$(CHECK_FINAL).v
+COUPLING_LANE_VIEWS ?= $(LANE)/routed_views
+COUPLING_RULES ?=
+coupling_run = $(PYTHON) scripts/coupling.py --lane-def $(COUPLING_LANE_DEF) --lane-netlist $(COUPLING_LANE_NETLIST) \
+	--top-netlist $(COUPLING_TOP_NETLIST) --lane-views $(COUPLING_LANE_VIEWS) --threads $(CHECK_THREADS) \
+	--timeout $(CHECK_TIMEOUT) $(if $(COUPLING_RULES),--rules $(COUPLING_RULES))
+
+.PHONY: check-coupling check-coupling-case
+
+check-coupling:
+	$(coupling_run) --top-def $(COUPLING_TOP_DEF) --work $(CHECKS)/coupling
+
+# The coupling check must fail on a top without M6 and M7 signal wires, where
+# nothing is added, and on the lane with 100 ps more setup uncertainty
+check-coupling-case:
+	@mkdir -p $(CHECKS)/coupling_bad
+	$(PYTHON) tests/cases/coupling_bad/make_bad.py $(COUPLING_TOP_DEF) $(CHECKS)/coupling_bad/bgcal.def
+	@status=0; \
+	$(coupling_run) --top-def $(CHECKS)/coupling_bad/bgcal.def --work $(CHECKS)/coupling_bad/no_wires \
+	  > $(CHECKS)/coupling_bad/no_wires.log 2>&1; code=$$?; tail -2 $(CHECKS)/coupling_bad/no_wires.log; \
+	if [ $$code -ne 0 ] && grep -q "so nothing is added" $(CHECKS)/coupling_bad/no_wires.log; \
+	then echo "coupling check failed the top without wires over the lanes, as it must"; \
+	else echo "coupling check did not fail the top without wires over the lanes"; status=1; fi; \
+	$(coupling_run) --top-def $(COUPLING_TOP_DEF) --levels lane --extra-sdc tests/cases/coupling_bad/sclk_uncertainty.sdc \
+	  --work $(CHECKS)/coupling_bad/tight > $(CHECKS)/coupling_bad/tight.log 2>&1; code=$$?; \
+	  tail -2 $(CHECKS)/coupling_bad/tight.log; \
+	if [ $$code -ne 0 ] && grep -q "slacks negative with the added wires" $(CHECKS)/coupling_bad/tight.log; \
+	then echo "coupling check failed the tight setup, as it must"; \
+	else echo "coupling check did not fail the tight setup"; status=1; fi; \
 	exit $$status

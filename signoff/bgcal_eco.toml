@@ -29,8 +29,7 @@ rcx = "build/kit/rcx_patterns_eco.rules"
 [frozen]
 start = "build/top/17_final.def"
 keep = ["pins", "pin_order", "outline", "logic", "placement"]
-except = ["FILLER*"]
-reason = "the kit update is taken on the signed-off top: its pins, outline and lane places stay, and only repair cells change; fill is placed again after the repair"
+reason = "the kit update is taken on the signed-off top: its pins, outline and lane places stay, and only repair cells change"
 
 # Latencies as at first sign-off
 [[goal]]

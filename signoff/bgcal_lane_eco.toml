@@ -24,8 +24,7 @@ rcx = "build/kit/rcx_patterns_eco.rules"
 [frozen]
 start = "build/lane/17_final.def"
 keep = ["pins", "pin_order", "outline", "logic", "placement"]
-except = ["FILLER*"]
-reason = "the kit update is taken on the signed-off lane: its pins, outline and memories stay, and only repair cells change; fill is placed again after the repair"
+reason = "the kit update is taken on the signed-off lane: its pins, outline and memories stay, and only repair cells change"
 
 # Latencies as at first sign-off
 [[goal]]

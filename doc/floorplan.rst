@@ -299,12 +299,13 @@ Power grid
 
 M1 and M2 rails and M5 straps serve the strips, spine and channels. M6
 straps in the lane's pattern (0.288 um, the rails alternating every 2.7 um,
-VDD centred 2.16 um above the die's south edge) run the whole width. The north
-row stands at 118.80 um, a whole number of 5.4 um pitches, and the south row's
-mirrored straps fall on the pattern too, because twice the VDD offset plus the
-spine's height (2 x 2.16 + 11.88 = 16.2 um) is a whole number of pitches. Over the lanes the
-top's M6 straps therefore lie exactly on the lanes' supply pins of the same
-rail, and the tracks between them stay free for signals. M7 straps (0.544 um)
+VDD centred 2.16 um above the die's south edge) cross the strips, spine and
+channels and stop at each lane's edge, where the lane's own M6 straps go on
+in the same pattern. The north row stands at 118.80 um, a whole number of
+5.4 um pitches, and the south row's mirrored straps fall on the pattern too,
+because twice the VDD offset plus the spine's height (2 x 2.16 + 11.88 =
+16.2 um) is a whole number of pitches. Every M6 track over the die is
+therefore either a strap of the one pattern or free for the top's signals. M7 straps (0.544 um)
 run over the whole die in VDD and VSS pairs every 5.4 um and join the M6
 straps, and an M8 and M9 mesh (2.0 um wide, the widest the rules allow, 1.0 um
 apart, a pair every 10.8 um) carries the supply from the bumps. The cuts

@@ -461,6 +461,24 @@ module bgcal_tone (
     end
   end
 
+  // Judge the check below only once the synchronized reset has been seen low.
+  // Gate-level runs start every register at one or at random, and the strobe
+  // pipeline holds that start until the reset arrives. Only the assertion
+  // reads the flag, so synthesis drops it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge sclk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // check that no filter update follows another on the next edge
+  filter_spacing : assert property (
+    @(posedge sclk) disable iff (!rst_n || !reset_seen)
+    strobe_q[3] |-> !$past(strobe_q[3], 1)
+  );
+
   // Low-pass both detectors before the loop filter, which reads the previous
   // output (A+4). The detectors carry a ripple at twice the tone while the
   // loop acquires, and through the proportional path into w_f it can hold the

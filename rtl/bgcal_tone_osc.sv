@@ -118,9 +118,20 @@ module bgcal_tone_osc (
     end
   end
 
+  // Judge the check below only once the synchronized reset has been seen low,
+  // because a random start can hold a step and loads before it. Only the
+  // assertion reads the flag, so synthesis drops it.
+  bit reset_seen = 1'b0;
+
+  always @(posedge sclk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the multicycle condition
   step_spacing : assert property (
-    @(posedge sclk) disable iff (!rst_n)
+    @(posedge sclk) disable iff (!rst_n || !reset_seen)
     step |-> !$past(load, 1) && !$past(load, 2) && !$past(load, 3)
   );
 

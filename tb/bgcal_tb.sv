@@ -1310,6 +1310,33 @@ module bgcal_tb;
     else cfg.check_response(words[0], first, second);
   endtask
 
+  // read with the clocks in one phase, sclk being a whole number of cclk periods
+  task automatic aligned_answer(input logic [3:0] target, input logic [10:0] address, output int cycles);
+    logic [31:0] words[$];
+    logic [31:0] first;
+    logic [31:0] second;
+    bit accepted;
+    bit got;
+    cycles = -1;
+
+    // let the handshake of the request before end first
+    repeat (4) @(posedge sclk);
+    @(negedge cclk);
+    words = '{header(OP_READ, target, address)};
+    cfg.send(words, 100, accepted);
+    cfg.receive(1000, first, got);
+    if (got) cycles = cfg.last_receive_cycle - cfg.last_accept_cycle;
+    cfg.receive(100, second, got);
+    if (!got) begin
+      fail($sformatf("no response to a read of %0h:%03h", target, address));
+    end else begin
+      cfg.check_response(words[0], first, second);
+      if (first[23:20] != STATUS_OK) fail($sformatf("read of %0h:%03h status %0d", target, address, first[23:20]));
+      else if (second !== (address < 11'h400 ? shadow_acc[target][address] : shadow_reg[target][address - 11'h400]))
+        fail($sformatf("read of %0h:%03h gave %08h", target, address, second));
+    end
+  endtask
+
   // framing: a cut packet, late data, bad opcodes and targets, backpressure
   task automatic run_packet();
     logic [31:0] words[$];
@@ -1322,6 +1349,8 @@ module bgcal_tb;
     int waited;
     int lane_answer[LANES];
     int residue;
+    int register_answer;
+    int table_answer;
     real nominal_period;
 
     $display("packet: cut write packet times out");
@@ -1416,6 +1445,23 @@ module bgcal_tb;
     sclk_period = nominal_period;
     repeat (4) @(negedge sclk);
 
+    // With sclk at exactly four cclk periods every request below meets the
+    // clocks in the same phase, so the extra sclk cycle of a table access
+    // (R+2 against R+1) shows as exactly four cclk cycles.
+    $display("packet: a table read answers one sclk cycle after a register read, sclk at four cclk periods");
+    sclk_period = cclk_period * 4.0;
+    repeat (4) @(negedge sclk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      aligned_answer(4'(lane), LANE_TAU, register_answer);
+      aligned_answer(4'(lane), 11'((lane << 4) | 2), table_answer);
+      if (table_answer - register_answer != 4)
+        fail($sformatf("lane %0d table read answered %0d cclk cycles after its header, a register read %0d", lane,
+                       table_answer, register_answer));
+      $display("  lane %0d: register read %0d cclk cycles, table read %0d", lane, register_answer, table_answer);
+    end
+    sclk_period = nominal_period;
+    repeat (4) @(negedge sclk);
+
     $display("packet: responses under backpressure");
     cfg.stall_per_256 = 200;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1445,6 +1491,16 @@ module bgcal_tb;
       foreach (edge_words[index])
         lane_write(lane, 11'(edge_words[index]), {16'(1000 * lane - 3000 + 97 * index), 16'(index + 1)});
     end
+
+    // Move the step registers and the update period off their reset values,
+    // so that the reset must restore them. Nothing adapts in this run.
+    lane_write(TARGET_ALL, LANE_STEP_A, 32'h0A0B_0C0D);
+    lane_write(TARGET_ALL, LANE_STEP_B, 32'h0E0F_1011);
+    lane_write(TARGET_ALL, LANE_STEP_C, 32'h0000_0312);
+    top_write(TOP_UPD_PERIOD, 32'd9);
+    lane_check(3, LANE_STEP_A);
+    lane_check(4, LANE_STEP_C);
+    cfg.expect_read(TARGET_TOP, TOP_UPD_PERIOD, 32'd9);
     settle_exact();
     stim_kind = STIM_RANDOM;
     random_span = 4096;
@@ -1795,6 +1851,7 @@ module bgcal_tb;
     int sum_dropped;
     int sum_updates;
     int dropped_table;
+    int base_dropped[LANES];
     longint acc;
     longint increment;
     longint steps;
@@ -1860,21 +1917,28 @@ module bgcal_tb;
       end
     end
 
-    // Each write starts 27 cclk cycles (67.5 ns) after the one before, so the
-    // writes step through every phase of lane 4's 32-cycle grant period and
-    // one of them must hold the accumulator port when a grant arrives.
-    $display("table: writes swept across the grant period of lane 4");
-    read_lane(4, LANE_GRANTS_DROPPED, value);
-    dropped = int'(value);
+    // Each write starts 27 cclk cycles (67.5 ns) after the one before, and
+    // the writes go to lanes 4 and 5 in turn. Each lane's writes are then 135
+    // cycles apart, which steps them through every phase of its 32-cycle
+    // grant period, so one of them must hold the accumulator port when a
+    // grant arrives.
+    $display("table: writes swept across the grant periods of lanes 4 and 5");
+    for (int lane = 4; lane <= 5; lane++) begin
+      read_lane(lane, LANE_GRANTS_DROPPED, value);
+      base_dropped[lane] = int'(value);
+    end
     start = cfg.cycle;
     for (int step = 0; step < 64; step++) begin
       if (cfg.cycle > start + 27 * step) fail("table write sweep fell behind its schedule");
       while (cfg.cycle < start + 27 * step) @(negedge cclk);
-      lane_write(4, 11'(other[4] + 2), {16'(step * 3 - 90), 16'(step)});
+      lane_write(4 + step % 2, 11'(other[4 + step % 2] + 2), {16'(step * 3 - 90), 16'(step)});
     end
-    read_lane(4, LANE_GRANTS_DROPPED, value);
-    $display("  %0d grants dropped during the sweep", int'(value) - dropped);
-    if (int'(value) == dropped) fail("no grant dropped by 64 table writes swept across the grant period");
+    for (int lane = 4; lane <= 5; lane++) begin
+      read_lane(lane, LANE_GRANTS_DROPPED, value);
+      $display("  lane %0d: %0d grants dropped during the sweep", lane, int'(value) - base_dropped[lane]);
+      if (int'(value) == base_dropped[lane])
+        fail($sformatf("no grant of lane %0d dropped by 32 table writes swept across its grant period", lane));
+    end
 
     // A write that lands on G+16 of an update is lost, because the update
     // writes back on G+17 a sum formed from the value before it. Each write
@@ -2122,6 +2186,9 @@ module bgcal_tb;
     tone_setup_t setup;
     int gain;
     real expected;
+    bit polarity;
+    bit unlocked;
+    int turn_edge;
 
     $display("tone: model case of a clean tone, where one LSB of replica decides a sign");
     run_case_aligned("replica", 1, 40);
@@ -2201,6 +2268,37 @@ module bgcal_tb;
     if (value[31:16] != 16'h7FFF) fail($sformatf("lane 3 gain accumulator %08h, expected at the top of its range", value));
     read_lane(5, LANE_GAIN_ACC, value);
     if (value[31:16] != 16'h8000) fail($sformatf("lane 5 gain accumulator %08h, expected at the bottom of its range", value));
+
+    // Open the loop's four gains and turn the input over. The oscillator then
+    // stays at 180 degrees from the input, and only the polarity vote can
+    // bring the loop back to lock, once the lock detector has dropped the
+    // tracking gains.
+    $display("tone: input turned over under the locked loop, loop gains and adaptation off");
+    top_write(TOP_CTRL, CTRL_RUN);
+    read_top(TONE_GAIN, value);
+    top_write(TONE_GAIN, (value & 32'hE000_0000) | 32'h1F1F_1F1F);
+    read_top(TONE_STATUS, value);
+    if (!value[0]) fail($sformatf("TONE_STATUS %08h without lock before the input turned over", value));
+    polarity = value[3];
+    tone_phase += 3.141592653589793;
+    turn_edge = sclk_edge;
+    unlocked = 1'b0;
+    forever begin
+      run_cycles(200);
+      read_top(TONE_STATUS, value);
+      if (!value[0]) begin
+        unlocked = 1'b1;
+      end else if (unlocked) begin
+        break;
+      end
+      if (sclk_edge - turn_edge > 20000) begin
+        fail($sformatf("tone loop not locked again 20000 cycles after the input turned over (unlocked %0d)", unlocked));
+        break;
+      end
+    end
+    $display("  locked again within %0d cycles, polarity bit %0d before and %0d after", sclk_edge - turn_edge,
+             polarity, value[3]);
+    if (value[0] && value[3] == polarity) fail("polarity bit unchanged after the input turned over");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2655,6 +2753,15 @@ module bgcal_tb;
       run_cycles(1 + 5 * round % 32);
       crst_stale_round(0, round[0], widths[0], 0.05 + 0.02 * round);
     end
+
+    // After a crst_n pulse that falls just after a rising cclk edge the
+    // configuration side drops its request as late as it can, so the sample
+    // side leaves its reset closest to the fall of the synchronized request.
+    // The rounds meet both sclk phases of that edge, since sclk moves half a
+    // period against each cclk period.
+    $display("crst_stale: crst_n falling just after a rising cclk edge");
+    for (int round = 0; round < 8; round++)
+      crst_stale_round(2 + round, round[1], widths[0], 0.52 + 0.025 * round);
 
     read_top(TOP_STATUS, value);
     if (value[2:0] != 3'b111) fail($sformatf("STATUS %08h at the end, expected lock and upd_enable", value));

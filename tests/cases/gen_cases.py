@@ -308,8 +308,9 @@ def case_edges(rng):
     case.write(bgcal.TARGET_TOP, bgcal.TONE_FIRST + tone_model.LOCK_TIME,
                (tone_model.LOCK_TIME_RESET & 0xFFFF_0000) | LOCK_SLOTS)
     case.write(bgcal.TARGET_TOP, bgcal.UPD_PERIOD, 4)
-    case.write(bgcal.TARGET_ALL, lane_model.STEP_A, 0x0B0B_0A0A)
-    case.write(bgcal.TARGET_ALL, lane_model.STEP_B, 0x0E0E_0E1F)
+    # c3 on a step exponent of 16 or more and c4 adapting, unlike in adapt
+    case.write(bgcal.TARGET_ALL, lane_model.STEP_A, 0x100B_0A0A)
+    case.write(bgcal.TARGET_ALL, lane_model.STEP_B, 0x0E0E_0E12)
     case.write(bgcal.TARGET_ALL, lane_model.STEP_C, 0x0000_001F)
     case.sync(bgcal.TARGET_TOP, bgcal.CTRL, bgcal.CTRL_WINDOW | bgcal.CTRL_ADAPT | bgcal.CTRL_RUN)
     for lane in range(8):

@@ -5,36 +5,36 @@ bgcal,bench_throughput_gsps,8
 bgcal,bench_update_latency_cycles,8
 bgcal,bench_workload_end_ns,45807
 bgcal,bench_workload_start_ns,25807
-bgcal,cell_area_um2,4600.09
+bgcal,cell_area_um2,4566.37
 bgcal,core_area_um2,90894.3
 bgcal,die_area_um2,91575.1
-bgcal,excepted_endpoints,470
+bgcal,excepted_endpoints,452
 bgcal,exceptions,16
-bgcal,hold_slack_ns,0.014498
+bgcal,hold_slack_ns,0.013741
 bgcal,latency_spread_cycles,0
 bgcal,max_delays_ns,1
 bgcal,multicycles,7
 bgcal,period_ns,1
-bgcal,power_mw,239.091
-bgcal,setup_slack_ns,0.049212
-bgcal,synth_cells,20110
+bgcal,power_mw,239.058
+bgcal,setup_slack_ns,0.063717
+bgcal,synth_cells,19955
 bgcal,timed_endpoints,17086
-bgcal,wire_length_um,360815
+bgcal,wire_length_um,365551
 bgcal_lane,bench_cycles,46090
 bgcal_lane,bench_latency_cycles,16
 bgcal_lane,bench_throughput_gsps,8
 bgcal_lane,bench_update_latency_cycles,8
 bgcal_lane,bench_workload_end_ns,45807
 bgcal_lane,bench_workload_start_ns,25807
-bgcal_lane,cell_area_um2,2194.64
+bgcal_lane,cell_area_um2,2222.23
 bgcal_lane,core_area_um2,7932.25
 bgcal_lane,die_area_um2,8128.5
 bgcal_lane,excepted_endpoints,0
 bgcal_lane,exceptions,4
-bgcal_lane,hold_slack_ns,0.013648
+bgcal_lane,hold_slack_ns,0.013075
 bgcal_lane,period_ns,1
-bgcal_lane,power_mw,28.7503
-bgcal_lane,setup_slack_ns,0.056149
-bgcal_lane,synth_cells,13310
+bgcal_lane,power_mw,28.7472
+bgcal_lane,setup_slack_ns,0.049208
+bgcal_lane,synth_cells,13284
 bgcal_lane,timed_endpoints,10066
-bgcal_lane,wire_length_um,84636.5
+bgcal_lane,wire_length_um,83816.4

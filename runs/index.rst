@@ -189,6 +189,46 @@ file.
      - 0
      - 12 (M4.S.2, in lanes)
      - 4,612
+   * - `memory-corners`_
+     - 2026-12-20
+     - lane
+     - memory paths with scaled views, before and after the flow's memory repair
+     - -10.8 / +96.9 (scaled, out of u_acc_bank_b)
+     - n/a
+     - +4.1 / +18.4 (scaled, into the memories)
+     - n/a
+     - n/a
+     - 2,195 / 2,222
+   * - `top-lane-coupling`_
+     - 2026-12-20
+     - both
+     - extraction with the other level's wires, rebuilt layouts
+     - lane +51.8 to +51.0, top +65.6 unchanged
+     - n/a
+     - lane +15.0 to +15.2
+     - n/a
+     - n/a
+     - n/a
+   * - `second-signoff`_
+     - 2026-12-20
+     - lane
+     - sign-off, whole, PASS
+     - +49.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 2,222
+   * - `second-signoff`_
+     - 2026-12-20
+     - top
+     - sign-off, whole, PASS
+     - +63.7
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 4,566
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
@@ -199,3 +239,6 @@ file.
 .. _lane-first-signoff: lane-first-signoff.rst
 .. _top-first-route: top-first-route.rst
 .. _top-first-signoff: top-first-signoff.rst
+.. _memory-corners: memory-corners.rst
+.. _top-lane-coupling: top-lane-coupling.rst
+.. _second-signoff: second-signoff.rst

@@ -14,6 +14,7 @@ sdc = ["constraints/bgcal/shift.sdc", "constraints/bgcal/shift_case.sdc"]
 name = "bgcal_lane"
 lef = "$lane_views/bgcal_lane.lef"
 gds = "$lane_gds"
+report = "$lane_report"
 lib = { slow = "$lane_views/bgcal_lane_ss.lib", typical = "$lane_views/bgcal_lane_tt.lib", fast = "$lane_views/bgcal_lane_ff.lib" }
 
 [[macro]]

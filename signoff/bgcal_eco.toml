@@ -6,6 +6,7 @@ include = ["signoff/bgcal.limits.toml", "signoff/bgcal_bumps.toml", "signoff/bgc
 [vars]
 lane_views = "build/lane_eco/views"
 lane_gds = "build/lane_eco/final.gds"
+lane_report = "build/signoff/bgcal_lane_eco/report.json"
 
 [files]
 synth = "build/top/1_synth.v"

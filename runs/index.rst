@@ -229,6 +229,36 @@ file.
      - 0
      - 0
      - 4,566
+   * - `kit-update-eco`_
+     - 2026-12-20
+     - lane
+     - ECO on the scaled wires, sign-off whole, PASS, and with --release
+     - +44.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 2,223
+   * - `kit-update-eco`_
+     - 2026-12-20
+     - top
+     - ECO on the scaled wires, sign-off whole, FAIL (levels: no lane run named)
+     - +60.0
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 4,568
+   * - `kit-update-eco`_
+     - 2026-12-20
+     - top
+     - ECO sign-off again with the lane's run named, PASS; --release running
+     - +60.0
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 4,568
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
@@ -242,3 +272,4 @@ file.
 .. _memory-corners: memory-corners.rst
 .. _top-lane-coupling: top-lane-coupling.rst
 .. _second-signoff: second-signoff.rst
+.. _kit-update-eco: kit-update-eco.rst

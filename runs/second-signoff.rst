@@ -98,6 +98,55 @@ views, and its worst path moved. The hold buffers rose from 2.48% to 3.46% of
 the lane's cell area, padding the memory inputs for a hold check 1.33 times
 longer.
 
+The configuration clock's own paths and the scan shift mode at the top, by
+corner (worst slack in ps, from the run's timing reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - ``cclk`` setup
+     - ``cclk`` hold
+     - ``sclk`` setup
+     - ``sclk`` hold
+   * - functional
+     - SS
+     - +716.6
+     - +37.0
+     - +63.7
+     - +41.4
+   * - functional
+     - TT
+     - +916.1
+     - +25.7
+     - +207.7
+     - +26.7
+   * - functional
+     - FF
+     - +1022.8
+     - +15.1
+     - +276.4
+     - +15.5
+   * - scan shift
+     - SS
+     - +5778.7
+     - +37.0
+     - +6088.3
+     - +41.4
+   * - scan shift
+     - TT
+     - +6281.4
+     - +25.7
+     - +6492.7
+     - +26.7
+   * - scan shift
+     - FF
+     - +6558.7
+     - +15.1
+     - +6712.9
+     - +13.7
+
 The project's own checks
 ------------------------
 

@@ -20,6 +20,27 @@ bgcal,setup_slack_ns,0.063717
 bgcal,synth_cells,19955
 bgcal,timed_endpoints,17086
 bgcal,wire_length_um,365551
+bgcal_eco,bench_cycles,46090
+bgcal_eco,bench_latency_cycles,16
+bgcal_eco,bench_throughput_gsps,8
+bgcal_eco,bench_update_latency_cycles,8
+bgcal_eco,bench_workload_end_ns,45807
+bgcal_eco,bench_workload_start_ns,25807
+bgcal_eco,cell_area_um2,4568.16
+bgcal_eco,core_area_um2,90894.3
+bgcal_eco,die_area_um2,91575.1
+bgcal_eco,excepted_endpoints,452
+bgcal_eco,exceptions,16
+bgcal_eco,hold_slack_ns,0.014513
+bgcal_eco,latency_spread_cycles,0
+bgcal_eco,max_delays_ns,1
+bgcal_eco,multicycles,7
+bgcal_eco,period_ns,1
+bgcal_eco,power_mw,239.613
+bgcal_eco,setup_slack_ns,0.060025
+bgcal_eco,synth_cells,19955
+bgcal_eco,timed_endpoints,17086
+bgcal_eco,wire_length_um,365551
 bgcal_lane,bench_cycles,46090
 bgcal_lane,bench_latency_cycles,16
 bgcal_lane,bench_throughput_gsps,8
@@ -38,3 +59,21 @@ bgcal_lane,setup_slack_ns,0.049208
 bgcal_lane,synth_cells,13284
 bgcal_lane,timed_endpoints,10066
 bgcal_lane,wire_length_um,83816.4
+bgcal_lane_eco,bench_cycles,46090
+bgcal_lane_eco,bench_latency_cycles,16
+bgcal_lane_eco,bench_throughput_gsps,8
+bgcal_lane_eco,bench_update_latency_cycles,8
+bgcal_lane_eco,bench_workload_end_ns,45807
+bgcal_lane_eco,bench_workload_start_ns,25807
+bgcal_lane_eco,cell_area_um2,2222.98
+bgcal_lane_eco,core_area_um2,7932.25
+bgcal_lane_eco,die_area_um2,8128.5
+bgcal_lane_eco,excepted_endpoints,0
+bgcal_lane_eco,exceptions,4
+bgcal_lane_eco,hold_slack_ns,0.013818
+bgcal_lane_eco,period_ns,1
+bgcal_lane_eco,power_mw,28.79
+bgcal_lane_eco,setup_slack_ns,0.044218
+bgcal_lane_eco,synth_cells,13284
+bgcal_lane_eco,timed_endpoints,10066
+bgcal_lane_eco,wire_length_um,83821.7

@@ -423,7 +423,7 @@ layouts.
      - SIGNOFF PASS
    * - verdict, ``--release``
      - SIGNOFF PASS
-     - running at the time of writing
+     - SIGNOFF PASS
    * - setup slack
      - +44.2 ps
      - +60.0 ps

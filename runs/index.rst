@@ -252,7 +252,7 @@ file.
    * - `kit-update-eco`_
      - 2026-12-20
      - top
-     - ECO sign-off again with the lane's run named, PASS; --release running
+     - ECO sign-off again with the lane's run named, PASS, and with --release
      - +60.0
      - 0
      - +14.5

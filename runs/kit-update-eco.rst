@@ -89,9 +89,7 @@ of commit ``37771a7``.
    SIGNOFF PASS bgcal_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bgcal_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS bgcal_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
-
-The top's run with ``--release`` was still running when this record was
-written.
+   SIGNOFF PASS bgcal_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The top's first whole run ended ``SIGNOFF FAIL`` on one check::
 

@@ -20,7 +20,7 @@ spine between them, the west strip (ingress, tone loop) and the east strip
 (egress, error path, estimator, configuration), under the M7, M8 and M9 grid.
 The routed lane is in `doc/images/bgcal_lane_routed.png`.
 
-**Status: signed off after the kit update; release 1.0 waits for the top's run with `--release`.** The lane partition and the top end their whole sign-off with SIGNOFF PASS on the layouts of commit `e11001d`, and again after the kit-update ECO with `--record` on commit `37771a7`. The lane's ECO run with `--release` ended SIGNOFF PASS; the top's was still running at this commit. The project's own checks pass on both sets of layouts, and the ECO's four conditions hold.
+**Status: release 1.0, signed off after the kit update.** The lane partition and the top end their whole sign-off with SIGNOFF PASS on the layouts of commit `e11001d`, and again after the kit-update ECO, first with `--record` and then with `--release`, on commit `37771a7`. The project's own checks pass on both sets of layouts, and the ECO's four conditions hold. The project's own checks pass on both sets of layouts, and the ECO's four conditions hold.
 
 ## Targets and results
 

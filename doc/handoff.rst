@@ -441,8 +441,9 @@ Open items
 ----------
 
 * The DRC deck judges a sample of windows. Three further draws of the
-  ECO'd lane passed (about 54 of its 88 windows judged in all); the top's
-  further draws were not finished (``runs/kit-update-eco.rst``).
+  ECO'd lane passed (about 54 of its 88 windows judged in all), and one
+  further draw of the top passed (259 of its 943 windows judged in all); the
+  top's second and third draws were not run (``runs/kit-update-eco.rst``).
 * The top's abstract and timing views are written from the same database as
   its ``final.def``, but no run reads them back. Check them in your own flow
   against the netlists and parasitics before you rely on them.

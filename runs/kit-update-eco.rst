@@ -205,8 +205,7 @@ run. Three further draws of the ECO'd lane (``--only drc --seed`` 1, 2 and 3,
 each in its own folder under ``build/signoff/drc_seed``) passed with no
 judged marker. Counted by the corners of the window layouts that the runs
 wrote, the default draw and the three others covered about 54 distinct
-windows of the lane's 88. The top's first further draw (``--seed 1``) was
-stopped after 68 of its 189 windows, and a second attempt before it had
-judged any, both to leave the machine to the top's sign-off runs, so none of
-the top's further draws has a result: the top's DRC rests on the sign-off's
-own draw of 189 windows.
+windows of the lane's 88. The top's further draws had to wait for its sign-off runs. One further draw
+(``--seed 1``, ``-j 12``, 32 minutes) passed with no judged marker, and with
+the default draw it covered 259 distinct windows of the top's 943. The
+top's second and third draws were not run, for lack of time in this release.

@@ -106,13 +106,13 @@ IR drop, flat timing, memory corners, coupling between the levels, the ECO's
 conditions, the kit update's wire test), each seen to fail on a bad case.
 The review cases are in `doc/design_review.rst`.
 
-Open: the top's DRC beyond the sampled windows. The deck judges a sample of
+Open: DRC beyond the sampled windows, and three untested mutants. The deck judges a sample of
 windows at each level (36 of the lane's 88 and 189 of the top's 943 in each
 whole run). On the ECO'd lane three further draws (`--seed` 1 to 3) found no
 judged marker, and the four draws together covered about 54 of its 88
-windows. The top's further draws did not finish in the time of this release:
-the first was stopped after 68 of its 189 windows and none was judged, so the
-top's DRC rests on the sign-off's own draw. The memories are typical-only
+windows. The top's one further draw (`--seed 1`) also passed, and
+with the default draw covered 259 of its 943 windows; its second and third
+draws were not run. The memories are typical-only
 models without layout, so their timing and power are estimates; the lane's
 flow repairs their paths for the corner ratios of the kit's flops
 (`runs/memory-corners.rst`). Coupling between the levels' wires is bounded by
@@ -120,7 +120,9 @@ flow repairs their paths for the corner ratios of the kit's flops
 (`runs/top-lane-coupling.rst`). In the scan shift mode the project's own
 OpenSTA sessions (flat timing, coupling, memory corners) leave the registers
 behind clock gates untimed, which the sign-off command times. Five mutants
-of the six draws stay uncaught and are listed in `tb/README.rst`. The lane
+of the six draws stay uncaught and are listed in `tb/README.rst`: two have a
+written argument, and three (two long counters of the lane, and a count
+that only an update period of 65 or more reaches) still need a run. The lane
 came out at about 13,000 cells against the planned 25,000
 (`runs/trial-synthesis.rst`), so the block is about 151,000 placed cells
 (14,754 a lane and 36,221 at the top), not 215,000.

@@ -205,7 +205,9 @@ run. Three further draws of the ECO'd lane (``--only drc --seed`` 1, 2 and 3,
 each in its own folder under ``build/signoff/drc_seed``) passed with no
 judged marker. Counted by the corners of the window layouts that the runs
 wrote, the default draw and the three others covered about 54 distinct
-windows of the lane's 88. The top's further draws had to wait for its sign-off runs. One further draw
-(``--seed 1``, ``-j 12``, 32 minutes) passed with no judged marker, and with
-the default draw it covered 259 distinct windows of the top's 943. The
-top's second and third draws were not run, for lack of time in this release.
+windows of the lane's 88. The top's further draws had to wait for its sign-off runs. Two further draws
+(``--seed 1`` and ``--seed 2``, about 32 minutes each on 12 to 14 cores)
+passed with no judged marker; the default draw and ``--seed 1`` together
+covered 259 distinct windows of the top's 943 (the second draw's windows were
+not counted). The top's third draw was not run, for lack of time in this
+release.

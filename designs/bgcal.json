@@ -83,10 +83,10 @@
       "+test=crst,crst_ready,crst_stale",
       "+test=regmap",
       "+test=packet",
-      "+test=table",
+      "+test=table,counters",
       "+test=adapt",
       "+test=skew",
-      "+test=tone"
+      "+test=tone,vote"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,10 +72,10 @@
       "+test=crst",
       "+test=regmap",
       "+test=packet",
-      "+test=table",
+      "+test=table,counters",
       "+test=adapt",
       "+test=skew",
-      "+test=tone"
+      "+test=tone,vote"
     ]
   },
   "spec": "doc/specification.rst",

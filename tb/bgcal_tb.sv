@@ -85,7 +85,7 @@ module bgcal_tb;
   bit run_names[string] = '{"workload": 1, "correct": 1, "gaps": 1, "saturate": 1, "srst": 1, "crst": 1,
                             "regmap": 1, "packet": 1, "table": 1, "adapt": 1, "skew": 1, "tone": 1,
                             "crst_ready": 1, "crst_stale": 1, "srst_packet": 1, "edge_grant": 1,
-                            "srst_read": 1};
+                            "srst_read": 1, "vote": 1, "counters": 1};
   localparam int WATCH_LOW = 9;
   localparam int WATCH_HIGH = 63;
   bit update_watch = 1'b0;
@@ -2302,6 +2302,148 @@ module bgcal_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Polarity vote and slot period, and the event counters past 4,096
+  // ---------------------------------------------------------------------------
+
+  // The loop votes once on each valid slot and decides after 64 votes
+  // (specification, Lock). Lane 0 carries a constant level of one sign and
+  // the oscillator, with a frequency word of +1.0 and its four gains off,
+  // keeps x1 at TONE_INIT of the other sign for the whole round, so every
+  // vote disagrees and the polarity bit must turn over on the 64th valid slot
+  // after the run bit lands, and not before. Slots come every UPD_PERIOD
+  // cycles from the run bit, so the bit may not read 1 in an answer that
+  // comes before 63 periods after the run write started, and must read 1 in
+  // a read that starts 64 periods and a few cycles after that write was
+  // answered. At UPD_PERIOD 200 this also times the slot counter's upper
+  // bits, which no shorter period loads.
+  task automatic vote_round(input int period);
+    logic [31:0] value;
+    int write_start;
+    int write_answer;
+    int earliest;
+    int latest;
+    int read_start;
+    int toggled;
+    $display("vote: UPD_PERIOD %0d, every vote against the oscillator's sign", period);
+    top_write(TOP_CTRL, 32'h0);
+    run_cycles(40);
+    top_write(TOP_UPD_PERIOD, 32'(period));
+    top_write(TONE_FREQ, 32'h7FFF_FFFF);
+    top_write(TONE_AMP, 32'h0);
+    top_write(TONE_INIT, 32'd52000);
+    top_write(TONE_GAIN, 32'h7F1F_1F1F);
+    read_top(TONE_STATUS, value);
+    if (value[3:0] != 4'b0000) fail($sformatf("TONE_STATUS %08h with the run bit clear", value));
+    write_start = sclk_edge;
+    top_write(TOP_CTRL, CTRL_RUN);
+    write_answer = sclk_edge;
+    earliest = write_start + 63 * period;
+    latest = write_answer + 64 * period + 12;
+    toggled = -1;
+    while (toggled < 0) begin
+      read_start = sclk_edge;
+      read_top(TONE_STATUS, value);
+      if (value[3]) begin
+        toggled = sclk_edge;
+        if (toggled < earliest)
+          fail($sformatf("polarity bit set by edge %0d, %0d edges after the run write started, before 63 slots of %0d",
+                         toggled, toggled - write_start, period));
+      end else if (read_start > latest) begin
+        fail($sformatf("polarity bit still clear in a read from edge %0d, %0d edges after the run write was answered",
+                       read_start, read_start - write_answer));
+        break;
+      end
+    end
+    if (toggled >= 0)
+      $display("  polarity bit set, read at %0d edges after the run write started (63 periods: %0d, 64 periods: %0d)",
+               toggled - write_start, 63 * period, 64 * period);
+
+    // With the sign turned over every vote agrees, so the bit must stay set.
+    run_cycles(3 * 64 * period);
+    read_top(TONE_STATUS, value);
+    if (!value[3]) fail($sformatf("polarity bit clear again after three more rounds at UPD_PERIOD %0d", period));
+    top_write(TOP_CTRL, 32'h0);
+    read_top(TONE_STATUS, value);
+    if (value[3]) fail($sformatf("polarity bit %08h still set with the run bit clear", value));
+  endtask
+
+  task automatic run_vote();
+    stim_kind = STIM_TONE;
+    foreach (lane_source[lane]) begin
+      lane_source[lane] = LANE_LEVEL;
+      lane_level[lane] = (lane == 0) ? -1600 : 100 * lane;
+    end
+    vote_round(4);
+    vote_round(200);
+    top_write(TOP_UPD_PERIOD, 32'd4);
+    run_cycles(100);
+  endtask
+
+  // Every lane takes 4,096 grants and more (one each 32 cycles at UPD_PERIOD
+  // 4, so 131,072 cycles of grants under lock), which carries the lanes'
+  // GRANTS_TAKEN and UPDATES_DONE past bit 12. Grants go round the lanes on
+  // every slot, so each lane's grants are an eighth of SLOTS_GRANTED, rounded
+  // either way, and with every sample valid and no table access none drops.
+  task automatic run_counters();
+    int grants = 4096 + 32;
+    int cycles;
+    logic [31:0] value;
+    int taken[LANES];
+    int dropped[LANES];
+    int updates[LANES];
+    int sum_taken;
+    int sum_dropped;
+    int sum_updates;
+    int slots;
+    int signs;
+    $display("counters: %0d grants a lane under lock at UPD_PERIOD 4", grants);
+    set_converter(1'b1, no_skew);
+    tone_amplitude = 0.8 * 2048.0;
+    tone_noise = 1.0;
+    stim_kind = STIM_TONE;
+    start_tone(0.3275, 4, 0.8, CTRL_WINDOW | CTRL_ADAPT);
+    wait_lock(40000, cycles);
+    run_cycles(grants * 32);
+    top_write(TOP_CTRL, CTRL_RUN);
+    run_cycles(64);
+    read_top(TONE_STATUS, value);
+    if (!value[0]) fail($sformatf("TONE_STATUS %08h: lock lost during the grants", value));
+    sum_taken = 0;
+    sum_dropped = 0;
+    sum_updates = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane(lane, LANE_GRANTS_TAKEN, value);
+      taken[lane] = int'(value);
+      read_lane(lane, LANE_GRANTS_DROPPED, value);
+      dropped[lane] = int'(value);
+      read_lane(lane, LANE_UPDATES_DONE, value);
+      updates[lane] = int'(value);
+      $display("  lane %0d: %0d grants taken, %0d dropped, %0d updates", lane, taken[lane], dropped[lane], updates[lane]);
+      sum_taken += taken[lane];
+      sum_dropped += dropped[lane];
+      sum_updates += updates[lane];
+      if (taken[lane] < 4096)
+        fail($sformatf("lane %0d took %0d grants, fewer than the 4,096 this run must reach", lane, taken[lane]));
+      if (dropped[lane] != 0) fail($sformatf("lane %0d dropped %0d grants with every sample valid", lane, dropped[lane]));
+      if (updates[lane] > taken[lane] || updates[lane] < taken[lane] - 8)
+        fail($sformatf("lane %0d applied %0d updates for %0d grants", lane, updates[lane], taken[lane]));
+    end
+    read_top(TOP_SLOTS_GRANTED, value);
+    slots = int'(value);
+    read_top(TOP_SIGNS_SENT, value);
+    signs = int'(value);
+    $display("  SLOTS_GRANTED %0d, SIGNS_SENT %0d", slots, signs);
+    if (slots != sum_taken + sum_dropped)
+      fail($sformatf("SLOTS_GRANTED %0d, lanes took %0d and dropped %0d", slots, sum_taken, sum_dropped));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (8 * (taken[lane] + dropped[lane]) < slots - 7 || 8 * (taken[lane] + dropped[lane]) > slots + 7)
+        fail($sformatf("lane %0d saw %0d grants of %0d slots granted round the eight lanes", lane,
+                       taken[lane] + dropped[lane], slots));
+    end
+    if (signs < sum_updates || signs > slots) fail($sformatf("SIGNS_SENT %0d against %0d updates", signs, sum_updates));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets against a busy stream, and slots at the edges of a valid run
   // ---------------------------------------------------------------------------
 
@@ -2697,6 +2839,7 @@ module bgcal_tb;
   task automatic run_crst_stale();
     real widths[3] = '{5.0, 7.5, 12.5};
     real forced;
+    real nominal_period;
     int cycles;
     int start;
     int shortest;
@@ -2762,6 +2905,29 @@ module bgcal_tb;
     $display("crst_stale: crst_n falling just after a rising cclk edge");
     for (int round = 0; round < 8; round++)
       crst_stale_round(2 + round, round[1], widths[0], 0.52 + 0.025 * round);
+
+    // With sclk at 2 ns a lane 3 access that waits behind a whole update
+    // outlasts a crst_n pulse and the lane 5 request that follows it, so the
+    // lane 5 request reaches the sample side while the register bus still
+    // carries the lane 3 access. The crossing must hold it until the bus is
+    // free, and it must then be answered with its own data.
+    $display("crst_stale: sclk at 2 ns, crst_n 0 to 12 cclk cycles and at once after a lane 3 access");
+    nominal_period = sclk_period;
+    sclk_period = 2.0 * nominal_period;
+    repeat (4) @(negedge sclk);
+    for (int write = 0; write < 2; write++) begin
+      foreach (stale_answers[index]) stale_answers[index] = 0;
+      for (int delay = 0; delay <= 12; delay++)
+        crst_stale_round(delay, write[0], widths[(delay + write) % 3], 0.11 + 0.07 * (delay % 5));
+      $display("  %s: lane 3 access cut by the reset %0d times, its answer cut %0d times, answered %0d times",
+               write ? "writes" : "reads", stale_answers[0], stale_answers[1], stale_answers[2]);
+    end
+    for (int round = 0; round < 64; round++) begin
+      run_cycles(1 + 5 * round % 32);
+      crst_stale_round(3 + round / 16, round[0], widths[0], 0.05 + 0.02 * (round % 16));
+    end
+    sclk_period = nominal_period;
+    repeat (4) @(negedge sclk);
 
     read_top(TOP_STATUS, value);
     if (value[2:0] != 3'b111) fail($sformatf("STATUS %08h at the end, expected lock and upd_enable", value));
@@ -3470,6 +3636,22 @@ module bgcal_tb;
     @(run_start);
     if (current_run == "srst_read") begin
       run_srst_read();
+      -> run_end;
+    end
+  end
+
+  initial forever begin
+    @(run_start);
+    if (current_run == "vote") begin
+      run_vote();
+      -> run_end;
+    end
+  end
+
+  initial forever begin
+    @(run_start);
+    if (current_run == "counters") begin
+      run_counters();
       -> run_end;
     end
   end

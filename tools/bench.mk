@@ -3,7 +3,7 @@
 # make -f tools/bench.mk bench-sim [BENCH_RUNS="packet srst,crst"] [BENCH_SEED=2]
 
 BENCH_RUNS ?= workload correct gaps,edge_grant saturate srst,srst_packet,srst_read crst,crst_ready,crst_stale \
-	regmap packet table adapt skew tone
+	regmap packet table,counters adapt skew tone,vote
 BENCH_SEED ?= 1
 BENCH_SIM_DIR ?= build/tb/sim
 BENCH_SIM_FILES := -f rtl/bgcal.f -f sim/sim.f -f tb/bgcal_tb.f

@@ -440,10 +440,10 @@ layouts.
 Open items
 ----------
 
-* The DRC deck judges a sample of windows. Three further draws of the
-  ECO'd lane passed (about 54 of its 88 windows judged in all), and one
-  further draw of the top passed (259 of its 943 windows judged in all); the
-  top's second and third draws were not run (``runs/kit-update-eco.rst``).
+* The DRC deck judges a sample of windows. Three further draws of each
+  ECO'd level passed with no judged marker: 54 of the lane's 88 windows and
+  373 of the top's 943 were judged in the four draws of each level
+  (``runs/kit-update-eco.rst``). The other windows were not judged.
 * The top's abstract and timing views are written from the same database as
   its ``final.def``, but no run reads them back. Check them in your own flow
   against the netlists and parasitics before you rely on them.

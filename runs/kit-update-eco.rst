@@ -205,9 +205,12 @@ run. Three further draws of the ECO'd lane (``--only drc --seed`` 1, 2 and 3,
 each in its own folder under ``build/signoff/drc_seed``) passed with no
 judged marker. Counted by the corners of the window layouts that the runs
 wrote, the default draw and the three others covered about 54 distinct
-windows of the lane's 88. The top's further draws had to wait for its sign-off runs. Two further draws
-(``--seed 1`` and ``--seed 2``, about 32 minutes each on 12 to 14 cores)
-passed with no judged marker; the default draw and ``--seed 1`` together
-covered 259 distinct windows of the top's 943 (the second draw's windows were
-not counted). The top's third draw was not run, for lack of time in this
-release.
+windows of the lane's 88. The top's further draws had to wait for its sign-off runs. Three further draws
+(``--seed 1``, ``--seed 2`` and ``--seed 3``, 32 minutes each on 10 to 14
+cores) passed with no judged marker. Counted the same way, the default draw
+covered 189 distinct windows of the top's 943, with ``--seed 1`` 260, with
+``--seed 2`` 324 and with ``--seed 3`` 373; the lane's four draws covered 36,
+46, 48 and 54 of its 88. An earlier count of the top's first two draws gave
+259, one fewer, by a script that rounded the corners differently. The third
+draw of the top ran on the ECO'd databases of commit ``041c70a``, which the
+later commits leave unchanged.

@@ -110,9 +110,8 @@ Open: DRC beyond the sampled windows, and three untested mutants. The deck judge
 windows at each level (36 of the lane's 88 and 189 of the top's 943 in each
 whole run). On the ECO'd lane three further draws (`--seed` 1 to 3) found no
 judged marker, and the four draws together covered about 54 of its 88
-windows. The top's further draws `--seed 1` and `--seed 2` also
-passed (the default draw and the first cover 259 of its 943 windows); its
-third draw was not run. The memories are typical-only
+windows. The top's further draws `--seed 1` to `--seed 3` also
+passed, and its four draws covered 373 of its 943 windows. The memories are typical-only
 models without layout, so their timing and power are estimates; the lane's
 flow repairs their paths for the corner ratios of the kit's flops
 (`runs/memory-corners.rst`). Coupling between the levels' wires is bounded by

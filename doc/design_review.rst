@@ -148,7 +148,10 @@ reasoning about the request crossing, and the run named was added for it.
        interface minimum for either reset is two ``cclk`` cycles (5 ns).
      - run ``crst_stale``: ``crst_n`` pulses of 5, 7.5 and 12.5 ns, 0 to 25
        ``cclk`` cycles after a lane 3 table read or write with updates in
-       flight, then a lane 5 read, or a write read back
+       flight, then a lane 5 read, or a write read back; the same with
+       ``sclk`` at 2 ns, where the lane 3 access outlasts the pulse and the
+       lane 5 request, so that the crossing must also hold the new request
+       until the register bus is free
      - exists
    * - R14
      - A write header is taken, ``srst_n`` holds the data word back past the

@@ -259,6 +259,26 @@ file.
      - 0
      - 0
      - 4,568
+   * - `bench-survivors`_
+     - 2026-12-20
+     - lane
+     - ECO sign-off again on the bench with vote, counters and crst_stale at 2 ns, PASS
+     - +44.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 2,223
+   * - `bench-survivors`_
+     - 2026-12-20
+     - top
+     - ECO sign-off again on the same bench, PASS
+     - +60.0
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 4,568
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
@@ -273,3 +293,4 @@ file.
 .. _top-lane-coupling: top-lane-coupling.rst
 .. _second-signoff: second-signoff.rst
 .. _kit-update-eco: kit-update-eco.rst
+.. _bench-survivors: bench-survivors.rst

@@ -20,7 +20,7 @@ spine between them, the west strip (ingress, tone loop) and the east strip
 (egress, error path, estimator, configuration), under the M7, M8 and M9 grid.
 The routed lane is in `doc/images/bgcal_lane_routed.png`.
 
-**Status: release 1.0, signed off after the kit update.** The lane partition and the top end their whole sign-off with SIGNOFF PASS on the layouts of commit `e11001d`, and again after the kit-update ECO, first with `--record` and then with `--release`, on commit `37771a7`. The project's own checks pass on both sets of layouts, and the ECO's four conditions hold. The project's own checks pass on both sets of layouts, and the ECO's four conditions hold.
+**Status: release 1.0, signed off after the kit update.** The lane partition and the top end their whole sign-off with SIGNOFF PASS on the layouts of commit `e11001d`, and again after the kit-update ECO, first with `--record` and then with `--release`, on commit `37771a7`. After the release the bench gained runs against the last surviving mutants, and both ECO'd levels ended a whole sign-off with `--record` in SIGNOFF PASS again on the sources of commit `7d65be6`, with the same figures (`runs/bench-survivors.rst`). The project's own checks pass on both sets of layouts, and the ECO's four conditions hold.
 
 ## Targets and results
 
@@ -95,9 +95,10 @@ The ECO's four conditions, from `make check-eco CHECK_STAGE=eco`:
 Closed: the specification and interface (`doc/`), the reference model
 (`model/`), the RTL at full size with `CORR_ORDER` = 4, frozen at commit
 `5da4faa` (later RTL changes name their reason: the last restored the tone
-loop's filter-spacing assertion), the self-checking testbench (seventeen
+loop's filter-spacing assertion), the self-checking testbench (nineteen
 runs in the sign-off command's twelve entries, every surviving mutant of six
-draws listed in `tb/README.rst` with its test or argument), the constraints
+draws listed in `tb/README.rst` with the run that now kills it or the argument
+why none does), the constraints
 for both modes at both levels, the flow from RTL to GDS at both levels, the
 kit-update ECO of both levels, the whole sign-off of both levels before and
 after it, the hand-off views (`make handoff`, `doc/handoff.rst`), and the
@@ -106,10 +107,10 @@ IR drop, flat timing, memory corners, coupling between the levels, the ECO's
 conditions, the kit update's wire test), each seen to fail on a bad case.
 The review cases are in `doc/design_review.rst`.
 
-Open: DRC beyond the sampled windows, and three untested mutants. The deck judges a sample of
+Open: DRC beyond the sampled windows, and mutants that no run kills. The deck judges a sample of
 windows at each level (36 of the lane's 88 and 189 of the top's 943 in each
 whole run). On the ECO'd lane three further draws (`--seed` 1 to 3) found no
-judged marker, and the four draws together covered about 54 of its 88
+judged marker, and the four draws together covered 54 of its 88
 windows. The top's further draws `--seed 1` to `--seed 3` also
 passed, and its four draws covered 373 of its 943 windows. The memories are typical-only
 models without layout, so their timing and power are estimates; the lane's
@@ -118,10 +119,14 @@ flow repairs their paths for the corner ratios of the kit's flops
 `make check-coupling` as grounded capacitance, with no crosstalk analysis
 (`runs/top-lane-coupling.rst`). In the scan shift mode the project's own
 OpenSTA sessions (flat timing, coupling, memory corners) leave the registers
-behind clock gates untimed, which the sign-off command times. Five mutants
-of the six draws stay uncaught and are listed in `tb/README.rst`: two have a
-written argument, and three (two long counters of the lane, and a count
-that only an update period of 65 or more reaches) still need a run. The lane
+behind clock gates untimed, which the sign-off command times. Of the
+mutants that survived the six draws, those of the vote enable, the slot
+counter's bit 6, `GRANTS_TAKEN` bit 12 and the register bus's idle flag are
+now killed by the runs `vote`, `counters` and `crst_stale`; the others stay
+listed in `tb/README.rst` with the argument for each. Ten of them change
+nothing at the block's ports (equivalent, or seen only inside the lane), and
+one, bit 30 of a lane's `GRANTS_DROPPED`, needs 2^30 dropped grants, which no
+run within the bench's 40 s reaches. The lane
 came out at about 13,000 cells against the planned 25,000
 (`runs/trial-synthesis.rst`), so the block is about 151,000 placed cells
 (14,754 a lane and 36,221 at the top), not 215,000.

@@ -170,5 +170,24 @@ and D) surviving, as before. Coverage rose from 1,183 to 1,185 of 1,192 lines
 passed in 948 s of the run. The sources of both runs are those of commit
 ``7d65be6``; the layouts are those of the release.
 
-The first sign-off's configurations were not run whole again on this bench;
-their bench check above passed, and nothing else that they read changed.
+The first sign-off's configurations, on the start layouts of the ECO, were
+then run whole again on the same sources, without ``--record``, so that their
+figures were compared with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/bgcal_lane.toml -j 10 --out build/signoff/bgcal_lane
+   signoff run signoff/bgcal.toml -j 14 --out build/signoff/bgcal
+
+::
+
+   SIGNOFF PASS bgcal_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bgcal: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their record checks passed (20 of 20 and 23 of 23 items: every recorded
+figure measured again, each within 2% of its recorded value): setup +49.2 and +63.7 ps, hold
++13.1 and +13.7 ps, as in ``runs/second-signoff.rst``. The released design
+therefore still signs off both ways on the present bench.
+
+``bash .ci/run`` passed from a clean clone of commit ``ba7cb5d`` in about
+20 minutes, with the lane's whole run beside it.

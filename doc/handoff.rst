@@ -440,9 +440,9 @@ layouts.
 Open items
 ----------
 
-* The DRC deck judges a sample of windows. Three further draws of each
-  ECO'd level passed with no judged marker: 54 of the lane's 88 windows and
-  373 of the top's 943 were judged in the four draws of each level
+* The DRC deck judges a sample of windows. Seven further draws of the
+  ECO'd lane and five of the ECO'd top passed with no judged marker: 62 of
+  the lane's 88 windows and 455 of the top's 943 were judged in all
   (``runs/kit-update-eco.rst``). The other windows were not judged.
 * The top's abstract and timing views are written from the same database as
   its ``final.def``, but no run reads them back. Check them in your own flow

@@ -214,3 +214,11 @@ covered 189 distinct windows of the top's 943, with ``--seed 1`` 260, with
 259, one fewer, by a script that rounded the corners differently. The third
 draw of the top ran on the ECO'd databases of commit ``041c70a``, which the
 later commits leave unchanged.
+
+Later, on the same databases, the lane took four more draws (``--seed`` 4 to
+7, about 29 minutes each on 2 cores) and the top two (``--seed`` 4 and 5,
+about 63 minutes each on 5 cores). All passed with no judged marker. The
+lane's eight draws covered 57, 58, 59 and 62 of its 88 windows after the
+fifth to the eighth, and the top's six 410 and 455 of its 943 after the
+fifth and the sixth. A new draw adds fewer windows each time, so the rest of
+each layout was not judged.

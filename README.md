@@ -109,10 +109,10 @@ The review cases are in `doc/design_review.rst`.
 
 Open: DRC beyond the sampled windows, and mutants that no run kills. The deck judges a sample of
 windows at each level (36 of the lane's 88 and 189 of the top's 943 in each
-whole run). On the ECO'd lane three further draws (`--seed` 1 to 3) found no
-judged marker, and the four draws together covered 54 of its 88
-windows. The top's further draws `--seed 1` to `--seed 3` also
-passed, and its four draws covered 373 of its 943 windows. The memories are typical-only
+whole run). On the ECO'd lane seven further draws (`--seed` 1 to 7) found no
+judged marker, and the eight draws together covered 62 of its 88
+windows. The top's further draws `--seed 1` to `--seed 5` also
+passed, and its six draws covered 455 of its 943 windows. The memories are typical-only
 models without layout, so their timing and power are estimates; the lane's
 flow repairs their paths for the corner ratios of the kit's flops
 (`runs/memory-corners.rst`). Coupling between the levels' wires is bounded by

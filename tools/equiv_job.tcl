@@ -11,7 +11,8 @@ set removed_ports [expr {[info exists ::env(EQUIV_REMOVE_PORTS)] ? $::env(EQUIV_
 
 # Read the libraries that synthesis reads, with the memories and clock gates
 # left as library cells
-set libraries [concat $slow_libs $macro_libs]
+set block_libs [lmap lib [expr {[info exists ::env(EQUIV_BLOCK_LIBS)] ? $::env(EQUIV_BLOCK_LIBS) : {}}] { file normalize $lib }]
+set libraries [concat $slow_libs $macro_libs $block_libs]
 read_liberty {*}$libraries
 
 # Read the sources named in the file list, relative to the repository
@@ -28,7 +29,11 @@ foreach line [split [read $list_file] \n] {
     }
 }
 close $list_file
-read_rtl -top $top -ignore_assertions {*}$includes {*}$sources
+set options {}
+foreach box [expr {[info exists ::env(EQUIV_BLACKBOXES)] ? $::env(EQUIV_BLACKBOXES) : {}}] {
+    lappend options -blackbox $box
+}
+read_rtl -top $top -ignore_assertions {*}$includes {*}$options {*}$sources
 
 # Write the reference without the outputs that the netlist copy lacks
 if {[llength $removed_ports]} { remove_ports $removed_ports }
@@ -63,6 +68,7 @@ puts $job "mode: replace"
 puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: [job_list $::env(EQUIV_CLOCKS)]"
+if {[llength $::env(EQUIV_CLOCKS)] > 1} { puts $job "control_rule: off" }
 puts $job "reset: [job_map $::env(EQUIV_RESET)]"
 puts $job "reset_cycles: $::env(EQUIV_RESET_CYCLES)"
 puts $job "constants: [job_map $::env(EQUIV_CONSTANTS)]"

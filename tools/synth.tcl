@@ -12,7 +12,23 @@ set_thread_count $::env(SYNTH_THREADS)
 # the first Liberty file sets the units
 set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : {}}]
 read_liberty {*}$slow_libs {*}$macro_libs {*}$block_libs
-set_dont_use $dont_use_cells
+set dont_use $dont_use_cells
+
+# Bar the cells that a later kit release bans, where the build names its list
+if {[info exists ::env(SYNTH_BANNED_CELLS)] && $::env(SYNTH_BANNED_CELLS) ne ""} {
+    set banned {}
+    set list_file [open $::env(SYNTH_BANNED_CELLS)]
+    foreach line [split [read $list_file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend banned $line
+    }
+    close $list_file
+    if {![llength $banned]} { error "synthesis: no banned cell in $::env(SYNTH_BANNED_CELLS)" }
+    lappend dont_use {*}$banned
+    puts "synthesis: [llength $banned] banned cells from $::env(SYNTH_BANNED_CELLS)"
+}
+set_dont_use $dont_use
 read_lef -tech $tech_lef
 read_lef -library {*}$cell_lefs {*}$macro_lefs
 

@@ -330,4 +330,5 @@ FORCE:
 
 include kit.mk
 include eco.mk
+include release11.mk
 include checks.mk

@@ -53,7 +53,8 @@ Top-level ports
      - 112
      - east
      - ``sclk``
-     - phase p at ``[14p+13:14p]``; zero while ``dfe_valid`` is low
+     - phase p at ``[14p+13:14p]``; zero while ``dfe_valid`` is low; each
+       word lies in -8191 to +8191 in the functional mode after ``srst_n``
    * - ``cclk``
      - in
      - 1
@@ -346,11 +347,29 @@ start at 0x400.
      - updates applied, 32 bits, wrapping
    * - 0x40C
      - ``LANE_STATUS``
-     - RO
+     - RO, bit 2 W1C
      - 0
-     - bit 0 table clear done, bit 1 update in flight
+     - bit 0 table clear done, bit 1 update in flight, bit 2 ``CLIPPED``
 
-Fields not listed read as zero and ignore writes. Addresses 0x40D to 0x7FF are
+Fields not listed read as zero and ignore writes.
+
+``CLIPPED`` is set by every valid sample whose ``rnd(s, 2)`` overflows 14 bits
+(see Correction in :doc:`specification`) and stays set until it is cleared. A
+write to ``LANE_STATUS`` with bit 2 set clears it, and a write with bit 2 clear
+leaves it. Bits 0 and 1 ignore writes. A clip on the edge that takes the
+clearing write wins, so the flag stays set. ``srst_n`` clears the flag and
+``crst_n`` keeps it. In release 1.0 bit 2 read as zero.
+
+To find which lanes clipped, read ``LANE_STATUS`` of each lane, and clear a
+lane's flag with a write of 0x0000_0004 to that lane only after a read of it
+that returned the flag set. A clip that falls after the read and before the
+clearing edge is cleared with it, so issue the clear right after the read to
+keep that window short. A clip on or after the clearing edge stays set and is
+seen by the next read. Use a write to
+all lanes only to initialize the flags, since it also clears flags that have
+not yet been read. When ``crst_n`` cuts a clearing write, its response is
+lost and it may or may not have been carried out: read the flag again instead
+of repeating the clear, which would erase a clip that came in between. Addresses 0x40D to 0x7FF are
 unmapped: the top answers them with status 1 and does not send them to a lane.
 Every register resets with ``srst_n`` and is kept through ``crst_n``.
 
@@ -370,8 +389,8 @@ Top registers are in the sample domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4243_0001
-     - block identifier and version
+     - 0x4243_0002
+     - block identifier and version (release 1.0: 0x4243_0001)
    * - 0x001
      - ``CTRL``
      - RW
@@ -630,3 +649,16 @@ Collisions
        reset leaves unchanged
    * - ``crst_n`` while a request is outstanding
      - no response; the next request starts afresh
+   * - clip and clearing write of ``CLIPPED`` on one lane edge
+     - the flag stays set
+   * - clip and read of ``LANE_STATUS`` on one lane edge
+     - the read returns the flag as it stood before the edge; the next read
+       shows the clip
+   * - clearing write to all lanes
+     - every lane's flag is cleared on its own edge; a lane that clips on
+       that edge keeps its flag
+   * - clip while ``srst_n`` is asserted
+     - the flag stays clear, since the lanes are in reset
+   * - ``crst_n`` while a clearing write is outstanding
+     - no response; the flag may or may not have been cleared, and a clip
+       after the clearing edge is kept

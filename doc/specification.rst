@@ -34,6 +34,40 @@ both levels and the directed runs for the second review of the plan. A later
 change to ``rtl/`` needs a reason from a sign-off report, a review finding or
 a failing test, and its commit names that reason.
 
+Releases
+--------
+
+This specification describes release 1.1. Release 1.0 was signed off after
+the kit's late release and handed over, so release 1.1 is taken as a
+functional ECO on the routed databases of 1.0 at both levels. The sources in
+``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay at release 1.0, and the
+change is a patch in ``eco/release_1_1/`` that the build applies to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - lane output at ``rnd(s, 2) = -8192``
+     - -8192 (0x2000)
+     - -8191 (0x2001)
+   * - lane output on negative overflow
+     - -8192
+     - -8191
+   * - ideal lane at ``x = -2048``
+     - ``y = 4x = -8192``
+     - ``y = -8191``, the only exception to ``y = 4x``
+   * - ``LANE_STATUS`` bit 2
+     - reads 0
+     - ``CLIPPED``, write one to clear
+   * - ``ID``
+     - 0x4243_0001
+     - 0x4243_0002
+
+No port, pin, memory, clock, mode, pipeline depth or latency changes between
+the releases.
+
 Number formats
 --------------
 
@@ -52,7 +86,8 @@ scale of each quantity, so that a value ``v`` of the format stands for
      - full scale is 2^11
    * - ``y`` (corrected sample)
      - 14
-     - full scale is 2^13, so an ideal lane gives ``y = 4x``
+     - full scale is 2^13, so an ideal lane gives ``y = 4x``; -8192 is
+       never output (see Correction)
    * - correction sum ``s``
      - 24
      - full scale is 2^15 (one LSB is a quarter of a ``y`` LSB)
@@ -114,11 +149,33 @@ Correction
      + rnd(c2 * x2, 15) + rnd(c3 * x3, 15) [+ rnd(c4 * x4, 15)]
      + h0 + rnd(h1 * f, 4) + rnd(h2 * d, 11) + rnd(h3 * dx, 15)
      - rnd(tau * d, 11)
-   y = sat(rnd(s, 2), 14)
+   y = max(sat(rnd(s, 2), 14), -8191)
 
 ``h0`` to ``h3`` are the four 16-bit words of the table entry at
 ``(sgn, seg)``. The sum is exact in 24 bits, so only the final conversion
-saturates. The polynomial order is the package parameter ``CORR_ORDER``
+saturates. The output range is symmetric, -8191 to +8191, because the logic
+that follows the block negates and mixes the corrected samples, and -8192 has
+no positive counterpart in 14 bits. An ideal lane (gain 1.0, every other
+coefficient zero, as after ``srst_n``) therefore gives ``y = 4x`` for every
+``x`` except ``x = -2048``, which gives -8191. The error path and the LMS
+update see the output after this mapping.
+
+A valid sample clips when ``rnd(s, 2)`` lies outside [-8192, +8191], that is
+when it overflows 14 bits. Each clip sets the lane's ``CLIPPED`` flag
+(``LANE_STATUS`` bit 2). The mapping of -8192 to -8191 alone is not a clip, so
+the flag stays clear at unity gain over the whole input range. The flag is set
+on the clipping sample's stage-L10 edge (e+13, three cycles before the sample
+is presented on ``dfe_data``), and a sample with ``smp_valid`` low never sets
+it.
+
+Release 1.0 output ``sat(rnd(s, 2), 14)``, including -8192, and had no
+``CLIPPED`` flag.
+
+These output rules hold in the functional mode from the end of ``srst_n`` on.
+In scan shift, and after scan until ``srst_n`` has been asserted, the pipeline
+registers hold chain contents, so ``dfe_data`` can show 0x2000 with
+``dfe_valid`` high. ``srst_n`` must therefore follow scan before functional
+use. The polynomial order is the package parameter ``CORR_ORDER``
 (2 to 4). At order 2 the ``c3`` term, its multiplier and its updater are
 absent, and at order 4 the ``c4`` term is added.
 
@@ -190,6 +247,11 @@ model and the testbench depend on them.
 * A coefficient bank read and write of the same word on one edge returns the
   old word.
 * ``cor_data`` leaves the stage-L11 register.
+* A lane takes a register write on one edge, W. A ``GAIN_ACC`` write taken on
+  W is first used by the sample whose L3 edge is W+1, and a clear of
+  ``CLIPPED`` taken on W meets the clip of the sample whose L10 edge is W,
+  which is the sample whose L3 edge is W-7. A clip on W wins, so the flag
+  stays set.
 
 Memories
 --------
@@ -738,6 +800,7 @@ Clocks and resets
      - packet parser, responses, timeout, the configuration side of the crossing
 
 ``srst_n`` resets the sample domain and ``crst_n`` the configuration domain.
+``srst_n`` clears every lane's ``CLIPPED`` flag, and ``crst_n`` keeps it.
 Both are asynchronous active-low inputs. Each is synchronized in its own domain
 by a two-flop synchronizer and then distributed as a synchronous reset, and is
 also synchronized into the other domain, where it holds that side of the

@@ -1,6 +1,4 @@
-# Top sign-off settings that the first sign-off and the kit update share
-
-design = "designs/bgcal.json"
+# Top sign-off settings that every release and configuration share
 
 [[mode]]
 name = "func"

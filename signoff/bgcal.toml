@@ -1,6 +1,7 @@
 # Top sign-off configuration
 
 include = ["signoff/bgcal.limits.toml", "signoff/bgcal_bumps.toml", "signoff/bgcal.common.toml"]
+design = "designs/bgcal.json"
 
 # The lane's views, layout and sign-off run: those of the routed lane, or the
 # placed lane's views for an early check before the lane is routed

@@ -1,6 +1,7 @@
 # Top sign-off configuration after the kit update
 
 include = ["signoff/bgcal.limits.toml", "signoff/bgcal_bumps.toml", "signoff/bgcal.common.toml"]
+design = "designs/bgcal.json"
 
 # The lanes after their own kit update
 [vars]

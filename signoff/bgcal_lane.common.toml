@@ -1,6 +1,4 @@
-# Lane sign-off settings that the first sign-off and the kit update share
-
-design = "designs/bgcal_lane.json"
+# Lane sign-off settings that every release and configuration share
 
 [[mode]]
 name = "func"

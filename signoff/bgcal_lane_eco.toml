@@ -1,6 +1,7 @@
 # Lane sign-off configuration after the kit update
 
 include = ["signoff/bgcal_lane.limits.toml", "signoff/bgcal_lane.common.toml"]
+design = "designs/bgcal_lane.json"
 
 [files]
 synth = "build/lane/1_synth.v"

@@ -11,7 +11,7 @@ lane_report = "build/signoff/bgcal_lane_1_1/report.json"
 
 # The patched RTL's netlist, and the top after the functional ECO
 [files]
-synth = "build/release_1_1/top/synth.v"
+synth = "build/release_1_1/top/synth/1_synth.v"
 def = "build/release_1_1/top/final.def"
 gds = "build/release_1_1/top/final.gds"
 
@@ -28,11 +28,14 @@ rcx = "build/kit/rcx_patterns_eco.rules"
 name = "FF"
 rcx = "build/kit/rcx_patterns_eco.rules"
 
-# The functional ECO adds and removes cells of the released top, and moves none
+# The functional ECO adds cells to the released top and moves none. The
+# cells excepted are the dead gates that the patch removes, as the patch
+# stage lists them in patch_changes.txt.
 [frozen]
 start = "build/top_eco/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is taken on the released top of release 1.0: its pins, pin order, outline, lane places and the place of every kept cell stay"
+except = ["_23328_", "_23329_", "_23330_", "_23331_", "_23333_", "_23334_", "_23335_", "load_slew15891"]
+reason = "release 1.1 is taken on the released top of release 1.0: its pins, pin order, outline, lane places and the place of every kept cell stay; the excepted gates drove only the old cones of the changed registers and are removed as dead"
 
 # Latencies of release 1.0
 [[goal]]

@@ -5,7 +5,7 @@ design = "build/release_1_1/src/designs/bgcal_lane.json"
 
 # The patched RTL's netlist, and the lane after the functional ECO
 [files]
-synth = "build/release_1_1/lane/synth.v"
+synth = "build/release_1_1/lane/synth/1_synth.v"
 def = "build/release_1_1/lane/final.def"
 gds = "build/release_1_1/lane/final.gds"
 
@@ -22,11 +22,14 @@ rcx = "build/kit/rcx_patterns_eco.rules"
 name = "FF"
 rcx = "build/kit/rcx_patterns_eco.rules"
 
-# The functional ECO adds and removes cells of the released lane, and moves none
+# The functional ECO adds cells to the released lane and moves none. The
+# cells excepted are the dead gates that the patch removes, as the patch
+# stage lists them in patch_changes.txt.
 [frozen]
 start = "build/lane_eco/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is taken on the released lane of release 1.0: its pins, pin order, outline and the place of every kept cell stay"
+except = ["_15815_", "_15819_", "_15823_", "_15827_", "_15828_", "_15829_", "_15830_", "_21461_"]
+reason = "release 1.1 is taken on the released lane of release 1.0: its pins, pin order, outline and the place of every kept cell stay; the excepted gates drove only the old cones of the changed registers and are removed as dead"
 
 # Latencies of release 1.0
 [[goal]]

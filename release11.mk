@@ -163,3 +163,20 @@ release-1.1-top-equiv: EQ_BLACKBOXES = bgcal_lane
 release-1.1-top-equiv: EQ_BLOCK_LIBS = $(R11_LANE)/views/bgcal_lane_ss.lib
 
 release-1.1-equiv: release-1.1-lane-equiv release-1.1-top-equiv
+
+# Whole sign-off of each level of release 1.1, each in its own folder
+release-1.1-lane-signoff: $(R11_LANE)/final.def $(R11_LANE)/final.gds $(R11_LANE)/synth/1_synth.v \
+		$(LANE_ECO)/final.def $(R11_SRC)/designs/bgcal.json
+	signoff run signoff/bgcal_lane_1_1.toml --out build/signoff/bgcal_lane_1_1
+
+release-1.1-top-signoff: $(R11_TOP)/final.def $(R11_TOP)/final.gds $(R11_TOP)/synth/1_synth.v \
+		$(TOP_ECO)/final.def $(R11_LANE)/views/bgcal_lane_ss.lib $(R11_LANE)/final.gds $(R11_SRC)/designs/bgcal.json
+	signoff run signoff/bgcal_1_1.toml --out build/signoff/bgcal_1_1
+
+# Release 1.1 from the released layouts, which make rebuilds when they are
+# absent: the patch of both levels, its proof and its sign-off
+release-1.1-signoff:
+	$(MAKE) release-1.1
+	$(MAKE) release-1.1-equiv
+	$(MAKE) release-1.1-lane-signoff
+	$(MAKE) release-1.1-top-signoff

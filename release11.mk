@@ -68,7 +68,7 @@ $(2)/patch_cells.tcl: $(5) $(2)/points.txt scripts/functional_eco.py $(8)
 		--prefix $(R11_PREFIX) --tcl $$@ --json $(2)/patch_cells.json
 
 $(2)/patch.sum: $(3).odb $(2)/patch_cells.tcl flow/release_1_1/patch.tcl flow/eco/kit_update.tcl $(eco_kit) \
-		$(flow_common) $(eco_inputs_$(1)) $(9)/views/bgcal_lane_ss.lib FORCE
+		$(flow_common) $(eco_inputs_$(1)) $(if $(filter bgcal,$(1)),$(9)/views/bgcal_lane_ss.lib) FORCE
 	$$(content_sum)
 
 $(2)/patch.odb: $(2)/patch.sum

@@ -37,7 +37,14 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Take the fill out, to be placed again after the patch
+# Note the released layout's cells, so that the fill stage can put back
+# every filler that no new or resized cell covers; then take the fill out
+set record [open $build/released_cells.txt w]
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    puts $record [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+}
+close $record
 remove_fillers
 global_route -start_incremental
 

@@ -78,7 +78,7 @@ include tools/reset_x.mk
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-targets check-flat-timing \
 	$(if $(filter routed eco,$(CHECK_STAGE)),check-ir check-memory-corners check-coupling) $(if $(filter eco,$(CHECK_STAGE)),check-eco)
-checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case check-eco-case check-memory-corners-case check-coupling-case
+checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case check-eco-case check-eco-1-1-case check-memory-corners-case check-coupling-case
 
 # Netlists of the placed levels, written from their DEF
 $(CHECKS)/netlist/bgcal_lane.v: $(LANE)/8_detail_place.def scripts/write_netlist.tcl
@@ -176,11 +176,28 @@ check-flat-timing: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
 	  wait $${run%%:*} || status=1; cat $(CHECKS)/flat_timing/$${run#*:}.out; \
 	done; exit $$status
 
-# Flat timing must fail with the bad case's extra load on a lane output
+# Flat timing must fail each bad case for its reason: setup out of the lanes
+# with an extra load on a lane output, and registers without a clock in the
+# shift mode with the clock gates' test enables held at 1. The two sessions
+# run side by side on one thread each.
+flat_case = $(CHECKS)/flat_timing_bad
 check-flat-timing-case: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
-	@mkdir -p $(CHECKS)/flat_timing_bad
-	@if ( $(call flat_run,func,SS,$(CHECKS)/flat_timing_bad,tests/cases/flat_timing_bad/lane_output_load.sdc,$(CHECK_THREADS)) ); \
-	then echo "flat timing passed a bad case"; exit 1; else echo "flat timing failed the bad case, as it must"; fi
+	@mkdir -p $(flat_case)
+	@echo "flat: two bad cases, func setup at SS and shift hold at FF"; \
+	( $(call flat_run,func,SS,$(flat_case),tests/cases/flat_timing_bad/lane_output_load.sdc,1) ) \
+	  > $(flat_case)/lane_output_load.out 2>&1 & load=$$!; \
+	( $(call flat_run,shift,FF,$(flat_case),tests/cases/flat_timing_bad/clock_gate_test_enable.sdc,1) ) \
+	  > $(flat_case)/clock_gate_test_enable.out 2>&1 & gate=$$!; \
+	status=0; \
+	wait $$load; code=$$?; cat $(flat_case)/lane_output_load.out; \
+	if [ $$code -ne 0 ] && grep -q "FAIL: setup out of the lanes" $(flat_case)/lane_output_load.out; \
+	then echo "flat timing failed the extra load on a lane output, as it must"; \
+	else echo "flat timing did not fail the extra load on a lane output"; status=1; fi; \
+	wait $$gate; code=$$?; cat $(flat_case)/clock_gate_test_enable.out; \
+	if [ $$code -ne 0 ] && grep -q "registers have no clock arrival" $(flat_case)/clock_gate_test_enable.out; \
+	then echo "flat timing failed the clock gates' test enables held at 1, as it must"; \
+	else echo "flat timing did not fail the clock gates' test enables held at 1"; status=1; fi; \
+	exit $$status
 
 
 # Kit-update ECO conditions, start layouts against the ECO'd ones
@@ -254,6 +271,92 @@ check-eco-case: $(ECO_START_LANE_DEF) $(ECO_START_TOP_DEF) $(ECO_START_LANE_LEF)
 	  --eco $(ECO_CASE)/bench_start.json --json $$bad/latency_self.json; \
 	exit $$status
 
+# Release 1.1 functional ECO conditions, the released 1.0 layouts of the kit
+# update against the ECO'd ones. Point ECO11_LANE and ECO11_TOP at the 1.0
+# folders (and the reports at their sign-off) to run them on 1.0 itself.
+ECO11_LANE ?= build/release_1_1/lane
+ECO11_TOP ?= build/release_1_1/top
+ECO11_LANE_DEF ?= $(ECO11_LANE)/final.def
+ECO11_TOP_DEF ?= $(ECO11_TOP)/final.def
+ECO11_LANE_NETLIST ?= $(ECO11_LANE)/final.v
+ECO11_TOP_NETLIST ?= $(ECO11_TOP)/final.v
+ECO11_LANE_LEF ?= $(ECO11_LANE)/views/bgcal_lane.lef
+ECO11_LANE_REPORT ?= build/signoff/bgcal_lane_1_1/report.json
+ECO11_TOP_REPORT ?= build/signoff/bgcal_1_1/report.json
+ECO11_START_LANE_DEF ?= build/lane_eco/final.def
+ECO11_START_TOP_DEF ?= build/top_eco/final.def
+ECO11_START_LANE_NETLIST ?= build/lane_eco/final.v
+ECO11_START_LANE_LEF ?= build/lane_eco/views/bgcal_lane.lef
+ECO11_START_LANE_REPORT ?= build/signoff/bgcal_lane_eco/report.json
+ECO11_START_TOP_REPORT ?= build/signoff/bgcal_eco/report.json
+ECO11_CHANGE_LIMIT ?= 1
+ECO11_LATENCY ?= 16
+ECO11_UPDATE_LATENCY ?= 8
+ECO11_CHECKS ?= $(CHECKS)/eco_1_1
+ECO11_CASE = tests/cases/eco_1_1_bad
+eco11_shift = $(PYTHON) scripts/scan_shift.py --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+
+.PHONY: check-eco-1-1 check-eco-1-1-case
+
+# Every condition runs, and the target fails if any of them misses
+check-eco-1-1:
+	@mkdir -p $(ECO11_CHECKS)
+	@status=0; out=$(ECO11_CHECKS); \
+	$(eco_check) banned --banned $(ECO_BANNED) $(addprefix --cell-lef ,$(ECO_CELL_LEFS)) \
+	  --lane-def $(ECO11_LANE_DEF) --top-def $(ECO11_TOP_DEF) --json $$out/banned.json || status=1; \
+	$(eco_check) all-changes --start $(ECO11_START_LANE_DEF) --eco $(ECO11_LANE_DEF) --limit $(ECO11_CHANGE_LIMIT) \
+	  --json $$out/changes_bgcal_lane.json || status=1; \
+	$(eco_check) all-changes --start $(ECO11_START_TOP_DEF) --eco $(ECO11_TOP_DEF) --limit $(ECO11_CHANGE_LIMIT) \
+	  --json $$out/changes_bgcal.json || status=1; \
+	$(eco_check) placement --start-lane-def $(ECO11_START_LANE_DEF) --eco-lane-def $(ECO11_LANE_DEF) \
+	  --start-top-def $(ECO11_START_TOP_DEF) --eco-top-def $(ECO11_TOP_DEF) \
+	  --start-lef $(ECO11_START_LANE_LEF) --eco-lef $(ECO11_LANE_LEF) --json $$out/placement.json || status=1; \
+	$(eco_check) scan --level bgcal_lane --def $(ECO11_LANE_DEF) --json $$out/scan_bgcal_lane.json || status=1; \
+	$(eco_check) scan --level bgcal --def $(ECO11_TOP_DEF) --block-lef $(ECO11_LANE_LEF) \
+	  --json $$out/scan_bgcal.json || status=1; \
+	$(eco11_shift) bgcal_lane $(ECO11_LANE_NETLIST) --work $$out/scan_shift/bgcal_lane || status=1; \
+	$(eco11_shift) bgcal $(ECO11_TOP_NETLIST) --lane-netlist $(ECO11_LANE_NETLIST) \
+	  --work $$out/scan_shift/bgcal || status=1; \
+	$(eco_check) latency --start $(ECO11_START_LANE_REPORT) --eco $(ECO11_LANE_REPORT) --latency $(ECO11_LATENCY) \
+	  --update-latency $(ECO11_UPDATE_LATENCY) --recorded $(ECO_RECORDED) --json $$out/latency_bgcal_lane.json || status=1; \
+	$(eco_check) latency --start $(ECO11_START_TOP_REPORT) --eco $(ECO11_TOP_REPORT) --latency $(ECO11_LATENCY) \
+	  --update-latency $(ECO11_UPDATE_LATENCY) --recorded $(ECO_RECORDED) --json $$out/latency_bgcal.json || status=1; \
+	exit $$status
+
+# Each check must miss on its bad case with exit 1, since 2 is an unread
+# input, and the change count must pass at exactly 1%
+check-eco-1-1-case:
+	@mkdir -p $(ECO11_CHECKS)/bad
+	$(PYTHON) $(ECO11_CASE)/make_bad.py --lane-def $(ECO11_START_LANE_DEF) --top-def $(ECO11_START_TOP_DEF) \
+	  --lane-netlist $(ECO11_START_LANE_NETLIST) --banned $(ECO_BANNED) --out $(ECO11_CHECKS)/bad
+	@status=0; bad=$(ECO11_CHECKS)/bad; \
+	expect() { want=$$1; name=$$2; shift 2; "$$@"; code=$$?; \
+	  if [ $$code -eq $$want ]; then echo "eco 1.1 $$name: exit $$code, as it must"; \
+	  else echo "eco 1.1 $$name: exit $$code, not $$want"; status=1; fi; }; \
+	expect 1 "banned, bad case" $(eco_check) banned --banned $(ECO_BANNED) \
+	  --lane-def $$bad/banned_lane.def --top-def $$bad/banned_top.def --json $$bad/banned.json; \
+	expect 0 "changes, 1% exactly" $(eco_check) all-changes --start $(ECO11_START_LANE_DEF) \
+	  --eco $$bad/changes_under.def --limit $(ECO11_CHANGE_LIMIT) --json $$bad/changes_under.json; \
+	expect 1 "changes, bad case" $(eco_check) all-changes --start $(ECO11_START_LANE_DEF) \
+	  --eco $$bad/changes_over.def --limit $(ECO11_CHANGE_LIMIT) --json $$bad/changes_over.json; \
+	expect 1 "changes, fillers over 1%" $(eco_check) all-changes --start $(ECO11_START_LANE_DEF) \
+	  --eco $$bad/changes_fill_over.def --limit $(ECO11_CHANGE_LIMIT) --json $$bad/changes_fill_over.json; \
+	expect 1 "placement, bad case" $(eco_check) placement --start-lane-def $(ECO11_START_LANE_DEF) \
+	  --eco-lane-def $$bad/placement_lane.def --start-top-def $(ECO11_START_TOP_DEF) --eco-top-def $$bad/placement_top.def \
+	  --start-lef $(ECO11_START_LANE_LEF) --eco-lef $(ECO11_START_LANE_LEF) --json $$bad/placement.json; \
+	expect 1 "scan, lane with a non-scan flop" $(eco_check) scan --level bgcal_lane --def $$bad/scan_nonscan_lane.def \
+	  --json $$bad/scan_nonscan_lane.json; \
+	expect 1 "scan, top with a flop off its chain" $(eco_check) scan --level bgcal --def $$bad/scan_offchain_top.def \
+	  --block-lef $(ECO11_START_LANE_LEF) --json $$bad/scan_offchain_top.json; \
+	expect 1 "scan shift, lane with a non-scan flop" $(eco11_shift) bgcal_lane $$bad/scan_nonscan_lane.v \
+	  --work $$bad/scan_shift_nonscan; \
+	expect 1 "scan shift, lane with a flop off its chain" $(eco11_shift) bgcal_lane $$bad/scan_offchain_lane.v \
+	  --work $$bad/scan_shift_offchain; \
+	expect 1 "latency, bad case" $(eco_check) latency --start $(ECO_CASE)/bench_start.json \
+	  --eco $(ECO_CASE)/bench_eco.json --latency $(ECO11_LATENCY) --update-latency $(ECO11_UPDATE_LATENCY) \
+	  --json $$bad/latency.json; \
+	exit $$status
+
 # Memory paths at SS and FF, with the memory views scaled by the kit's flop
 # ratios, on the lane's sign-off netlist and parasitics of the stage
 MEMORY_NETLIST ?= $(FLAT_LANE_NETLIST)
@@ -266,15 +369,18 @@ check-memory-corners:
 		--out $(CHECKS)/memory_corners --jobs $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
 # The memory check must fail with memories three times slower than typical at
-# SS, and on a lane netlist without u_acc_bank_b's memory, each for its reason
+# SS, on a lane netlist without u_acc_bank_b's memory, and in the shift mode
+# with the clock gates' test enables held at 1, each for its reason
 check-memory-corners-case:
 	@mkdir -p $(CHECKS)/memory_corners_bad
 	$(PYTHON) tests/cases/memory_corners_bad/make_bad.py $(MEMORY_NETLIST) $(CHECKS)/memory_corners_bad/final.v
-	@status=0; \
-	for case in slow:$(MEMORY_NETLIST):misses missing:$(CHECKS)/memory_corners_bad/final.v:instances; do \
+	@status=0; ratios="--ratios tests/cases/memory_corners_bad/ratios.json --modes func --corners SS"; \
+	gates="--extra-sdc tests/cases/flat_timing_bad/clock_gate_test_enable.sdc --modes shift --corners FF"; \
+	for case in slow:$(MEMORY_NETLIST):misses missing:$(CHECKS)/memory_corners_bad/final.v:instances \
+	    gates:$(MEMORY_NETLIST):arrival; do \
 	  name=$${case%%:*}; rest=$${case#*:}; netlist=$${rest%%:*}; sign=$${rest#*:}; \
-	  $(PYTHON) scripts/memory_corners.py --netlist $$netlist --spef-dir '$(MEMORY_SPEF_DIR)' \
-	    --ratios tests/cases/memory_corners_bad/ratios.json --modes func --corners SS --no-baseline \
+	  if [ $$name = gates ]; then options=$$gates; else options=$$ratios; fi; \
+	  $(PYTHON) scripts/memory_corners.py --netlist $$netlist --spef-dir '$(MEMORY_SPEF_DIR)' $$options --no-baseline \
 	    --out $(CHECKS)/memory_corners_bad/$$name --jobs 1 --timeout $(CHECK_TIMEOUT) \
 	    > $(CHECKS)/memory_corners_bad/$$name.log 2>&1; code=$$?; \
 	  grep -E '^(memory: FAIL|[0-9]+ passed)' $(CHECKS)/memory_corners_bad/$$name.log | head -4; \
@@ -302,7 +408,8 @@ check-coupling:
 	$(coupling_run) --top-def $(COUPLING_TOP_DEF) --work $(CHECKS)/coupling
 
 # The coupling check must fail on a top without M6 and M7 signal wires, where
-# nothing is added, and on the lane with 100 ps more setup uncertainty
+# nothing is added, on the lane with 100 ps more setup uncertainty, and on the
+# lane with its clock gates' test enables held at 1
 check-coupling-case:
 	@mkdir -p $(CHECKS)/coupling_bad
 	$(PYTHON) tests/cases/coupling_bad/make_bad.py $(COUPLING_TOP_DEF) $(CHECKS)/coupling_bad/bgcal.def
@@ -318,4 +425,10 @@ check-coupling-case:
 	if [ $$code -ne 0 ] && grep -q "slacks negative with the added wires" $(CHECKS)/coupling_bad/tight.log; \
 	then echo "coupling check failed the tight setup, as it must"; \
 	else echo "coupling check did not fail the tight setup"; status=1; fi; \
+	$(coupling_run) --top-def $(COUPLING_TOP_DEF) --levels lane \
+	  --extra-sdc tests/cases/flat_timing_bad/clock_gate_test_enable.sdc --work $(CHECKS)/coupling_bad/gates \
+	  > $(CHECKS)/coupling_bad/gates.log 2>&1; code=$$?; tail -2 $(CHECKS)/coupling_bad/gates.log; \
+	if [ $$code -ne 0 ] && grep -q "registers have no clock arrival" $(CHECKS)/coupling_bad/gates.log; \
+	then echo "coupling check failed the clock gates' test enables held at 1, as it must"; \
+	else echo "coupling check did not fail the clock gates' test enables held at 1"; status=1; fi; \
 	exit $$status

@@ -3,6 +3,8 @@
 
 import argparse
 import fnmatch
+import gzip
+import itertools
 import os
 import re
 import sys
@@ -119,7 +121,8 @@ def read_def(path):
     for entry in section.split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
         if match:
-            nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+            connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
+            nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
     return die, components, pins, nets
 
 
@@ -176,11 +179,467 @@ def names_matching(patterns, names):
     return [n for n in names if any(fnmatch.fnmatchcase(n.replace("\\", ""), p) for p in patterns)]
 
 
+# Sequential cells from Liberty
+
+LIBERTY_GROUP = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
+LIBERTY_ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*(.*?)\s*;?\s*$")
+STATE_GROUPS = ("ff", "ff_bank", "latch", "latch_bank", "statetable", "memory")
+SUPPLY_PINS = {"VDD", "VSS"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def liberty_files(tcl):
+    """The kit's typical Liberty files and the memories' own."""
+    return list(tcl.splitlist(tcl.eval("set ::corner_libs(TT)"))) + setting_list(tcl, "macro_libs")
+
+
+def read_liberty(paths):
+    """Attributes, pins and state groups of every cell in the Liberty files."""
+    cells = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing Liberty file {path}")
+        opener = gzip.open if path.endswith(".gz") else open
+        stack = []
+        cell = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                opens = line.count("{")
+                closes = line.count("}")
+                group = LIBERTY_GROUP.match(line) if opens else None
+                if group:
+                    kind = group.group(1)
+                    argument = group.group(2).strip().strip('"')
+                    target = None
+                    in_test_cell = any(name == "test_cell" for name, _ in stack)
+                    if kind == "cell" and len(stack) == 1:
+                        cell = {"attributes": {}, "pins": {}, "groups": {}}
+                        cells[argument] = cell
+                        target = cell["attributes"]
+                    elif cell is not None and kind in STATE_GROUPS and not in_test_cell:
+                        target = {"variables": [name.strip().strip('"') for name in argument.split(",")]}
+                        cell["groups"].setdefault(kind, []).append(target)
+                    elif cell is not None and kind == "pin" and not in_test_cell:
+                        target = cell["pins"].setdefault(argument, {})
+                    stack.append((kind, target))
+                    opens -= 1
+                elif ":" in line and stack and stack[-1][1] is not None:
+                    attribute = LIBERTY_ATTRIBUTE.match(line)
+                    if attribute:
+                        stack[-1][1][attribute.group(1)] = attribute.group(2).strip('"')
+                stack += [("", None)] * opens
+                for _ in range(closes):
+                    if not stack:
+                        raise CheckError(f"{path}: a group closes that was never opened")
+                    if stack.pop()[0] == "cell":
+                        cell = None
+        if stack:
+            raise CheckError(f"{path}: {len(stack)} groups left open at the end of the file")
+    print(f"read {len(cells)} cells from {len(paths)} Liberty files", flush=True)
+    return cells
+
+
+def boolean(text):
+    """A Liberty function as a tree of ('not', x), ('and', x, y), ('or', x, y), ('xor', x, y) and names."""
+    tokens = re.findall(r"[A-Za-z_][\w\[\].]*|[01]|[!'*&+|^()]", text)
+    if "".join(tokens) != re.sub(r"\s+", "", text):
+        raise CheckError(f"unread Liberty function {text!r}")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        tree = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            tree = ("or", tree, exclusive())
+        return tree
+
+    def exclusive():
+        tree = both()
+        while peek() == "^":
+            take()
+            tree = ("xor", tree, both())
+        return tree
+
+    def both():
+        tree = negated()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            tree = ("and", tree, negated())
+        return tree
+
+    def negated():
+        if peek() == "!":
+            take()
+            return ("not", negated())
+        tree = atom()
+        while peek() == "'":
+            take()
+            tree = ("not", tree)
+        return tree
+
+    def atom():
+        token = take() if peek() is not None else None
+        if token == "(":
+            tree = either()
+            if take() != ")":
+                raise CheckError(f"unbalanced Liberty function {text!r}")
+            return tree
+        if token is None or token in "!'*&+|^)":
+            raise CheckError(f"unread Liberty function {text!r}")
+        return token
+
+    tree = either()
+    if position != len(tokens):
+        raise CheckError(f"unread Liberty function {text!r}")
+    return tree
+
+
+def names_in(tree):
+    if isinstance(tree, str):
+        return set() if tree in ("0", "1") else {tree}
+    return set().union(*(names_in(part) for part in tree[1:]))
+
+
+def evaluate(tree, values):
+    if isinstance(tree, str):
+        return int(tree) if tree in ("0", "1") else values[tree]
+    operands = [evaluate(part, values) for part in tree[1:]]
+    if tree[0] == "not":
+        return 1 - operands[0]
+    if tree[0] == "and":
+        return operands[0] & operands[1]
+    if tree[0] == "or":
+        return operands[0] | operands[1]
+    return operands[0] ^ operands[1]
+
+
+def scan_pins(cell):
+    """Scan enable and scan input of a flop whose next state is a scan multiplexer, else None.
+
+    With the enable high the next state must follow the scan input alone, and
+    with it low it must not depend on the scan input.
+    """
+    for state in cell["groups"].get("ff", []):
+        if "next_state" not in state:
+            continue
+        tree = boolean(state["next_state"])
+        names = sorted(names_in(tree))
+        inputs = [name for name in names if cell["pins"].get(name, {}).get("direction") == "input"]
+        for enable in inputs:
+            for scan in inputs:
+                if scan == enable:
+                    continue
+                others = [name for name in names if name not in (enable, scan)]
+                polarity = set()
+                held = True
+                for bits in itertools.product((0, 1), repeat=len(others)):
+                    values = dict(zip(others, bits))
+                    for bit in (0, 1):
+                        polarity.add(evaluate(tree, {**values, enable: 1, scan: bit}) ^ bit)
+                    low, high = (evaluate(tree, {**values, enable: 0, scan: bit}) for bit in (0, 1))
+                    held &= low == high
+                if len(polarity) == 1 and held:
+                    return enable, scan
+    return None
+
+
+def sequential_kind(cell):
+    """What a cell holds, from its Liberty groups and attributes."""
+    groups = cell["groups"]
+    if "clock_gating_integrated_cell" in cell["attributes"]:
+        return "clock gate"
+    if "memory" in groups:
+        return "memory"
+    if "ff" in groups or "ff_bank" in groups:
+        return "scan flop" if "ff" in groups and scan_pins(cell) else "flop"
+    if "latch" in groups or "latch_bank" in groups:
+        return "latch"
+    if "statetable" in groups:
+        return "state table"
+    if any(pin.get("clock") == "true" for pin in cell["pins"].values()):
+        return "clocked"
+    return "logic"
+
+
+def pass_through(cell):
+    """Input pin and inversion of a one-input, one-output cell that repeats its input, else None."""
+    inputs = [name for name, pin in cell["pins"].items() if pin.get("direction") == "input"]
+    outputs = [name for name, pin in cell["pins"].items() if pin.get("direction") == "output"]
+    if len(inputs) != 1 or len(outputs) != 1 or "function" not in cell["pins"][outputs[0]]:
+        return None
+    tree = boolean(cell["pins"][outputs[0]]["function"])
+    if names_in(tree) != set(inputs):
+        return None
+    low, high = (evaluate(tree, {inputs[0]: bit}) for bit in (0, 1))
+    if low == high:
+        return None
+    return inputs[0], outputs[0], bool(low)
+
+
+def check_scan(check, tcl, level, die, components, pins, nets, masters, liberty, partitions, unscanned):
+    """Every sequential cell classified, every flop a scan flop on a chain, every chain whole.
+
+    A partition's chains must each pass from a scan_in port of the level to
+    the scan_out port of the same index. unscanned maps instance patterns to
+    the reason that they are left off the chains.
+    """
+    chains = tcl.splitlist(setting(tcl, "scan_chains"))
+    chain_count = {chains[i]: len(tcl.splitlist(chains[i + 1])) for i in range(0, len(chains), 2)}
+    check(chain_count == TARGETS[level]["chains"],
+          f"chains by clock {chain_count}, as the specification plans {TARGETS[level]['chains']}")
+
+    # Classify every master
+    kinds = {}
+    unknown = []
+    for master in sorted({component["master"] for component in components.values()}):
+        if master in partitions:
+            kinds[master] = "partition"
+        elif master in liberty:
+            kinds[master] = sequential_kind(liberty[master])
+        elif master in masters and not set(masters[master]["pins"]) - SUPPLY_PINS:
+            kinds[master] = "physical"
+        else:
+            unknown.append(master)
+    check(not unknown, f"all {len(kinds) + len(unknown)} masters are found in Liberty, or are partitions or cells "
+          f"without signal pins" + (f", not {unknown[:4]}" if unknown else ""))
+    by_kind = {}
+    for name, component in components.items():
+        by_kind.setdefault(kinds.get(component["master"], "unknown"), []).append(name)
+    print("instances by kind: " + ", ".join(f"{kind} {len(names)}" for kind, names in sorted(by_kind.items())),
+          flush=True)
+    for kind in ("scan flop", "flop", "latch", "state table", "clocked", "clock gate", "memory", "partition"):
+        found = sorted(master for master, what in kinds.items() if what == kind)
+        if found:
+            print(f"  {kind}: {' '.join(found)}", flush=True)
+
+    # Connectivity helpers
+    pins_of = {}
+    for net, terms in nets.items():
+        for comp, pin in terms:
+            pins_of[(comp, pin)] = net
+    master_of = {name: component["master"] for name, component in components.items()}
+    repeaters = {}
+    for master in kinds:
+        if master in liberty and kinds[master] == "logic":
+            repeater = pass_through(liberty[master])
+            if repeater:
+                repeaters[master] = repeater
+    scan_input = {master: scan_pins(liberty[master]) for master, kind in kinds.items() if kind == "scan flop"}
+    outputs = {master: [name for name, pin in liberty[master]["pins"].items() if pin.get("direction") == "output"]
+               for master in scan_input}
+
+    def driver(net):
+        for comp, pin in nets.get(net, []):
+            if comp == "PIN":
+                return ("PIN", pin)
+            if masters.get(master_of.get(comp, ""), {}).get("dirs", {}).get(pin) == "OUTPUT":
+                return (comp, pin)
+        return None
+
+    def source(net):
+        """The port or cell behind a net, through buffers and inverters, and whether it arrives inverted."""
+        inverted = False
+        for _ in range(64):
+            found = driver(net) if net else None
+            if found is None:
+                return None, inverted
+            comp, pin = found
+            if comp == "PIN":
+                return f"port {pin}", inverted
+            repeater = repeaters.get(master_of[comp])
+            if not repeater:
+                return f"{comp} ({master_of[comp]})", inverted
+            net = pins_of.get((comp, repeater[0]))
+            inverted ^= repeater[2]
+        return None, inverted
+
+    def clock_of(flop):
+        net = pins_of.get((flop, "CLK"))
+        for _ in range(64):
+            found = driver(net) if net else None
+            if found is None:
+                return None
+            comp, pin = found
+            if comp == "PIN":
+                return pin
+            master = master_of[comp]
+            if kinds.get(master) == "clock gate":
+                clock_pin = next(name for name, entry in liberty[master]["pins"].items()
+                                 if entry.get("clock_gate_clock_pin") == "true")
+                net = pins_of.get((comp, clock_pin))
+            elif master in repeaters:
+                net = pins_of.get((comp, repeaters[master][0]))
+            else:
+                return None
+        return None
+
+    def buffered_loads(net, depth=0):
+        """The loads of a net, through the buffers and inverters that repair put on it."""
+        if depth > 64:
+            raise CheckError(f"buffer loop behind net {net}")
+        found = []
+        for comp, pin in nets.get(net, []):
+            repeater = repeaters.get(master_of.get(comp, ""))
+            if repeater and pin == repeater[0]:
+                found += buffered_loads(pins_of.get((comp, repeater[1])), depth + 1)
+            else:
+                found.append((comp, pin))
+        return found
+
+    def scan_loads(net_list):
+        loads = []
+        for net in net_list:
+            if not net:
+                continue
+            for comp, pin in buffered_loads(net):
+                kind = kinds.get(master_of.get(comp, ""))
+                if comp == "PIN" and pin.startswith("scan_out["):
+                    loads.append((comp, pin))
+                elif kind == "scan flop" and pin == scan_input[master_of[comp]][1]:
+                    loads.append((comp, pin))
+                elif kind == "partition" and pin.startswith("scan_in["):
+                    loads.append((comp, pin))
+        return loads
+
+    # Chains of the level's own flops
+    sync_first = setting_list(tcl, "sync_first_stages")
+    exit_edge = setting(tcl, "scan_exit_edge")
+    on_chain = set()
+    own_ports = set()
+    for index in range(0, len(chains), 2):
+        clock = chains[index]
+        for port in tcl.splitlist(chains[index + 1]):
+            own_ports.add(int(port))
+            members = []
+            net_list = [pins_of.get(("PIN", f"scan_in[{port}]"))]
+            fault = None
+            while True:
+                loads = scan_loads(net_list)
+                after = members[-1] if members else f"scan_in[{port}]"
+                if len(loads) != 1:
+                    fault = f"{len(loads)} scan loads after {after}"
+                    break
+                comp, pin = loads[0]
+                if comp == "PIN":
+                    if pin != f"scan_out[{port}]":
+                        fault = f"it ends on {pin}"
+                    break
+                if kinds[master_of[comp]] == "partition":
+                    fault = f"it enters {comp} after {after}"
+                    break
+                if comp in on_chain or comp in members:
+                    fault = f"it runs through {comp} twice"
+                    break
+                members.append(comp)
+                net_list = [pins_of.get((comp, name)) for name in outputs[master_of[comp]]]
+            check(not fault and bool(members), f"chain {port} runs from scan_in[{port}] to scan_out[{port}] through "
+                  f"{len(members)} flops" + (f", but {fault}" if fault else ""))
+            clocks = {clock_of(member) for member in members}
+            check(clocks == {clock}, f"chain {port} holds only {clock} flops"
+                  + ("" if clocks == {clock} else f", found {sorted(map(str, clocks))}"))
+            check(bool(members) and not names_matching(sync_first, members[-1:]),
+                  f"chain {port} does not end on a synchronizer's first stage")
+            out_pin = pins.get(f"scan_out[{port}]")
+            check(out_pin is not None and edge_of(out_pin, die) == exit_edge,
+                  f"chain {port} exits on the {exit_edge} edge")
+            on_chain.update(members)
+
+    # Chains of the partitions, from a scan_in port through one partition chain to the same scan_out port
+    ports = sorted(int(name[8:-1]) for name in pins if re.fullmatch(r"scan_in\[\d+\]", name))
+    expected = {(name, index) for name, component in components.items() if kinds.get(component["master"]) == "partition"
+                for index in range(sum(1 for pin in masters[component["master"]]["pins"]
+                                       if re.fullmatch(r"scan_in\[\d+\]", pin)))}
+    reached = []
+    faults = []
+    for port in ports:
+        if port in own_ports:
+            continue
+        loads = scan_loads([pins_of.get(("PIN", f"scan_in[{port}]"))])
+        if len(loads) != 1 or kinds.get(master_of.get(loads[0][0], "")) != "partition":
+            faults.append(f"scan_in[{port}] reaches {loads[:2]}")
+            continue
+        instance, pin = loads[0]
+        index = int(pin[8:-1])
+        ends = scan_loads([pins_of.get((instance, f"scan_out[{index}]"))])
+        if ends != [("PIN", f"scan_out[{port}]")]:
+            faults.append(f"{instance} scan_out[{index}] reaches {ends[:2]}, not scan_out[{port}]")
+        reached.append((instance, index))
+    missed = sorted(expected - set(reached))
+    twice = sorted({entry for entry in reached if reached.count(entry) > 1})
+    if expected or len(ports) > len(own_ports):
+        check(not faults and not missed and not twice and len(reached) == len(expected),
+              f"the {len(ports) - len(own_ports)} scan ports outside the level's own chains each pass one of the "
+              f"{len(expected)} partition chains to the scan_out port of the same index"
+              + (f", not: {'; '.join(faults[:3])}" if faults else "")
+              + (f", {len(missed)} partition chains reached from no port, such as {missed[0]}" if missed else "")
+              + (f", {twice[:2]} reached twice" if twice else ""))
+
+    # Every flop on a chain, and the sequential cells that are not
+    scan_flops = sorted(by_kind.get("scan flop", []))
+    missing = sorted(set(scan_flops) - on_chain)
+    check(not missing, f"all {len(scan_flops)} scan flops are on a chain"
+          + (f", not {len(missing)}: {missing[:3]}" if missing else ""))
+    left = sorted(name for kind in ("flop", "latch", "state table", "clocked") for name in by_kind.get(kind, []))
+    listed = {name: reason for name in left for pattern, reason in unscanned.items()
+              if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)}
+    for name, reason in sorted(listed.items()):
+        print(f"  off the chains by list: {name} ({master_of[name]}): {reason}", flush=True)
+    bare = [f"{name} ({master_of[name]}, {kinds[master_of[name]]})" for name in left if name not in listed]
+    check(not bare, f"every other flop, latch or state element is a scan flop, or listed with a reason "
+          f"({len(listed)} listed)" + (f", not {len(bare)}: {'; '.join(bare[:3])}" if bare else ""))
+
+    # Scan enables of the flops, clock gates and partitions
+    enables = []
+    for name in scan_flops:
+        enables.append((name, scan_input[master_of[name]][0]))
+    for name in by_kind.get("clock gate", []):
+        test = [pin for pin, entry in liberty[master_of[name]]["pins"].items() if entry.get("clock_gate_test_pin") == "true"]
+        if len(test) != 1:
+            raise CheckError(f"{master_of[name]} has {len(test)} clock-gate test pins in its Liberty")
+        enables.append((name, test[0]))
+    for name in by_kind.get("partition", []):
+        enables.append((name, "scan_en"))
+    wrong = []
+    for name, pin in enables:
+        found, inverted = source(pins_of.get((name, pin)))
+        if found != "port scan_en" or inverted:
+            wrong.append(f"{name}/{pin} from {found}{' inverted' if inverted else ''}")
+    driven = [f"the scan enable of {len(scan_flops)} scan flops",
+              f"the test enable of {len(by_kind.get('clock gate', []))} clock gates"]
+    if by_kind.get("partition"):
+        driven.append(f"the scan_en of {len(by_kind['partition'])} partitions")
+    check(not wrong, f"scan_en drives {', '.join(driven[:-1])} and {driven[-1]}, through buffers only"
+          + (f", not {len(wrong)}: {'; '.join(wrong[:3])}" if wrong else ""))
+
+    # Memories stand outside the chains
+    memories = sorted(by_kind.get("memory", []))
+    if memories:
+        check(True, f"{len(memories)} memories ({' '.join(sorted({master_of[name] for name in memories}))}) are "
+              f"classified from their Liberty memory group and stand outside the chains, as macros without scan access")
+    return {"kinds": {kind: len(names) for kind, names in by_kind.items()}, "scan_flops": len(scan_flops),
+            "on_chain": len(on_chain), "off_chain": len(missing), "unscanned_listed": len(listed),
+            "unscanned_bare": len(bare), "partition_chains": len(reached), "enable_faults": len(wrong)}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed level and its flow settings to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="a file sourced after the level's settings")
+    parser.add_argument("--unscanned", action="append", default=[], metavar="PATTERN=REASON",
+                        help="instances left off the chains on purpose, with the reason")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -194,8 +653,8 @@ def main():
     top_supply = limits["routing"]["top_supply_layer"]
 
     lefs = [setting(tcl, "tech_lef")] + setting_list(tcl, "cell_lefs") + setting_list(tcl, "macro_lefs")
-    lefs += [os.path.join(ROOT, path) for path in setting_list(tcl, "block_lefs")]
-    masters = read_lef(lefs)
+    block_lefs = [os.path.join(ROOT, path) for path in setting_list(tcl, "block_lefs")]
+    masters = read_lef(lefs + block_lefs)
     die, components, pins, nets = read_def(arguments.def_file)
     print(f"read {len(components)} components, {len(pins)} pins and {len(nets)} nets", flush=True)
 
@@ -303,83 +762,11 @@ def main():
         middle = (die[1] + die[3]) / 2
         report.check(abs(pins["sclk"]["y"] - middle) < 0.05 * (die[3] - die[1]), "sclk enters at mid-height")
 
-    # Scan chains
-    chains = tcl.splitlist(setting(tcl, "scan_chains"))
-    chain_count = {chains[i]: len(tcl.splitlist(chains[i + 1])) for i in range(0, len(chains), 2)}
-    report.check(chain_count == target["chains"], f"chains by clock {chain_count}, as the specification plans {target['chains']}")
-    pins_of = {}
-    for net, terms in nets.items():
-        for comp, pin in terms:
-            pins_of[(comp, pin)] = net
-    flops = {name for name, comp in cells.items() if comp["master"].startswith("SDF")}
-    plain = [name for name, comp in cells.items() if re.match(r"DFF|DHL|DLL", comp["master"])]
-    report.check(not plain, f"every flop is a scan flop" + (f", not {plain[:3]}" if plain else ""))
-
-    def driver(net):
-        for comp, pin in nets.get(net, []):
-            if comp == "PIN":
-                return ("PIN", pin)
-            master = masters.get(components.get(comp, {}).get("master", ""), {})
-            if master.get("dirs", {}).get(pin) == "OUTPUT":
-                return (comp, pin)
-        return None
-
-    def clock_of(flop):
-        net = pins_of.get((flop, "CLK"))
-        for _ in range(32):
-            source = driver(net) if net else None
-            if source is None:
-                return None
-            comp, pin = source
-            if comp == "PIN":
-                return pin
-            master = components[comp]["master"]
-            if master.startswith("ICG"):
-                net = pins_of.get((comp, "CLK"))
-            elif re.match(r"(BUF|INV|CKINV|HB)", master):
-                net = pins_of.get((comp, "A"))
-            else:
-                return None
-        return None
-
-    def buffered_loads(net):
-        """The loads of a net, through the buffers and inverters that repair put on it."""
-        found = []
-        for comp, pin in nets.get(net, []):
-            master = components.get(comp, {}).get("master", "")
-            if re.match(r"(BUF|HB|INV)", master) and pin == "A":
-                found += buffered_loads(pins_of.get((comp, "Y")))
-            else:
-                found.append((comp, pin))
-        return found
-
-    sync_first = setting_list(tcl, "sync_first_stages")
-    on_chain = set()
-    for index in range(0, len(chains), 2):
-        clock = chains[index]
-        for port in tcl.splitlist(chains[index + 1]):
-            members = []
-            net = pins_of.get(("PIN", f"scan_in[{port}]"))
-            seen = set()
-            while net and net not in seen:
-                seen.add(net)
-                loads = [comp for comp, pin in buffered_loads(net) if pin == "SI" and comp in flops]
-                if len(loads) != 1:
-                    break
-                members.append(loads[0])
-                net = pins_of.get((loads[0], "QN"))
-            ends = net is not None and ("PIN", f"scan_out[{port}]") in buffered_loads(net)
-            report.check(members and ends, f"chain {port} runs from scan_in[{port}] to scan_out[{port}] through {len(members)} flops")
-            clocks = {clock_of(m) for m in members}
-            report.check(clocks == {clock}, f"chain {port} holds only {clock} flops" + ("" if clocks == {clock} else f", found {clocks}"))
-            report.check(bool(members) and not names_matching(sync_first, members[-1:]),
-                         f"chain {port} does not end on a synchronizer's first stage")
-            out_pin = pins.get(f"scan_out[{port}]")
-            report.check(out_pin is not None and edge_of(out_pin, die) == setting(tcl, "scan_exit_edge"),
-                         f"chain {port} exits on the {setting(tcl, 'scan_exit_edge')} edge")
-            on_chain.update(members)
-    missing = sorted(flops - on_chain)
-    report.check(not missing, f"all {len(flops)} scan flops are on a chain" + (f", not {missing[:3]}" if missing else ""))
+    # Scan chains, with every sequential cell classified from Liberty
+    liberty = read_liberty(liberty_files(tcl))
+    partitions = set(read_lef(block_lefs)) if block_lefs else set()
+    unscanned = dict(item.split("=", 1) for item in arguments.unscanned)
+    check_scan(report.check, tcl, level, die, components, pins, nets, masters, liberty, partitions, unscanned)
     return finish(report)
 
 
@@ -389,4 +776,8 @@ def finish(report):
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"FAIL: cannot judge: {error}", flush=True)
+        sys.exit(2)

@@ -51,11 +51,45 @@ read_spef $::env(COUPLING_SPEF)
 set ::clock_tree_built 1
 foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
+
+# Hold the scan flops' own scan enables at 1 in the shift mode, and leave the
+# clock gates' test enables free. The kit's clock gate view gives an enabled
+# gate a falling arc only, and once a held test enable makes that condition
+# true, OpenSTA drops the gate's unconditional arc, which carries the rise.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach cell [all_registers -cells] { set register([get_full_name $cell]) 1 }
+    set scan_enables {}
+    foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+        if {[info exists register([get_full_name [get_cells -of_objects $pin]])]} { lappend scan_enables $pin }
+    }
+    set_case_analysis 1 $scan_enables
+    say "held the scan enables of [llength $scan_enables] registers at 1, the clock gates' test enables free"
+}
+
 if {$extra_sdc ne ""} {
     read_sdc $extra_sdc
     say "read $extra_sdc"
 }
 say "read [join $sdc_files { and }]"
+
+# Check that both edges of a clock reach every register
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+            lappend unclocked [get_full_name $pin]
+            break
+        }
+    }
+}
+if {[llength $unclocked]} {
+    fail "[llength $unclocked] of [llength $clock_pins] registers have no clock arrival in the $mode mode,\
+        such as [lindex $unclocked 0]"
+}
+say "a clock reaches all [llength $clock_pins] registers"
 
 # Name the registers that the port budgets count from
 foreach key [lsort [array names ::clock_arrival::chosen]] {

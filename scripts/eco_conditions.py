@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Kit-update ECO conditions."""
+"""ECO conditions of a level."""
 
 import argparse
 import fnmatch
@@ -9,13 +9,18 @@ import re
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan as floorplan  # noqa: E402
+
 # Limits from the specification
 CHANGE_LIMIT_PCT = 5.0
+FUNCTIONAL_CHANGE_LIMIT_PCT = 1.0
 MEMORIES = 32
 
 MEMORY_MASTERS = ["fakeregfile_128x64", "fakeram_256x64"]
 FILL_PATTERN = r"^(FILLER|DECAP)"
 TAP_PATTERN = r"^TAPCELL"
+PHYSICAL_PATTERN = r"^(FILLER|DECAP|TAPCELL)"
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 # DEF sections that hold no component or pin, and one-line statements
@@ -446,6 +451,134 @@ def check_changes(arguments, report):
                 f"swaps, {share:.2f}%, at most {arguments.limit:g}%")
 
 
+# Every change of a functional ECO, with nothing excepted
+
+def differences(start, eco):
+    """Instances added, removed, resized and moved from one layout of a level to another."""
+    before = start["components"]
+    after = eco["components"]
+    kinds = {"added": sorted(set(after) - set(before)), "removed": sorted(set(before) - set(after)),
+             "resized": [], "moved": [], "resized and moved": []}
+    for name in sorted(set(before) & set(after)):
+        old = before[name]
+        new = after[name]
+        moved = (old["x"], old["y"], old["orient"]) != (new["x"], new["y"], new["orient"])
+        resized = old["master"] != new["master"]
+        if resized and moved:
+            kinds["resized and moved"].append(name)
+        elif resized:
+            kinds["resized"].append(name)
+        elif moved:
+            kinds["moved"].append(name)
+    return kinds
+
+
+def change_text(start, eco, name):
+    old = start["components"].get(name)
+    new = eco["components"].get(name)
+    if old is None:
+        return f"{name}: new {new['master']} at {where_text(eco, new)}"
+    if new is None:
+        return f"{name}: {old['master']} at {where_text(start, old)} removed"
+    return f"{name}: {old['master']} at {where_text(start, old)} to {new['master']} at {where_text(eco, new)}"
+
+
+def check_all_changes(arguments, report):
+    physical = re.compile(arguments.physical_pattern)
+    start = read_def(arguments.start)
+    eco = read_def(arguments.eco)
+    same_units(start, eco)
+    if start["design"] != eco["design"]:
+        raise ReadError(f"the start layout is {start['design']} and the ECO'd one {eco['design']}")
+    level = start["design"]
+    print(f"changes in {level}: {eco['path']} against its base {start['path']}", flush=True)
+    print("a change is an instance added, removed, resized (a banned-cell swap included) or moved (any change of "
+          "origin or orientation); the placement status is not compared", flush=True)
+    kinds = differences(start, eco)
+
+    def logic(name):
+        masters = [layout["components"][name]["master"] for layout in (start, eco) if name in layout["components"]]
+        return not all(physical.search(master) for master in masters)
+
+    # Count with and without the physical cells
+    counts = {}
+    for label, keep in (("all", lambda name: True), ("logic", logic)):
+        base = sum(1 for name in start["components"] if keep(name))
+        found = {kind: [name for name in names if keep(name)] for kind, names in kinds.items()}
+        changed = sum(len(names) for names in found.values())
+        counts[label] = (base, changed, 100.0 * changed / base if base else None, found)
+    for label, text in (("all", "every instance"), ("logic", f"without filler, decap and tap cells "
+                                                            f"(/{arguments.physical_pattern}/)")):
+        base, changed, share, found = counts[label]
+        print(f"{text}: {changed} of {base} changed, " + (f"{share:.3f}%" if share is not None else "no base") + ": "
+              + ", ".join(f"{kind} {len(names)}" for kind, names in found.items()), flush=True)
+    print("The condition counts every instance, filler, decap and tap cells included, and the count without them "
+          "must also keep to the limit. The fill stage puts back every released filler that no new or resized cell "
+          "covers, so fillers change only beside the patch.", flush=True)
+
+    # List every counted change
+    base, changed, share, found = counts["all"]
+    if not base:
+        raise ReadError(f"{start['path']} has no instance outside filler, decap and tap cells")
+    listed = []
+    for kind, names in found.items():
+        for position, name in enumerate(names):
+            text = change_text(start, eco, name)
+            listed.append({"kind": kind, "change": text})
+            if position < arguments.show:
+                print(f"  {kind}: {text}", flush=True)
+        if len(names) > arguments.show:
+            print(f"  {kind}: {len(names) - arguments.show} more, listed in {arguments.json}", flush=True)
+    report.figures.update({
+        "level": level, "start_def": start["path"], "eco_def": eco["path"], "limit_pct": arguments.limit,
+        "physical_pattern": arguments.physical_pattern, "base": base, "changed": changed,
+        "changed_pct": round(share, 4), "base_logic": counts["logic"][0], "changed_logic": counts["logic"][1],
+        "changed_logic_pct": round(counts["logic"][2], 4) if counts["logic"][2] is not None else None,
+        "by_kind": {kind: len(names) for kind, names in found.items()},
+        "by_kind_logic": {kind: len(names) for kind, names in counts["logic"][3].items()}, "changes": listed})
+    report.item(share <= arguments.limit,
+                f"{level}: {changed} of {base} instances changed, banned-cell swaps, filler, decap and tap cells "
+                f"included, {share:.3f}%, at most {arguments.limit:g}%")
+    logic_base, logic_changed, logic_share, _ = counts["logic"]
+    report.item(logic_share is not None and logic_share <= arguments.limit,
+                f"{level}: {logic_changed} of {logic_base} instances without filler, decap and tap cells changed, "
+                + (f"{logic_share:.3f}%" if logic_share is not None else "no base") + f", at most {arguments.limit:g}%")
+
+
+# Scan chains of a level, every sequential cell classified from Liberty
+
+def check_scan_chains(arguments, report):
+    level = arguments.level
+    tcl = floorplan.read_settings(level, None)
+    block_lefs = arguments.block_lef
+    if not block_lefs:
+        block_lefs = [os.path.join(floorplan.ROOT, path) for path in floorplan.setting_list(tcl, "block_lefs")]
+    lefs = [floorplan.setting(tcl, "tech_lef")] + floorplan.setting_list(tcl, "cell_lefs") + \
+        floorplan.setting_list(tcl, "macro_lefs") + block_lefs
+    for path in lefs + arguments.liberty:
+        if not os.path.isfile(path):
+            raise ReadError(f"missing {path}")
+    masters = floorplan.read_lef(lefs)
+    partitions = set(floorplan.read_lef(block_lefs)) if block_lefs else set()
+    liberty = floorplan.read_liberty(floorplan.liberty_files(tcl) + arguments.liberty)
+    if not os.path.isfile(arguments.def_file):
+        raise ReadError(f"missing DEF {arguments.def_file}")
+    began = time.time()
+    die, components, pins, nets = floorplan.read_def(arguments.def_file)
+    print(f"read {arguments.def_file}: {len(components)} components, {len(pins)} pins and {len(nets)} nets "
+          f"({time.time() - began:.1f} s)", flush=True)
+    unscanned = {}
+    for entry in arguments.unscanned:
+        pattern, _, reason = entry.partition("=")
+        if not reason.strip():
+            raise ReadError(f"--unscanned {entry} gives no reason")
+        unscanned[pattern] = reason.strip()
+    figures = floorplan.check_scan(report.item, tcl, level, die, components, pins, nets, masters, liberty, partitions,
+                                   unscanned)
+    report.figures.update({"level": level, "def": arguments.def_file, "partitions": sorted(partitions)})
+    report.figures.update(figures)
+
+
 # Memory, lane and pin placement
 
 def die_text(layout):
@@ -489,6 +622,22 @@ def place_text(layout, place):
     return f"({microns(layout, place[0]):.3f}, {microns(layout, place[1]):.3f}) {place[2]}"
 
 
+def pin_order(layout):
+    """Pin names along each edge of the die, west to east and south to north."""
+    xs = [x for x, _ in layout["die"]]
+    ys = [y for _, y in layout["die"]]
+    edges = {}
+    for name, pin in layout["pins"].items():
+        places = [port["place"] for port in pin["ports"] if port["place"]]
+        if not places:
+            continue
+        x, y, _ = places[0]
+        distances = {"west": x - min(xs), "east": max(xs) - x, "south": y - min(ys), "north": max(ys) - y}
+        edge = min(distances, key=distances.get)
+        edges.setdefault(edge, []).append((y if edge in ("west", "east") else x, name))
+    return {edge: [name for _, name in sorted(found)] for edge, found in edges.items()}
+
+
 def compare_pins(start, eco, label, report):
     before = {name: pin_key(pin) for name, pin in start["pins"].items()}
     after = {name: pin_key(pin) for name, pin in eco["pins"].items()}
@@ -518,6 +667,21 @@ def compare_pins(start, eco, label, report):
     report.item(bool(before) and not differences,
                 f"{label}: {len(before)} pins with {shapes} shapes keep net, direction, use, layer, shape and "
                 f"placement" + (f", not {len(differences)}: {'; '.join(differences[:4])}" if differences else ""))
+
+    # Order along each edge
+    old_order = pin_order(start)
+    new_order = pin_order(eco)
+    reordered = []
+    for edge in sorted(set(old_order) | set(new_order)):
+        old = old_order.get(edge, [])
+        new = new_order.get(edge, [])
+        if old != new:
+            first = next((i for i, pair in enumerate(zip(old, new)) if pair[0] != pair[1]), min(len(old), len(new)))
+            reordered.append(f"{edge} edge from position {first}: {old[first:first + 2]} became {new[first:first + 2]}")
+    report.item(bool(old_order) and not reordered,
+                f"{label}: pin order along each edge kept ("
+                + ", ".join(f"{edge} {len(names)}" for edge, names in sorted(old_order.items())) + ")"
+                + (f", not on {len(reordered)} edges: {'; '.join(reordered)}" if reordered else ""))
     return differences
 
 
@@ -690,8 +854,8 @@ def check_placement(arguments, report):
 
 # Latency from the sign-off bench
 
-LATENCY_FIGURES = ["bench_min_latency_cycles", "bench_max_latency_cycles"]
-UPDATE_FIGURES = ["bench_min_update_latency_cycles", "bench_max_update_latency_cycles"]
+LATENCY_FIGURES = ["bench_latency_cycles", "bench_min_latency_cycles", "bench_max_latency_cycles"]
+UPDATE_FIGURES = ["bench_update_latency_cycles", "bench_min_update_latency_cycles", "bench_max_update_latency_cycles"]
 
 
 def read_bench(path):
@@ -749,9 +913,10 @@ def check_latency(arguments, report):
     eco_name, eco_status, eco, gatesim = read_bench(arguments.eco)
     runs = (("start", start_name, start_status, start), ("ECO'd", eco_name, eco_status, eco))
     for label, name, status, values in runs:
-        print(f"{label} {name}: bench {status}, latency {values['bench_min_latency_cycles']} to "
-              f"{values['bench_max_latency_cycles']} cycles, update latency {values['bench_min_update_latency_cycles']}"
-              f" to {values['bench_max_update_latency_cycles']} cycles", flush=True)
+        print(f"{label} {name}: bench {status}, latency {values['bench_latency_cycles']} cycles ("
+              f"{values['bench_min_latency_cycles']} to {values['bench_max_latency_cycles']}), update latency "
+              f"{values['bench_update_latency_cycles']} cycles ({values['bench_min_update_latency_cycles']} to "
+              f"{values['bench_max_update_latency_cycles']})", flush=True)
     print(f"note: the bench figures come from the RTL runs; the ECO'd report's gate-level runs, which compare every "
           f"output cycle on the netlists: {gatesim}", flush=True)
 
@@ -761,10 +926,10 @@ def check_latency(arguments, report):
                                ("update latency", UPDATE_FIGURES, arguments.update_latency)):
         if given is not None:
             expected[kind] = (given, "given")
-        elif start[names[0]] == start[names[1]]:
+        elif start[names[0]] == start[names[1]] == start[names[2]]:
             expected[kind] = (start[names[0]], "from the start report")
         else:
-            raise ReadError(f"the start report's {kind} spreads from {start[names[0]]} to {start[names[1]]} cycles, "
+            raise ReadError(f"the start report's {kind} spreads from {start[names[1]]} to {start[names[2]]} cycles, "
                             f"so no single expected figure can be taken from it")
         print(f"expected {kind}: {expected[kind][0]} cycles, {expected[kind][1]}", flush=True)
 
@@ -783,7 +948,7 @@ def check_latency(arguments, report):
         for label, values in (("start", start), ("ECO'd", eco)):
             found = [values[name] for name in names]
             report.item(all(value == cycles for value in found),
-                        f"{label} {kind} {found[0]} to {found[1]} cycles, {cycles} expected")
+                        f"{label} {kind} {found[0]} cycles ({found[1]} to {found[2]}), {cycles} expected")
     report.figures.update({"start_report": arguments.start, "eco_report": arguments.eco,
                            "expected_latency_cycles": expected["latency"][0],
                            "expected_update_latency_cycles": expected["update latency"][0],
@@ -791,7 +956,7 @@ def check_latency(arguments, report):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds an ECO'd layout to the kit update's four conditions.")
+    parser = argparse.ArgumentParser(description="Holds an ECO'd layout to the conditions of its ECO.")
     commands = parser.add_subparsers(dest="check", required=True)
 
     banned = commands.add_parser("banned", help="no banned instance at any level, the lanes inside the top included")
@@ -806,6 +971,23 @@ def main():
     changes.add_argument("--start", required=True, help="DEF of the level before the ECO")
     changes.add_argument("--eco", required=True, help="DEF of the level after the ECO")
     changes.add_argument("--limit", type=float, default=CHANGE_LIMIT_PCT, help="percent of the base")
+
+    all_changes = commands.add_parser("all-changes", help="every instance changed, banned-cell swaps included")
+    all_changes.add_argument("--start", required=True, help="DEF of the level before the ECO, the base")
+    all_changes.add_argument("--eco", required=True, help="DEF of the level after the ECO")
+    all_changes.add_argument("--limit", type=float, default=FUNCTIONAL_CHANGE_LIMIT_PCT, help="percent of the base")
+    all_changes.add_argument("--physical-pattern", default=PHYSICAL_PATTERN,
+                             help="masters of filler, decap and tap cells, left out of the judged count")
+    all_changes.add_argument("--show", type=int, default=40, help="changes printed of each kind; the JSON lists all")
+
+    scan = commands.add_parser("scan", help="every sequential cell a scan flop on a whole chain, or listed")
+    scan.add_argument("--level", required=True, choices=sorted(floorplan.TARGETS))
+    scan.add_argument("--def", dest="def_file", required=True, help="DEF of the level, with its nets")
+    scan.add_argument("--block-lef", action="append", default=[],
+                      help="abstracts of the partitions placed in the level; default from its settings")
+    scan.add_argument("--liberty", action="append", default=[], help="Liberty files read beside the kit's")
+    scan.add_argument("--unscanned", action="append", default=[], metavar="PATTERN=REASON",
+                      help="instances left off the chains on purpose, with the reason")
 
     placement = commands.add_parser("placement", help="memories, lanes and lane pins where they were")
     placement.add_argument("--start-lane-def", required=True)
@@ -826,16 +1008,17 @@ def main():
 
     for command in (banned, changes):
         command.add_argument("--fill-pattern", default=FILL_PATTERN, help="masters left out as fill and decap")
-    for command in (banned, changes, placement, latency):
+    for command in (banned, changes, all_changes, scan, placement, latency):
         command.add_argument("--json", required=True, help="where to write the check's figures")
     arguments = parser.parse_args()
 
     report = Report(arguments.check)
-    checks = {"banned": check_banned, "changes": check_changes, "placement": check_placement,
-              "latency": check_latency}
+    checks = {"banned": check_banned, "changes": check_changes, "all-changes": check_all_changes,
+              "scan": check_scan_chains, "placement": check_placement, "latency": check_latency}
     try:
         checks[arguments.check](arguments, report)
-    except (ReadError, OSError, ValueError, KeyError, TypeError, IndexError, StopIteration) as error:
+    except (ReadError, floorplan.CheckError, OSError, ValueError, KeyError, TypeError, IndexError, AttributeError,
+            StopIteration) as error:
         return report.finish(arguments.json, f"{type(error).__name__}: {error}" if not isinstance(error, ReadError)
                              else str(error))
     return report.finish(arguments.json)

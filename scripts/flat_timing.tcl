@@ -78,16 +78,34 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 say "read constraints/bgcal/$mode.sdc and ${mode}_case.sdc"
 
+# Hold the scan flops' own scan enables at 1 in the shift mode, and leave the
+# clock gates' test enables free. The kit's clock gate view gives an enabled
+# gate a falling arc only, and once a held test enable makes that condition
+# true, OpenSTA drops the gate's unconditional arc, which carries the rise.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach cell [all_registers -cells] { set register([get_full_name $cell]) 1 }
+    set scan_enables {}
+    foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+        if {[info exists register([get_full_name [get_cells -of_objects $pin]])]} { lappend scan_enables $pin }
+    }
+    set_case_analysis 1 $scan_enables
+    say "held the scan enables of [llength $scan_enables] registers at 1, the clock gates' test enables free"
+}
+
 # Read the extra constraints of a test case
 if {$extra_sdc ne ""} {
     read_sdc $extra_sdc
     say "read $extra_sdc"
 }
 
-# Report the worst path of all, for comparison
-set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+# Count the timed endpoints and report the worst path of all, for comparison
+set paths [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -sort_by_slack]
 set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
-puts "flat: note: worst $check slack of every path $worst ps"
+foreach path $paths { set endpoint([get_full_name [get_property $path endpoint]]) 1 }
+puts "flat: note: worst $check slack of every path $worst ps, [array size endpoint] endpoints timed"
+unset -nocomplain endpoint paths
 report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1 > $out/${stem}_worst.rpt
 
 # Report the worst paths across the lane boundary, each way
@@ -115,30 +133,37 @@ foreach {way pins} [list "into the lanes" $boundary_in "out of the lanes" $bound
     }
 }
 
+# Check that both edges of a clock reach every register of both levels
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${delay}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+            lappend unclocked [get_full_name $pin]
+            break
+        }
+    }
+}
+incr items
+if {[llength $unclocked]} {
+    incr failures
+    puts "flat: FAIL: [llength $unclocked] of [llength $clock_pins] registers have no clock arrival in the $mode mode,\
+        such as [lindex $unclocked 0]"
+} else {
+    puts "flat: pass: a clock reaches all [llength $clock_pins] registers in the $mode mode"
+}
+
 # Measure sclk's arrival at every register of both levels, memories left out
 if {$tree} {
     set arrivals {}
-    set missing {}
     foreach pin [all_registers -clock sclk -clock_pins -edge_triggered] {
         if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set arrival [get_property $pin arrival_${delay}_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-            lappend missing [get_full_name $pin]
-            continue
-        }
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
         lappend arrivals [list $arrival [get_full_name $pin]]
     }
     if {[llength $arrivals] < 1000} { fail "sclk arrives at only [llength $arrivals] registers" }
-
-    # OpenSTA passes no rising edge through a clock gate whose test enable is
-    # held at 1, so in the shift mode the gated registers have no arrival
-    if {[llength $missing] && $mode eq "func"} {
-        incr items
-        incr failures
-        puts "flat: FAIL: [llength $missing] sclk registers have no clock arrival, such as [lindex $missing 0]"
-    } elseif {[llength $missing]} {
-        puts "flat: note: [llength $missing] gated sclk registers have no clock arrival in the shift mode and are left out"
-    }
     set sorted [lsort -real -index 0 $arrivals]
     lassign [lindex $sorted 0] early early_pin
     lassign [lindex $sorted end] late late_pin

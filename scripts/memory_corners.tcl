@@ -56,10 +56,44 @@ set ::clock_tree_built 1
 read_sdc constraints/bgcal_lane/$mode.sdc
 read_sdc constraints/bgcal_lane/${mode}_case.sdc
 set_propagated_clock [all_clocks]
+
+# Hold the scan flops' own scan enables at 1 in the shift mode, and leave the
+# clock gates' test enables free. The kit's clock gate view gives an enabled
+# gate a falling arc only, and once a held test enable makes that condition
+# true, OpenSTA drops the gate's unconditional arc, which carries the rise.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach cell [all_registers -cells] { set register([get_full_name $cell]) 1 }
+    set scan_enables {}
+    foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+        if {[info exists register([get_full_name [get_cells -of_objects $pin]])]} { lappend scan_enables $pin }
+    }
+    set_case_analysis 1 $scan_enables
+    say "held the scan enables of [llength $scan_enables] registers at 1, the clock gates' test enables free"
+}
+
 if {$extra_sdc ne ""} {
     read_sdc $extra_sdc
     say "read $extra_sdc"
 }
+
+# Check that both edges of a clock reach every register
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${delay}_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+            lappend unclocked [get_full_name $pin]
+            break
+        }
+    }
+}
+if {[llength $unclocked]} {
+    fail "[llength $unclocked] of [llength $clock_pins] registers have no clock arrival in the $mode mode,\
+        such as [lindex $unclocked 0]"
+}
+say "a clock reaches all [llength $clock_pins] registers"
 
 # Find the memories, and check that each is bound to this run's views
 set memories {}

@@ -12,7 +12,8 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_models import write_models  # noqa: E402
-from check_floorplan import ROOT, read_settings  # noqa: E402
+from check_floorplan import (ROOT, CheckError, liberty_files, read_liberty, read_settings, scan_pins,  # noqa: E402
+                             sequential_kind)
 
 PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
@@ -20,6 +21,10 @@ START = time.monotonic()
 
 
 class Failure(Exception):
+    pass
+
+
+class ChainFault(Failure):
     pass
 
 
@@ -55,8 +60,9 @@ def read_connectivity(work, netlists, libraries, sim_models, timeout):
 
 
 class Module:
-    def __init__(self, name, body):
+    def __init__(self, name, body, scan_inputs):
         self.name = name
+        self.scan_inputs = scan_inputs
         self.ports = body["ports"]
         self.cells = body["cells"]
         self.loads = {}
@@ -87,7 +93,7 @@ class Module:
             if PASS_CELLS.match(kind) and pin == "A":
                 out = cell["connections"]["Y"][0]
                 found += self.scan_sinks(out, blocks, parity ^ bool(INVERTING.match(kind)), depth + 1)
-            elif kind.startswith("SDF") and pin == "SI":
+            elif pin == self.scan_inputs.get(kind):
                 found.append(("flop", cell_name, parity))
             elif kind in blocks and pin == "scan_in":
                 found.append(("block", (cell_name, index), parity))
@@ -104,15 +110,15 @@ class Module:
             sinks = self.scan_sinks(bit, blocks)
             if len(sinks) != 1:
                 where = "scan_in" if not flops else flops[-1]
-                raise Failure(f"{self.name} chain {index}: {len(sinks)} scan loads after {where}")
+                raise ChainFault(f"{self.name} chain {index}: {len(sinks)} scan loads after {where}")
             kind, what, path_parity = sinks[0]
             parity ^= path_parity
             if kind == "out":
                 if what != index:
-                    raise Failure(f"{self.name} chain {index}: ends on scan_out[{what}]")
+                    raise ChainFault(f"{self.name} chain {index}: ends on scan_out[{what}]")
                 return length, parity, flops
             if what in seen:
-                raise Failure(f"{self.name} chain {index}: runs in a loop through {what}")
+                raise ChainFault(f"{self.name} chain {index}: runs in a loop through {what}")
             seen.add(what)
             if kind == "flop":
                 cell = self.cells[what]
@@ -129,6 +135,31 @@ class Module:
                 parity ^= block_parity
                 flops.append(f"{cell_name}/chain{block_index}")
                 bit = cell["connections"]["scan_out"][block_index]
+
+
+def census(module, members, kinds, blocks, modules):
+    """Fail on any flop, latch, state element or partition chain of a module that no chain passes through."""
+    traced = set(members)
+    found = {}
+    for name, cell in module.cells.items():
+        kind = "partition" if cell["type"] in blocks else kinds.get(cell["type"])
+        if kind is None and not modules.get(cell["type"], {}).get("ports", True):
+            kind = "physical"
+        if kind is None:
+            raise Failure(f"{module.name}: {name} is a {cell['type']}, which no Liberty file holds")
+        found.setdefault(kind, []).append(name)
+    say(f"{module.name}: " + ", ".join(f"{kind} {len(names)}" for kind, names in sorted(found.items())
+                                        if kind not in ("logic", "physical")))
+    off = sorted(name for kind in ("scan flop", "flop", "latch", "state table", "clocked")
+                 for name in found.get(kind, []) if name not in traced)
+    off += sorted(f"{name}/chain{index}" for name in found.get("partition", [])
+                  for index in blocks[module.cells[name]["type"]] if f"{name}/chain{index}" not in traced)
+    if off:
+        described = "; ".join(f"{name} ({module.cells[name.split('/chain')[0]]['type']})" for name in off[:3])
+        raise ChainFault(f"{module.name}: {len(off)} of its flops, latches or partition chains lie on no chain, "
+                         f"such as {described}")
+    say(f"{module.name}: every flop and partition is on a chain, and the {len(found.get('clock gate', []))} clock "
+        f"gates and {len(found.get('memory', []))} memories stand outside them")
 
 
 # Testbench
@@ -197,10 +228,14 @@ def main():
     arguments = parser.parse_args()
     try:
         return check(arguments)
-    except Failure as failure:
-        say(f"FAIL: {failure}")
+    except ChainFault as fault:
+        say(f"FAIL: {fault}")
         print("scan shift: 0 passed, 1 failed", flush=True)
         return 1
+    except (Failure, CheckError) as failure:
+        say(f"FAIL: cannot judge: {failure}")
+        print("scan shift: 0 passed, 1 failed", flush=True)
+        return 2
 
 
 def check(arguments):
@@ -227,6 +262,11 @@ def check(arguments):
     sim_models = sorted(os.path.join(ROOT, "sim", name) for name in os.listdir(os.path.join(ROOT, "sim"))
                         if name.endswith(".sv") and name[:-3] not in have)
 
+    # Classify the cells from Liberty, the memories' own included
+    liberty = read_liberty(liberty_files(tcl))
+    kinds = {name: sequential_kind(cell) for name, cell in liberty.items()}
+    scan_inputs = {name: scan_pins(liberty[name])[1] for name, kind in kinds.items() if kind == "scan flop"}
+
     # Trace every chain, the lane's first at the top
     modules = read_connectivity(work, netlists, libraries, sim_models, arguments.timeout)
     defined = {name for name, body in modules.items() if not body.get("attributes", {}).get("blackbox")}
@@ -234,21 +274,27 @@ def check(arguments):
     if level == "bgcal":
         if "bgcal_lane" not in defined:
             raise Failure("the lane netlist defines no bgcal_lane")
-        lane = Module("bgcal_lane", modules["bgcal_lane"])
+        lane = Module("bgcal_lane", modules["bgcal_lane"], scan_inputs)
         blocks["bgcal_lane"] = {}
+        members = []
         for index in range(len(lane.ports["scan_in"]["bits"])):
-            length, parity, _ = lane.trace(index, {})
+            length, parity, flops = lane.trace(index, {})
             blocks["bgcal_lane"][index] = (length, parity)
+            members += flops
         say("lane chains " + ", ".join(f"{i}: {n}" for i, (n, _) in sorted(blocks["bgcal_lane"].items())))
+        census(lane, members, kinds, {}, modules)
     if level not in defined:
         raise Failure(f"{arguments.netlist} defines no {level}")
-    top = Module(level, modules[level])
+    top = Module(level, modules[level], scan_inputs)
     chains = {}
+    members = []
     for index in range(len(top.ports["scan_in"]["bits"])):
-        chains[index] = top.trace(index, blocks)[:2]
-    flops = sum(1 for cell in top.cells.values() if cell["type"].startswith("SDF"))
+        length, parity, flops = top.trace(index, blocks)
+        chains[index] = (length, parity)
+        members += flops
     own = sum(length for index, (length, _) in chains.items())
-    say(f"traced {len(chains)} chains, {own} flops in all, {flops} scan flops in {level} itself")
+    say(f"traced {len(chains)} chains, {own} flops in all")
+    census(top, members, kinds, blocks, modules)
 
     # Take the models that the kit lacks from sim/
     files = [models]

@@ -358,3 +358,9 @@ What was not modelled
   reaches, and timed those 289 endpoints too, so the two endpoint sets
   differed there. The check then compares the endpoints timed in both runs
   and reports the difference.
+  Later the sessions were changed to hold the scan flops' SE pins at 1 and
+  leave the clock gates free, so that every register is timed in the shift
+  mode, and they now fail when a register has no clock arrival. On the kit
+  update's layouts the shift mode then timed 5,053 endpoints in the lane and
+  8,607 at the top, the 289 port endpoints included (setup +6,978.8 ps and
+  +788.8 ps at SS, hold +15.3 ps and +15.9 ps at FF).

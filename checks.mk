@@ -54,6 +54,25 @@ COUPLING_LANE_NETLIST ?= build/lane_eco/final.v
 COUPLING_TOP_NETLIST ?= build/top_eco/final.v
 COUPLING_LANE_VIEWS ?= build/lane_eco/views
 COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
+else ifeq ($(CHECK_STAGE),release_1_1)
+CHECK_LANE_DEF ?= build/release_1_1/lane/final.def
+CHECK_TOP_DEF ?= build/release_1_1/top/final.def
+CHECK_LANE_NETLIST ?= build/release_1_1/lane/final.v
+CHECK_TOP_NETLIST ?= build/release_1_1/top/final.v
+# Flat timing reads the release 1.1 sign-off runs' netlists and scaled parasitics
+FLAT_LANE_NETLIST ?= build/signoff/bgcal_lane_1_1/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/bgcal_1_1/layout/final.v
+FLAT_LANE_SPEF_DIR ?= build/signoff/bgcal_lane_1_1/parasitics
+FLAT_TOP_SPEF_DIR ?= build/signoff/bgcal_1_1/parasitics
+FLAT_TREE ?= 1
+SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane_1_1/report.json
+SIGNOFF_TOP_REPORT ?= build/signoff/bgcal_1_1/report.json
+COUPLING_LANE_DEF ?= build/release_1_1/lane/final.def
+COUPLING_TOP_DEF ?= build/release_1_1/top/final.def
+COUPLING_LANE_NETLIST ?= build/release_1_1/lane/final.v
+COUPLING_TOP_NETLIST ?= build/release_1_1/top/final.v
+COUPLING_LANE_VIEWS ?= build/release_1_1/lane/views
+COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def
 CHECK_TOP_DEF ?= $(TOP)/8_detail_place.def
@@ -65,7 +84,7 @@ FLAT_LANE_SPEF_DIR ?=
 FLAT_TOP_SPEF_DIR ?=
 FLAT_TREE ?= 0
 else
-$(error CHECK_STAGE is $(CHECK_STAGE), not placed, routed or eco)
+$(error CHECK_STAGE is $(CHECK_STAGE), not placed, routed, eco or release_1_1)
 endif
 SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane/report.json
 SIGNOFF_TOP_REPORT ?= build/signoff/bgcal/report.json
@@ -77,7 +96,8 @@ include tools/reset_x.mk
 	check-flat-timing-case
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-targets check-flat-timing \
-	$(if $(filter routed eco,$(CHECK_STAGE)),check-ir check-memory-corners check-coupling) $(if $(filter eco,$(CHECK_STAGE)),check-eco)
+	$(if $(filter routed eco release_1_1,$(CHECK_STAGE)),check-ir check-memory-corners check-coupling) \
+	$(if $(filter eco,$(CHECK_STAGE)),check-eco) $(if $(filter release_1_1,$(CHECK_STAGE)),check-eco-1-1)
 checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case check-eco-case check-eco-1-1-case check-memory-corners-case check-coupling-case
 
 # Netlists of the placed levels, written from their DEF

@@ -174,9 +174,11 @@ release-1.1-top-signoff: $(R11_TOP)/final.def $(R11_TOP)/final.gds $(R11_TOP)/sy
 	signoff run signoff/bgcal_1_1.toml --out build/signoff/bgcal_1_1
 
 # Release 1.1 from the released layouts, which make rebuilds when they are
-# absent: the patch of both levels, its proof and its sign-off
+# absent: the patch of both levels, its proof, its sign-off, and the
+# project's own checks with the ECO's conditions
 release-1.1-signoff:
 	$(MAKE) release-1.1
 	$(MAKE) release-1.1-equiv
 	$(MAKE) release-1.1-lane-signoff
 	$(MAKE) release-1.1-top-signoff
+	$(MAKE) checks CHECK_STAGE=release_1_1

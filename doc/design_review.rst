@@ -192,3 +192,90 @@ reasoning about the request crossing, and the run named was added for it.
        the answer of a lane register read and of a top register read, at two
        phases of ``cclk``, then a read after the table clear
      - exists
+
+Release 1.1
+-----------
+
+The change of release 1.1 (clip handling, taken by functional ECO) had the
+same review, from the requirements, the plan's release 1.1 section and the
+release 1.0 design. Its findings C1 to C5 are below. The runs named are those
+of the patched testbench (``eco/release_1_1/tb.patch``), which the release
+1.1 sign-off configurations run, and the checks are the project's own on the
+release 1.1 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - when
+   * - C1
+     - After ``srst_n`` the gain is 1.0 and ``s = 16x``, so ``x = -2048``
+       gives ``rnd(s, 2) = -8192``. With a flag bound of [-8191, +8191] the
+       clip flag fires at unity gain with nothing miscalibrated, never at
+       ``x = +2047``, and the model's tests of ``y = 4x`` expect -8192.
+     - medium
+     - ``CLIPPED`` flags only values outside [-8192, +8191]. -8192 is mapped
+       to -8191 without a flag, and the exception at ``x = -2048`` is written
+       into the specification and the patched model tests.
+     - run ``clip``: every code at unity gain on every lane, both ends, and
+       gains above 1.0 that overflow upward and downward; the patched model
+       tests; an assertion over every run that ``dfe_data`` never carries
+       0x2000 while ``dfe_valid`` is high
+     - exists
+   * - C2
+     - The testbench imports the RTL package and expects ``ID_VALUE``, so a
+       mistyped 0x4243_0020 passes the bench, equivalence and sign-off.
+     - medium
+     - The testbench expects the specification's literal 0x4243_0002, typed
+       into the bench.
+     - run ``regmap`` reads ``ID``; the bench was seen to fail on a copy of
+       the RTL whose package holds 0x4243_0020
+     - exists
+   * - C3
+     - Synthesis maps flops to non-scan cells, and the scan swap is a flow
+       stage that the ECO does not run, so a new flop lands without SI and SE.
+       The floorplan check built its flop set from scan cells only and still
+       passed.
+     - medium
+     - The ECO swaps every new flop for the scan flop, stitches it into the
+       nearest chain of its clock and repairs hold with ``scan_en`` free.
+       The project's checks classify every sequential cell from its Liberty
+       and fail on a non-scan flop at any level, or on a flop off a chain.
+     - ``make check-eco-1-1`` on the release 1.1 layouts (scan and scan
+       shift), and ``make check-eco-1-1-case``, which fails on a lane with
+       one non-scan flop and on flops taken off a chain
+     - exists
+   * - C4
+     - Software polls the eight lanes one at a time. A clip on lane 0 after
+       its read is erased by a later write to all lanes, and after ``crst_n``
+       drops a clear's response, a repeated clear erases a new clip.
+     - low
+     - The interface gives the clearing procedure: a write to one lane after a
+       read that saw its flag set, a write to all lanes only to initialize,
+       and a read again after ``crst_n`` instead of a repeated clear.
+     - runs ``clip`` (a clip and a clearing write on one lane edge and on the
+       edges beside it, a clip after a read and before the clear) and
+       ``clip_reset`` (``srst_n`` and ``crst_n`` alone with flags set, and a
+       clear cut by ``crst_n``)
+     - exists
+   * - C5
+     - Every flop is a scan flop, so scan shift shows chain bits at
+       ``dfe_data``, and the functional mode entered without ``srst_n`` can
+       present 0x2000 with ``dfe_valid`` high.
+     - low
+     - The claim is limited to the functional mode after ``srst_n``, and the
+       integration notes say that ``srst_n`` follows scan.
+     - none needed beyond the notes (:doc:`specification`, Correction, and
+       :doc:`handoff`, Scan)
+     - exists
+
+A further risk had no failing case: synthesis barred the ``*xp*`` and
+``*x1p*`` cells but not ``CKINVDCx5p33``, ``CKINVDCx6p67`` or
+``CKINVDCx9p33`` in SLVT, which the kit update bans. The ECO's synthesis
+therefore reads the kit update's list of banned cells, and ``make
+check-eco-1-1`` finds no banned instance at either level.

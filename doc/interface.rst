@@ -658,7 +658,9 @@ Collisions
      - every lane's flag is cleared on its own edge; a lane that clips on
        that edge keeps its flag
    * - clip while ``srst_n`` is asserted
-     - the flag stays clear, since the lanes are in reset
+     - cannot occur, since the reset also returns every coefficient to its
+       reset value (gain 1.0), at which no sample clips; the flag is clear
+       after the reset
    * - ``crst_n`` while a clearing write is outstanding
      - no response; the flag may or may not have been cleared, and a clip
        after the clearing edge is kept

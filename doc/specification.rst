@@ -171,11 +171,11 @@ it.
 Release 1.0 output ``sat(rnd(s, 2), 14)``, including -8192, and had no
 ``CLIPPED`` flag.
 
-These output rules hold in the functional mode from the end of ``srst_n`` on.
-In scan shift, and after scan until ``srst_n`` has been asserted, the pipeline
-registers hold chain contents, so ``dfe_data`` can show 0x2000 with
-``dfe_valid`` high. ``srst_n`` must therefore follow scan before functional
-use. The polynomial order is the package parameter ``CORR_ORDER``
+These output rules hold in the functional mode (``scan_mode`` and
+``scan_en`` low) from the end of ``srst_n`` on. In scan shift, and after scan
+until ``srst_n`` has been asserted, the pipeline registers hold chain
+contents, so ``dfe_data`` can show 0x2000 with ``dfe_valid`` high. ``srst_n``
+must therefore follow scan before functional use. The polynomial order is the package parameter ``CORR_ORDER``
 (2 to 4). At order 2 the ``c3`` term, its multiplier and its updater are
 absent, and at order 4 the ``c4`` term is added.
 
@@ -247,11 +247,13 @@ model and the testbench depend on them.
 * A coefficient bank read and write of the same word on one edge returns the
   old word.
 * ``cor_data`` leaves the stage-L11 register.
-* A lane takes a register write on one edge, W. A ``GAIN_ACC`` write taken on
-  W is first used by the sample whose L3 edge is W+1, and a clear of
-  ``CLIPPED`` taken on W meets the clip of the sample whose L10 edge is W,
-  which is the sample whose L3 edge is W-7. A clip on W wins, so the flag
-  stays set.
+* A lane takes a register access on one edge, W, whether it is a write or a
+  read. A ``GAIN_ACC`` write taken on W is first used by the sample whose L3
+  edge is W+1, and a clear of ``CLIPPED`` taken on W meets the clip of the
+  sample whose L10 edge is W, which is the sample whose L3 edge is W-7. A
+  clip on W wins, so the flag stays set. A read of ``LANE_STATUS`` taken on W
+  returns the flag as it stood before W, so a clip on W is seen by the next
+  read.
 
 Memories
 --------

@@ -73,6 +73,8 @@ COUPLING_LANE_NETLIST ?= build/release_1_1/lane/final.v
 COUPLING_TOP_NETLIST ?= build/release_1_1/top/final.v
 COUPLING_LANE_VIEWS ?= build/release_1_1/lane/views
 COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
+# The four-state reset check of the RTL reads the patched copy
+RESET_X_RTL ?= build/release_1_1/src/rtl/bgcal.f
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def
 CHECK_TOP_DEF ?= $(TOP)/8_detail_place.def

@@ -11,13 +11,41 @@ block does, and its ports, registers and resets, are given in
 :doc:`specification` and :doc:`interface`. The layout is derived in
 :doc:`floorplan`.
 
-The views that you receive are those of the kit-update ECO. After first
-sign-off the kit barred every fractional-drive SLVT cell and every hold
-buffer, and raised extracted capacitance per unit length by 12% on M1 to M3
-and by 8% on M4 to M7. The ECO took that release on the routed databases of
-both levels, keeping the lanes' pins, the memories and the lanes' places where
-they were. Each level has an ECO sign-off configuration of its own with the
-same limits, and Sign-off results below gives where those runs stand.
+The views that you receive are those of release 1.1. Release 1.0 was signed
+off after the kit's late release, which barred every fractional-drive SLVT
+cell and every hold buffer and raised extracted capacitance per unit length
+by 12% on M1 to M3 and by 8% on M4 to M7. An ECO took that release on the
+routed databases of both levels. Release 1.1 then came as a functional ECO on
+those databases: the lane's output maps -8192 to -8191, ``LANE_STATUS`` bit 2
+is the clip flag ``CLIPPED``, and ``ID`` reads 0x4243_0002 (see Releases in
+:doc:`specification`). No port, pin, memory, clock, mode or latency changed,
+and the lanes' pins, the memories and the lanes' places stayed where they
+were. Each release and each level has a sign-off configuration of its own with
+the same limits, and Sign-off results below gives where those runs stand.
+
+Which views changed from release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - databases, DEF, GDS, netlists, parasitics
+     - both levels: the cells of the patch (lane 63 added and 8 removed, top
+       11 added, 8 removed and 1 resized), their wires and the fillers beside
+       them (``runs/release-1.1-eco.rst``)
+   * - Liberty timing views
+     - both levels: new arcs' figures from the patched layouts, same pins
+   * - abstracts
+     - unchanged at both levels (equal to release 1.0's but for comment
+       lines)
+   * - constraints
+     - unchanged
+
+After scan, assert ``srst_n`` before functional use. Scan leaves chain
+contents in the pipeline registers, so until ``srst_n`` has been asserted
+``dfe_data`` can show 0x2000 with ``dfe_valid`` high, which release 1.1 never
+presents in the functional mode after ``srst_n``.
 
 Delivered views
 ---------------
@@ -25,7 +53,9 @@ Delivered views
 ``make handoff`` copies the views into ``build/handoff/``, one folder a level,
 and writes ``MANIFEST.txt`` beside them with the sha256 of every file, the
 commit and each level's sign-off verdict. It builds nothing and fails when a
-file is missing, so ``make eco-signoff`` must have run first. You can check
+file is missing, so ``make release-1.1-signoff`` must have run first
+(``make handoff HANDOFF_RELEASE=1.0`` collects release 1.0 after ``make
+eco-signoff``). You can check
 your copy with ``grep -v '^#' MANIFEST.txt | sha256sum -c``.
 
 .. list-table::
@@ -37,77 +67,78 @@ your copy with ``grep -v '^#' MANIFEST.txt | sha256sum -c``.
      - written by
      - checked by
    * - ``bgcal_lane/final.odb``
-     - routed lane database after the ECO
-     - ``make eco-lane``
+     - routed lane database of release 1.1
+     - ``make release-1.1-lane``
      - none, written with ``final.def`` in one session
    * - ``bgcal_lane/final.def``
      - routed lane, with fill and taps
-     - ``make eco-lane``
-     - ECO sign-off of ``bgcal_lane``
+     - ``make release-1.1-lane``
+     - release 1.1 sign-off of ``bgcal_lane``
    * - ``bgcal_lane/final.gds``
      - lane layout, the memories as empty cells
-     - ``make eco-lane``
-     - ECO sign-off of ``bgcal_lane`` (DRC, LVS)
+     - ``make release-1.1-lane``
+     - release 1.1 sign-off of ``bgcal_lane`` (DRC, LVS)
    * - ``bgcal_lane/final.v``
      - lane netlist without fill and taps
-     - ``make eco-lane``
-     - ``make checks CHECK_STAGE=eco``
+     - ``make release-1.1-lane``
+     - ``make checks CHECK_STAGE=release_1_1``
    * - ``bgcal_lane/bgcal_lane_{ss,tt,ff}.spef``
      - lane parasitics, extracted with the kit update's rules
-     - ``make eco-lane-signoff``
+     - ``make release-1.1-lane-signoff``
      - the same run
    * - ``bgcal_lane/{func,shift}.sdc``, ``{func,shift}_case.sdc``
      - lane constraints by mode
      - source, ``constraints/bgcal_lane/``
-     - ECO sign-off of ``bgcal_lane``
+     - release 1.1 sign-off of ``bgcal_lane``
    * - ``bgcal_lane/bgcal_lane.lef``
      - lane abstract, M1 to M5 blocked, M6 open between the supply straps
-     - ``make eco-lane-views``
-     - ECO sign-off of ``bgcal``, which reads it for every lane
+     - ``make release-1.1-lane``
+     - release 1.1 sign-off of ``bgcal``, which reads it for every lane
    * - ``bgcal_lane/bgcal_lane_{ss,tt,ff}.lib``
      - lane timing views
-     - ``make eco-lane-views``
-     - ECO sign-off of ``bgcal``
+     - ``make release-1.1-lane``
+     - release 1.1 sign-off of ``bgcal``
    * - ``bgcal/final.odb``
-     - routed top database after the ECO, the lanes as blocks
-     - ``make eco-top``
+     - routed top database of release 1.1, the lanes as blocks
+     - ``make release-1.1-top``
      - none, written with ``final.def`` in one session
    * - ``bgcal/final.def``
      - routed top, with fill and taps
-     - ``make eco-top``
-     - ECO sign-off of ``bgcal``
+     - ``make release-1.1-top``
+     - release 1.1 sign-off of ``bgcal``
    * - ``bgcal/final.gds``
-     - whole block, with the ECO'd lane layout merged at every lane place
-     - ``make eco-top``
-     - ECO sign-off of ``bgcal`` (DRC, LVS)
+     - whole block, with the release 1.1 lane layout merged at every lane place
+     - ``make release-1.1-top``
+     - release 1.1 sign-off of ``bgcal`` (DRC, LVS)
    * - ``bgcal/final.v``
      - top netlist, the lanes as instances of ``bgcal_lane``
-     - ``make eco-top``
-     - ``make checks CHECK_STAGE=eco``
+     - ``make release-1.1-top``
+     - ``make checks CHECK_STAGE=release_1_1``
    * - ``bgcal/bgcal_{ss,tt,ff}.spef``
      - top parasitics, the lanes left out
-     - ``make eco-top-signoff``
+     - ``make release-1.1-top-signoff``
      - the same run
    * - ``bgcal/{func,shift}.sdc``, ``{func,shift}_case.sdc``
      - block constraints by mode
      - source, ``constraints/bgcal/``
-     - ECO sign-off of ``bgcal``
+     - release 1.1 sign-off of ``bgcal``
    * - ``bgcal/bgcal.lef``
      - block abstract, every layer blocked, supply pins on the grid
-     - ``make eco-top-views``
+     - ``make release-1.1-top``
      - none
    * - ``bgcal/bgcal_{ss,tt,ff}.lib``
      - block timing views, lanes included
-     - ``make eco-top-views``
+     - ``make release-1.1-top``
      - none
    * - ``derate.sdc``
      - on-chip variation, 5% both ways, read by every mode file
      - source, ``constraints/``
-     - both ECO sign-offs
+     - both release 1.1 sign-offs
 
-The ECO sign-off runs are ``signoff run signoff/bgcal_lane_eco.toml`` and
-``signoff run signoff/bgcal_eco.toml`` (``make eco-lane-signoff`` and
-``make eco-top-signoff``), recorded in ``runs/kit-update-eco.rst``. Each level's
+The release 1.1 sign-off runs are ``signoff run signoff/bgcal_lane_1_1.toml``
+and ``signoff run signoff/bgcal_1_1.toml`` (``make release-1.1-lane-signoff``
+and ``make release-1.1-top-signoff``), recorded in
+``runs/release-1.1-eco.rst``. Each level's
 parasitics name the nets of its ``final.v``, and the top's parasitics stop at
 the lanes' pins, so you time ``bgcal`` flat by reading both netlists and both
 parasitics, as ``scripts/flat_timing.tcl`` does. The three corner files of a
@@ -276,8 +307,8 @@ input transition of 20 ps the top's views give these rising-edge figures.
      - 213 and 282 ps
      - 56 and 65 ps
 
-These come from the top's ECO timing views (``make eco-top-views``), which
-no sign-off run reads. Time the shift mode, and the functional mode with
+These were read from release 1.0's top timing views (``make eco-top-views``),
+which no sign-off run reads; release 1.1's views were not read for them. Time the shift mode, and the functional mode with
 sign-off accuracy, on the netlists and parasitics instead.
 
 Supply and bumps
@@ -335,6 +366,10 @@ grid and package come on top of it.
      - ``VDD`` 0.87%, ``VSS`` 0.81%
      - 1.92%
      - VDD 2.66%, VSS 2.73%
+   * - release 1.1 sign-off (``runs/release-1.1-eco.rst``)
+     - ``VDD`` 0.87%, ``VSS`` 0.81%
+     - 1.92%
+     - VDD 2.66%, VSS 2.73%
 
 The power at TT is in Sign-off results below.
 
@@ -370,10 +405,12 @@ resets.
    * - ``scan_in[4p+3]`` to ``[4p+6]``, the same ``scan_out``
      - ``sclk``
      - lane p, chains 0 to 3
-     - 566, 566, 566 and 567
+     - 566, 567, 566 and 567
 
-The lengths were counted along the chains of the ECO'd netlists, and they
-equal those of the flow's scan stitching, which the ECO left alone. The
+The lengths were counted along the chains of the release 1.1 netlists. They
+equal those of the flow's scan stitching, but for the lanes' chain 1, which
+the release 1.1 ECO lengthened by its new flop (``u_regs.clipped``). After
+scan, assert ``srst_n`` before functional use (see above). The
 longest chain takes 18.2 us to load at 100 MHz.
 
 Estimates
@@ -392,14 +429,14 @@ an estimate too.
   macros' names, and nothing inside them was checked.
 * The memories carry no power data. Power and IR drop count each 128x64 bank
   at 2.5 mW and each 256x64 bank at 1.0 mW, the specification's estimates.
-  They make up 23.7 of the lane's 28.8 mW in the ECO sign-off.
+  They make up 23.7 of the lane's 28.8 mW in the release 1.1 sign-off.
 * The kit update's capacitance is applied by scaling every table of the kit's
   extraction rules by its layer's factor, with resistance unchanged. Coupling
   between wires on two layers is read from the lower wire's table, so an M4
   wire running along M3 wires gains a little more than 8%, which errs on the
   slow side (``make kit-update`` checks 54 test wires against the factors).
 * The DRC deck judges a sample of windows at each level, 36 of the lane's 88
-  and 189 of the top's 943 in each ECO sign-off run. Markers of rules that
+  and 189 of the top's 943 in each sign-off run. Markers of rules that
   stock blocks break too are not judged.
 
 Sign-off results
@@ -408,9 +445,9 @@ Sign-off results
 Slacks are at SS with 5% OCV for setup and at FF for hold, the worst of both
 modes, on parasitics extracted with the kit update's rules. Power is at TT on
 the testbench's sustained workload. The figures come from the whole runs of
-the ECO configurations with ``--record`` (``runs/kit-update-eco.rst``,
+the release 1.1 configurations with ``--record`` (``runs/release-1.1-eco.rst``,
 ``runs/signoff.csv``); the runs with ``--release`` followed on the same
-layouts.
+layouts. Release 1.0's figures are in ``runs/kit-update-eco.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -429,30 +466,34 @@ layouts.
      - +60.0 ps
    * - hold slack
      - +13.8 ps
-     - +14.5 ps
+     - +15.4 ps
    * - power, the top's with its eight lanes
      - 28.8 mW
      - 239.6 mW
-   * - cells changed by the ECO (added, resized; none removed or moved)
-     - 10, 1
-     - 23, 12
+   * - cells changed by release 1.1 (added, removed, resized; none moved)
+     - 63, 8, 0
+     - 11, 8, 1
+   * - netlist proved equal to the patched RTL
+     - EQUIVALENT
+     - EQUIVALENT
 
 Open items
 ----------
 
-* The DRC deck judges a sample of windows. Seven further draws of the
-  ECO'd lane and five of the ECO'd top passed with no judged marker: 62 of
+* The DRC deck judges a sample of windows. On release 1.0, seven further
+  draws of the lane and five of the top passed with no judged marker: 62 of
   the lane's 88 windows and 455 of the top's 943 were judged in all
-  (``runs/kit-update-eco.rst``). The other windows were not judged.
+  (``runs/kit-update-eco.rst``). Release 1.1 had the default draw at each
+  level. The other windows were not judged.
 * The top's abstract and timing views are written from the same database as
   its ``final.def``, but no run reads them back. Check them in your own flow
   against the netlists and parasitics before you rely on them.
 * Each level is extracted alone, so the parasitics leave out the coupling
   between the top's M6 and M7 wires and the lanes' M4 and M5 wires under
-  them. ``make check-coupling`` adds it as grounded capacitance. On the ECO'd
-  layouts the lane's worst setup went from 46.85 to 45.91 ps with the top's
-  wires over ``u_lane4``, the top's did not move, and no slack turned
-  negative (``runs/kit-update-eco.rst``, ``runs/top-lane-coupling.rst``).
+  them. ``make check-coupling`` adds it as grounded capacitance. On the
+  release 1.1 layouts the lane's worst setup went from 46.84 to 45.91 ps
+  with the top's wires over ``u_lane4``, the top's did not move, and no slack
+  turned negative (``runs/top-lane-coupling.rst``).
   Crosstalk between switching wires was not analysed.
 * The constraints need the sign-off command's ``sdc.tcl`` (see Clocks and
   modes).

@@ -279,6 +279,56 @@ file.
      - 0
      - 0
      - 4,568
+   * - `release-1.1-eco`_
+     - 2026-12-21
+     - lane
+     - functional ECO, repair resized 1,992 cells on placement-estimated wires (rerun)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - `release-1.1-eco`_
+     - 2026-12-21
+     - lane
+     - functional ECO, fill of whole rows changed 2.31% of the instances (rerun)
+     - +44.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 2,228
+   * - `release-1.1-eco`_
+     - 2026-12-21
+     - lane
+     - release 1.1, sign-off whole with --record, PASS
+     - +44.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 2,228
+   * - `release-1.1-eco`_
+     - 2026-12-21
+     - top
+     - release 1.1, sign-off whole with --record, PASS
+     - +60.0
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,568
+   * - `release-1.1-eco`_
+     - 2026-12-21
+     - lane, top
+     - release 1.1, sign-off whole with --release, PASS at both levels
+     - +44.2, +60.0
+     - 0
+     - +13.8, +15.4
+     - 0
+     - 0
+     - 2,228, 4,568
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
@@ -294,3 +344,4 @@ file.
 .. _second-signoff: second-signoff.rst
 .. _kit-update-eco: kit-update-eco.rst
 .. _bench-survivors: bench-survivors.rst
+.. _release-1.1-eco: release-1.1-eco.rst

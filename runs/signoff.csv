@@ -20,6 +20,27 @@ bgcal,setup_slack_ns,0.063717
 bgcal,synth_cells,19955
 bgcal,timed_endpoints,17086
 bgcal,wire_length_um,365551
+bgcal_1_1,bench_cycles,46090
+bgcal_1_1,bench_latency_cycles,16
+bgcal_1_1,bench_throughput_gsps,8
+bgcal_1_1,bench_update_latency_cycles,8
+bgcal_1_1,bench_workload_end_ns,45807
+bgcal_1_1,bench_workload_start_ns,25807
+bgcal_1_1,cell_area_um2,4568.31
+bgcal_1_1,core_area_um2,90894.3
+bgcal_1_1,die_area_um2,91575.1
+bgcal_1_1,excepted_endpoints,452
+bgcal_1_1,exceptions,16
+bgcal_1_1,hold_slack_ns,0.015449
+bgcal_1_1,latency_spread_cycles,0
+bgcal_1_1,max_delays_ns,1
+bgcal_1_1,multicycles,7
+bgcal_1_1,period_ns,1
+bgcal_1_1,power_mw,239.647
+bgcal_1_1,setup_slack_ns,0.060028
+bgcal_1_1,synth_cells,19901
+bgcal_1_1,timed_endpoints,17086
+bgcal_1_1,wire_length_um,365698
 bgcal_eco,bench_cycles,46090
 bgcal_eco,bench_latency_cycles,16
 bgcal_eco,bench_throughput_gsps,8
@@ -59,6 +80,24 @@ bgcal_lane,setup_slack_ns,0.049208
 bgcal_lane,synth_cells,13284
 bgcal_lane,timed_endpoints,10066
 bgcal_lane,wire_length_um,83816.4
+bgcal_lane_1_1,bench_cycles,46090
+bgcal_lane_1_1,bench_latency_cycles,16
+bgcal_lane_1_1,bench_throughput_gsps,8
+bgcal_lane_1_1,bench_update_latency_cycles,8
+bgcal_lane_1_1,bench_workload_end_ns,45807
+bgcal_lane_1_1,bench_workload_start_ns,25807
+bgcal_lane_1_1,cell_area_um2,2227.97
+bgcal_lane_1_1,core_area_um2,7932.25
+bgcal_lane_1_1,die_area_um2,8128.5
+bgcal_lane_1_1,excepted_endpoints,0
+bgcal_lane_1_1,exceptions,4
+bgcal_lane_1_1,hold_slack_ns,0.013812
+bgcal_lane_1_1,period_ns,1
+bgcal_lane_1_1,power_mw,28.7941
+bgcal_lane_1_1,setup_slack_ns,0.04421
+bgcal_lane_1_1,synth_cells,13334
+bgcal_lane_1_1,timed_endpoints,10070
+bgcal_lane_1_1,wire_length_um,84551.4
 bgcal_lane_eco,bench_cycles,46090
 bgcal_lane_eco,bench_latency_cycles,16
 bgcal_lane_eco,bench_throughput_gsps,8

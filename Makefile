@@ -332,7 +332,7 @@ ci:
 	$(PYTHON) tests/dsp/check_units.py
 	signoff run signoff/bgcal_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/bgcal_lane.function
 	signoff run signoff/bgcal.toml --only lock,design,bench,mutants,coverage --out build/signoff/bgcal.function
-	$(MAKE) release-1.1-sources
+	$(MAKE) release-1.1-sources kit-update
 	cd $(R11_SRC) && $(PYTHON) -m pytest -q tests/model
 	signoff run signoff/bgcal_lane_1_1.toml --only lock,design,bench --out build/signoff/bgcal_lane_1_1.function
 	signoff run signoff/bgcal_1_1.toml --only lock,design,bench --out build/signoff/bgcal_1_1.function

@@ -181,7 +181,8 @@ It installs pytest and NumPy, then runs `make ci`: the model's and scripts'
 tests (the kit update's wire test among them), the tone and estimator unit
 check, the sign-off command's lock, design, bench, mutant and coverage checks
 on both levels of release 1.0, the patched model tests and the lock, design
-and bench checks of both levels of release 1.1, the lane through global
+and bench checks of both levels of release 1.1 (after deriving the kit
+update, whose extraction rules the release 1.1 corners name), the lane through global
 placement with its equivalence check, early sign-off of both levels and the
 floorplan check. It takes about 20 minutes on an idle machine.
 

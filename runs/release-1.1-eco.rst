@@ -178,7 +178,9 @@ first, since the top's ``levels`` check reads the lane's run, and then a
 whole run with ``--release`` in SIGNOFF PASS. Both release 1.0
 configurations of the kit update ended a whole run in SIGNOFF PASS again on
 the sources of commit ``d72681c`` (their inputs are those of ``01cb555``),
-with their record checks passing. ``make checks CHECK_STAGE=release_1_1``
+with their record checks passing, and the first configurations
+(``signoff/bgcal_lane.toml``, ``signoff/bgcal.toml``) did too on the layouts
+before the kit update, on commit ``c86d4b9``. ``make checks CHECK_STAGE=release_1_1``
 passed on the release 1.1 layouts: scan shift (4 and 35 chains), four-state
 reset of the patched RTL and of both netlists, layout targets, combined IR
 drop (VDD 2.657%, VSS 2.727%), flat timing in both modes, memory corners (192
@@ -253,6 +255,12 @@ Lines from the four whole runs (``signoff run`` with ``--out`` in
    SIGNOFF PASS bgcal_lane_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
    bgcal_1_1 --release
    SIGNOFF PASS bgcal_1_1: 31 passed; not applicable: antenna, rebuilt, faults
+
+From a clean clone of commit ``01a0138``, with an empty build folder,
+``make release-1.1 THREADS=8`` rebuilt release 1.0 (both levels and the kit
+update's ECO) and then release 1.1 in 468 s. The release 1.1 DEF and netlist
+of both levels equal those signed off, line for line apart from the tools'
+header comments.
 
 What failed or went unchecked
 -----------------------------

@@ -31,7 +31,8 @@ checks and the ECO's conditions pass on the release 1.1 layouts. Release 1.0
 (the kit update's layouts) still builds from the same sources, and its two
 configurations ended their whole sign-off in SIGNOFF PASS again on the
 sources of commit `d72681c`, whose release 1.0 inputs are those of
-`01cb555`.
+`01cb555`; so did the first configurations on the layouts before the kit
+update, on commit `c86d4b9`.
 
 ## Targets and results
 

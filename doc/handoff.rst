@@ -483,8 +483,10 @@ Open items
 * The DRC deck judges a sample of windows. On release 1.0, seven further
   draws of the lane and five of the top passed with no judged marker: 62 of
   the lane's 88 windows and 455 of the top's 943 were judged in all
-  (``runs/kit-update-eco.rst``). Release 1.1 had the default draw at each
-  level. The other windows were not judged.
+  (``runs/kit-update-eco.rst``). Release 1.1 had the default draw and the
+  lane's ``--seed`` 1 to 3 and the top's ``--seed`` 1 and 2, all with no
+  judged marker (``runs/release-1.1-eco.rst``). The other windows were not
+  judged.
 * The top's abstract and timing views are written from the same database as
   its ``final.def``, but no run reads them back. Check them in your own flow
   against the netlists and parasitics before you rely on them.

@@ -271,8 +271,12 @@ What failed or went unchecked
   netlist against the patched one. That diagnosis is not a proof that no
   other register differs; the proof is the equivalence of each patched
   netlist with the patched RTL, which passed.
-* The DRC deck judged its default draw of windows at each level (36 of the
-  lane's 88, 189 of the top's 943); no further draw was run on release 1.1.
+* The DRC deck judges a draw of windows at each level (36 of the lane's 88
+  and 189 of the top's 943 a run). Beside the default draw, release 1.1 had
+  the lane's ``--seed`` 1 to 3 and the top's ``--seed`` 1 and 2 (``signoff
+  run ... --only drc --seed N``), all with no judged marker. How many windows
+  the draws covered together was not counted, and whether they covered every
+  patched cell was not checked.
 * Release 1.1's benches were not run on the gate-level netlists outside the
   sign-off's own ``gatesim`` check, which passed at both levels.
 * No adaptive run of the bench produces a corrected word at -8191 or +8191,

@@ -155,7 +155,9 @@ top's 943 in each whole run). On release 1.0's lane seven further draws
 (`--seed` 1 to 7) found no judged marker, and the eight draws together covered
 62 of its 88 windows; the top's further draws `--seed 1` to `--seed 5` also
 passed, and its six draws covered 455 of its 943 windows. Release 1.1 had the
-default draw at each level only. The memories are typical-only models without
+default draw and further draws (lane `--seed` 1 to 3, top `--seed` 1 and 2),
+all with no judged marker; the windows they covered together were not
+counted. The memories are typical-only models without
 layout, so their timing and power are estimates; the lane's flow repairs their
 paths for the corner ratios of the kit's flops (`runs/memory-corners.rst`).
 Coupling between the levels' wires is bounded by `make check-coupling` as

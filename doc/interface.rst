@@ -351,7 +351,9 @@ start at 0x400.
      - 0
      - bit 0 table clear done, bit 1 update in flight, bit 2 ``CLIPPED``
 
-Fields not listed read as zero and ignore writes.
+Fields not listed read as zero and ignore writes. Addresses 0x40D to 0x7FF are
+unmapped: the top answers them with status 1 and does not send them to a lane.
+Every register resets with ``srst_n`` and is kept through ``crst_n``.
 
 ``CLIPPED`` is set by every valid sample whose ``rnd(s, 2)`` overflows 14 bits
 (see Correction in :doc:`specification`) and stays set until it is cleared. A
@@ -365,13 +367,11 @@ lane's flag with a write of 0x0000_0004 to that lane only after a read of it
 that returned the flag set. A clip that falls after the read and before the
 clearing edge is cleared with it, so issue the clear right after the read to
 keep that window short. A clip on or after the clearing edge stays set and is
-seen by the next read. Use a write to
-all lanes only to initialize the flags, since it also clears flags that have
-not yet been read. When ``crst_n`` cuts a clearing write, its response is
-lost and it may or may not have been carried out: read the flag again instead
-of repeating the clear, which would erase a clip that came in between. Addresses 0x40D to 0x7FF are
-unmapped: the top answers them with status 1 and does not send them to a lane.
-Every register resets with ``srst_n`` and is kept through ``crst_n``.
+seen by the next read. Use a write to all lanes only to initialize the flags,
+since it also clears flags that have not yet been read. When ``crst_n`` cuts a
+clearing write, its response is lost and it may or may not have been carried
+out: read the flag again instead of repeating the clear, which would erase a
+clip that came in between.
 
 Top registers
 -------------

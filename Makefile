@@ -351,4 +351,5 @@ FORCE:
 include kit.mk
 include eco.mk
 include release11.mk
+include g12.mk
 include checks.mk

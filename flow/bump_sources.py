@@ -10,11 +10,12 @@ import tkinter
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
-def settings():
+def settings(level):
     """The bump plan from the top's flow settings."""
     tcl = tkinter.Tcl()
     tcl.eval("set ::env(LANE_BUILD_DIR) build/lane")
-    for path in ["flow/settings/kit.tcl", "flow/settings/bgcal.tcl"]:
+    tcl.eval(f"cd {{{ROOT}}}")
+    for path in ["flow/settings/kit.tcl", f"flow/settings/{level}.tcl"]:
         tcl.eval(f"source {{{os.path.join(ROOT, path)}}}")
     names = ["bump_layer", "bump_column_step", "bump_row_pitch", "bump_first_row", "bump_pad", "bump_points"]
     return {name: tcl.eval(f"set ::{name}") for name in names}
@@ -44,9 +45,10 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the bump feed points of the top's grid as sign-off settings.")
     parser.add_argument("def_file", help="the top's routed DEF")
     parser.add_argument("out", help="the TOML file to write")
+    parser.add_argument("--level", default="bgcal", help="the top's settings, bgcal or bgcal_g12")
     arguments = parser.parse_args()
 
-    plan = settings()
+    plan = settings(arguments.level)
     layer = plan["bump_layer"]
     row_pitch = float(plan["bump_row_pitch"])
     first_row = float(plan["bump_first_row"])

@@ -1,0 +1,3 @@
+# Top grid of the 1.2 GHz grade
+
+source flow/pdn/bgcal.tcl

@@ -1,0 +1,3 @@
+# Lane grid of the 1.2 GHz grade
+
+source flow/pdn/bgcal_lane.tcl

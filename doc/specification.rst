@@ -37,9 +37,10 @@ a failing test, and its commit names that reason.
 Releases
 --------
 
-This specification describes release 1.1. Release 1.0 was signed off after
-the kit's late release and handed over, so release 1.1 is taken as a
-functional ECO on the routed databases of 1.0 at both levels. The sources in
+This specification describes release 1.1 and its 1.2 GHz grade, release 2.0.
+Release 1.0 was signed off after the kit's late release and handed over, so
+release 1.1 is taken as a functional ECO on the routed databases of 1.0 at
+both levels. The sources in
 ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay at release 1.0, and the
 change is a patch in ``eco/release_1_1/`` that the build applies to a copy.
 
@@ -66,7 +67,84 @@ change is a patch in ``eco/release_1_1/`` that the build applies to a copy.
      - 0x4243_0002
 
 No port, pin, memory, clock, mode, pipeline depth or latency changes between
-the releases.
+releases 1.0 and 1.1.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 serves converters whose sub-ADCs run at 1.2 GS/s, 9.6 GS/s in
+all. It is release 1.1 with a faster ``sclk``, with the same function and
+registers cycle for cycle and the same ports, pins, pin order, outlines and
+memories. It is built again from release 1.1's sources at both levels, with
+the kit update's usable cells and extraction rules, and has its own sign-off
+configurations (``bgcal_lane_g12`` and ``bgcal_g12``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - ``sclk`` period
+     - 1.0 ns (1.0 GHz)
+     - 0.833 ns (1.2 GHz)
+   * - sample rate ``fs`` and throughput
+     - 8 GS/s
+     - 9.6 GS/s
+   * - sample period ``T = 1 / fs``
+     - 125 ps
+     - 104.2 ps
+   * - ``cclk`` period
+     - 2.5 ns
+     - 2.5 ns
+   * - ``shift`` mode
+     - both clocks at 10 ns
+     - both clocks at 10 ns
+   * - ``sclk`` uncertainty
+     - setup 30 ps, hold 10 ps
+     - setup 30 ps, hold 10 ps
+   * - ``adc_*`` input delay
+     - 450 ps
+     - 450 ps
+   * - ``dfe_*`` output delay
+     - 400 ps
+     - 400 ps
+   * - ``sclk`` period left for the ``adc_*`` paths
+     - 520 ps
+     - 353 ps
+   * - ``sclk`` period left for the ``dfe_*`` paths
+     - 570 ps
+     - 403 ps
+   * - ``cfg_*`` delays
+     - 1.1 ns in, 1.0 ns out
+     - 1.1 ns in, 1.0 ns out
+   * - latency (limit 19 cycles)
+     - 16 cycles
+     - 16 cycles
+   * - update latency (limit 18 cycles)
+     - 8 cycles
+     - 8 cycles
+   * - power estimate of each ``fakeregfile_128x64``
+     - 2.5 mW
+     - 3.0 mW
+   * - power estimate of each ``fakeram_256x64``
+     - 1.0 mW
+     - 1.2 mW
+
+The port delays are the ADC back end's time from its clock to the pin and the
+DFE's time from the pin to its capture. A faster clock shortens neither, so
+they stay as at 1.0 GHz, and the grade's port paths get what is left of the
+shorter period after the 30 ps uncertainty. The memories carry no power data,
+so their estimates scale with the clock. Everything else in this specification
+holds for both grades. The rules that depend on the sample rate (the tone's
+angles and band, the skew estimator's signal and threshold) are written in
+terms of ``fs`` and ``T``.
+
+Timing budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's timing budgets are derived from its own synthesis and layout runs,
+not scaled from those of release 1.1.
 
 Number formats
 --------------
@@ -461,8 +539,9 @@ Setting up a tone
 
 The oscillator steps once a slot, every ``P = max(4, UPD_PERIOD)`` cycles, so
 one step spans ``8 P`` samples. For a tone at ``f`` the angle per sample is
-``theta = 2 pi f / 8 GHz``, and the step angle ``Theta`` is ``8 P theta``
-folded into [0, 2 pi). The oscillator only knows ``w_f = cos(Theta)``, so its
+``theta = 2 pi f / fs``, with ``fs`` the sample rate (8 GS/s, or 9.6 GS/s in
+release 2.0), and the step angle ``Theta`` is ``8 P theta`` folded into
+[0, 2 pi). The oscillator only knows ``w_f = cos(Theta)``, so its
 state turns by ``theta0 = arccos(w_f)``, forward when ``Theta`` lies in
 (0, pi) (``sigma = +1``) and backward when it lies in (pi, 2 pi)
 (``sigma = -1``). The loop locks in both cases, and the sign only enters the
@@ -482,9 +561,11 @@ To calibrate with a tone of amplitude ``a`` (a fraction of full scale):
    the loop found.
 
 The functions ``configuration`` and ``refined_constants`` of the model's tone
-module (``model/tone.py``) compute every value above. ``UPD_PERIOD`` sets the
-step angle, so you clear the run bit before you change it and set the loop up
-again. ``TONE_INIT`` must be
+module (``model/tone.py``) compute every value above. Both take ``fs`` as
+their ``sample_rate`` argument, which is 8 GS/s unless you give it, so for
+release 2.0 you pass 9.6 GS/s. ``UPD_PERIOD`` sets the step angle, so you
+clear the run bit before you change it and set the loop up again.
+``TONE_INIT`` must be
 within a factor of four of the tone's amplitude, because the loop gains scale
 with the product of both amplitudes.
 
@@ -492,16 +573,23 @@ Tone band
 ~~~~~~~~~
 
 The tone must give ``|w_f| <= 15/17``, that is ``theta0`` between 28.07 and
-151.93 degrees, or ``frac(P f / 1 GHz)`` within [0.078, 0.422] or
+151.93 degrees, or ``frac(8 P f / fs)`` within [0.078, 0.422] or
 [0.578, 0.922]. At the band edges the state scaling ``g0 = cot(theta0 / 2)``,
 the ratio of the amplitudes of ``x2`` and ``x1``, reaches 4 or 1/4, which sets
 the headroom of ``x2`` and the range of the rotation constants. Outside the
 band lane 0 can still lock while the replica of other phases is wrong by
-hundreds of LSBs. A tone at 3.5 GHz gives ``Theta = 0`` (``w_f = +1``) for
-every even ``P`` and ``Theta = pi`` (``w_f = -1``) for every odd ``P``, so it
-cannot be used at all. You should also keep ``Theta`` away from
-``2 pi m / n`` with ``n`` up to 8, because harmonic ``n - 1`` or ``n + 1`` of
-lane 0's distortion then folds onto the tone in the decimated loop.
+hundreds of LSBs. A tone at ``7 fs / 16`` (3.5 GHz at 8 GS/s, 4.2 GHz at
+9.6 GS/s) gives ``Theta = 0`` (``w_f = +1``) for every even ``P`` and
+``Theta = pi`` (``w_f = -1``) for every odd ``P``, so it cannot be used at
+all. You should also keep ``Theta`` away from ``2 pi m / n`` with ``n`` up to
+8, because harmonic ``n - 1`` or ``n + 1`` of lane 0's distortion then folds
+onto the tone in the decimated loop.
+
+The divisor ``fs / 8`` is 1 GHz at 8 GS/s and 1.2 GHz at 9.6 GS/s, so a tone
+and ``P`` chosen for one grade must be checked again for the other. At
+9.6 GS/s a tone at 900 MHz with P = 4 gives ``frac(8 P f / fs) = frac(3.0) =
+0``, that is ``Theta = 0`` and ``w_f = +1``, and it cannot be used. At 8 GS/s
+the same tone gives 0.6 and lies in the band.
 
 Rotation constants
 ~~~~~~~~~~~~~~~~~~
@@ -671,9 +759,11 @@ replica, so the state need not jump. It clears while the run bit is clear.
 
 In the model, tones across the band reach the tracking gains 5,000 to 8,000
 cycles after the run bit is set, and lock follows 4,096 cycles later (P = 4,
-``LOCK_COUNT`` = 1024), about 10 us after the start. After lock the replica differs from
-the tone's fundamental by 0.5 to 1.1 ``y`` LSB rms, with a per-phase bias
-below 0.1 LSB.
+``LOCK_COUNT`` = 1024). The loop counts in cycles and sees the tone's
+frequency only through its step angle, so these counts hold at both grades,
+and lock comes about 10 us after the start at 1.0 GHz and about 9 us at
+1.2 GHz. After lock the replica differs from the tone's fundamental by 0.5 to
+1.1 ``y`` LSB rms, with a per-phase bias below 0.1 LSB.
 
 Timing
 ~~~~~~
@@ -759,17 +849,19 @@ starts again from zero.
 
 For a tone of amplitude ``A_t`` (in ``t`` LSBs, 128 at full scale) and angular
 frequency ``w``, a lane late by ``dt`` gives ``D = A_t^2 w sin(w T) dt`` per
-vector, with ``T`` = 125 ps. One step of ``tau`` by ``2^tau_shift`` moves the
-lane by ``2^tau_shift 2 sin(w T) / (2^15 w)``, so you should set
-``SKEW_THRESH`` near half of ``SKEW_WINDOW A_t^2 2 sin(w T)^2 2^tau_shift /
-2^15``. For example, 0.8 of full scale at 1.1 GHz with ``tau_shift`` = 3 gives
-about 3 per vector per step, so a window of 4000 vectors wants a threshold
-near 6000. The truncation needs the input to dither it: a test tone whose
-samples repeat within a few vectors (``f`` a ratio of small integers to
-8 GHz) gives ``D`` a fixed bias. ``D`` also carries the gain difference of a
-lane's two neighbours, so the lanes' gains should have converged before the
-estimator runs. A step reaches ``tau`` some 20 cycles later, which a window of
-thousands of vectors does not notice.
+vector, with ``T = 1 / fs`` the sample period (125 ps at 8 GS/s, 104.2 ps at
+9.6 GS/s). One step of ``tau`` by ``2^tau_shift`` moves the lane by
+``2^tau_shift 2 sin(w T) / (2^15 w)``, so you should set ``SKEW_THRESH`` near
+half of ``SKEW_WINDOW A_t^2 2 sin(w T)^2 2^tau_shift / 2^15``. For example, 0.8
+of full scale at 1.1 GHz with ``tau_shift`` = 3 gives about 3 per vector per
+step at 8 GS/s, so a window of 4000 vectors wants a threshold near 6000. At
+9.6 GS/s the same tone gives about 2.2 per vector per step and a threshold
+near 4500. The truncation needs the input to dither it: a test tone whose samples
+repeat within a few vectors (``f`` a ratio of small integers to ``fs``) gives
+``D`` a fixed bias. ``D`` also carries the gain difference of a lane's two
+neighbours, so the lanes' gains should have converged before the estimator
+runs. A step reaches ``tau`` some 20 cycles later, which a window of thousands
+of vectors does not notice.
 
 Configuration
 -------------
@@ -793,7 +885,7 @@ Clocks and resets
      - edge
      - domain
    * - ``sclk``
-     - 1.0 ns (10 ns in ``shift``)
+     - 1.0 ns, 0.833 ns in release 2.0 (10 ns in ``shift``)
      - west
      - samples, lanes, error path, estimator, scheduler, tone loop, register bus
    * - ``cclk``
@@ -820,7 +912,9 @@ packets, ``cclk`` and the request crossing are left out, and a register access
 lands on a chosen ``sclk`` edge. The script ``model/calibrate.py`` runs a
 calibration on the modelled converter of ``model/adc.py`` and made every figure
 in this section (``python3 model/calibrate.py --delays 0 10 32 64 128 256 512
-768 1024 1536 2048``). It takes about eight minutes on four cores.
+768 1024 1536 2048``). It takes about eight minutes on four cores. The script
+models the converter at 8 GS/s only, so every figure in this section is at
+8 GS/s, and release 2.0 has no calibration run of its own.
 
 The modelled converter has gain mismatch up to 1.5%, offsets up to 4 LSB,
 timing skews from -1.8 to +1.5 ps, a second-order term near 1e-3 and a
@@ -854,13 +948,14 @@ Default settings
    * - ``SKEW_WINDOW``, ``SKEW_THRESH``
      - 4096 vectors, 0x1900
 
-``SKEW_THRESH`` is half the signal of one ``tau`` step over the window, as
-Skew estimator gives it. ``h2`` and ``h3`` stay frozen by default, because
+``SKEW_THRESH`` is half the signal of one ``tau`` step over the window, as Skew
+estimator gives it, for the run's tone at 8 GS/s. At 9.6 GS/s the same tone and
+window give about 0x1280. ``h2`` and ``h3`` stay frozen by default, because
 their ``d`` terms take up skew that the estimator is there to correct. With
-both at 20 (``--set h2=20 h3=20``) the same sequence ended 0.5 dB lower in
-SFDR and in SINAD. Table steps of 18 (``--set h0=18 h1=18``) ended 1.5 dB lower
-in SFDR and 1.3 dB lower in SINAD, because each table entry is updated rarely
-and its dither does not average out.
+both at 20 (``--set h2=20 h3=20``) the same sequence ended 0.5 dB lower in SFDR
+and in SINAD. Table steps of 18 (``--set h0=18 h1=18``) ended 1.5 dB lower in
+SFDR and 1.3 dB lower in SINAD, because each table entry is updated rarely and
+its dither does not average out.
 
 Convergence
 ~~~~~~~~~~~
@@ -982,9 +1077,10 @@ final window. Every lane's gain settles within 9 LSB peak to peak (0.06%), and
 its ratio to lane 0's gain is within 0.05% of the modelled mismatch, so the
 common gain does not drift. The ``tau`` for the skew is the value that cancels
 a lane's skew against lane 0 at the tone frequency,
-``2^15 w (skew_p - skew_0) / (2 sin(w Ts))`` with ``w = 2 pi f`` and
-``Ts = 125 ps``, about 145 per ps. Every ``tau`` has the sign of its lane's
-skew and ends within 0.11 ps of it. With ``UPD_PERIOD`` at 4, the scheduler
+``2^15 w (skew_p - skew_0) / (2 sin(w T))`` with ``w = 2 pi f`` and
+``T = 1 / fs``, about 145 per ps at 8 GS/s (about 169 per ps for the same
+tone at 9.6 GS/s). Every ``tau`` has the sign of its lane's skew and ends
+within 0.11 ps of it. With ``UPD_PERIOD`` at 4, the scheduler
 sent 174,991 signs with ``upd_sign_valid``, and the lanes applied 174,991
 updates, each in the lane granted 13 edges before its sign.
 

@@ -89,10 +89,15 @@ $(2)/1_synth.v: $(2)/1_synth.sum $(G12_SRC)/designs/bgcal.json
 		|| { tail -20 $(2)/logs/1_synth.log; exit 1; }
 endef
 
+# Signal pins of release 1.1's layouts, which the grade keeps
+$(G12)/%/released_pins.tcl: $(R11)/%/final.def flow/g12/released_pins.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/g12/released_pins.py $< $@
+
 # Lane
 G12_LANE_SDC := constraints/bgcal_lane_g12/func.sdc constraints/bgcal_lane_g12/flow_case.sdc
 $(eval $(call g12_synth,bgcal_lane,$(G12_LANE),bgcal_lane,$(G12_SRC)/rtl/bgcal_lane.f,$(G12_LANE_SDC),,))
-$(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,2_floorplan,$(G12_LANE)/1_synth.v))
+$(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,2_floorplan,$(G12_LANE)/1_synth.v $(G12_LANE)/released_pins.tcl))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,3_taps,$(G12_LANE)/2_floorplan.odb))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,4_pdn,$(G12_LANE)/3_taps.odb))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,5_scan_swap,$(G12_LANE)/4_pdn.odb))
@@ -128,7 +133,7 @@ $(eval $(call g12_synth,bgcal,$(G12_TOP),bgcal,$(G12_SRC)/rtl/bgcal.f,$(G12_TOP_
 	SYNTH_BLACKBOXES=bgcal_lane SYNTH_KEEP_MODULES=bgcal_reset SYNTH_BLOCK_LIBS=$(G12_LANE_VIEWS)/bgcal_lane_ss.lib,\
 	$(G12_LANE_VIEWS)/bgcal_lane_ss.lib))
 g12_top_stage = $(call g12_stage,$(G12_TOP),bgcal_g12,$(1),$(2),$(3),$(G12_LANE),$(G12_LANE_VIEWS),$(4))
-$(eval $(call g12_top_stage,2_floorplan,$(G12_TOP)/1_synth.v))
+$(eval $(call g12_top_stage,2_floorplan,$(G12_TOP)/1_synth.v $(G12_TOP)/released_pins.tcl))
 $(eval $(call g12_top_stage,3_taps,$(G12_TOP)/2_floorplan.odb))
 $(eval $(call g12_top_stage,4_pdn,$(G12_TOP)/3_taps.odb))
 $(eval $(call g12_top_stage,5_scan_swap,$(G12_TOP)/4_pdn.odb))

@@ -324,9 +324,11 @@ check-floorplan-case: $(LANE)/8_detail_place.def
 	then echo "floorplan check passed a bad case"; exit 1; else echo "floorplan check failed the bad case, as it must"; fi
 
 # Continuous integration: model and unit checks, the function checks of the
-# sign-off command on both levels with mutants and coverage, the lane through global placement with its
-# equivalence check, early sign-off of both levels and the floorplan check; the
-# top reads the placed lane's views there
+# sign-off command on both levels with mutants and coverage, those of release
+# 1.1 and of the 1.2 GHz grade, the grade's bench patch on release 1.1 at
+# 1.0 GHz, the lane through global placement with its equivalence check,
+# early sign-off of both levels and the floorplan check; the top reads the
+# placed lane's views there
 ci:
 	$(PYTHON) -m pytest -q tests/model tests/scripts
 	$(PYTHON) tests/dsp/check_units.py
@@ -336,6 +338,11 @@ ci:
 	cd $(R11_SRC) && $(PYTHON) -m pytest -q tests/model
 	signoff run signoff/bgcal_lane_1_1.toml --only lock,design,bench --out build/signoff/bgcal_lane_1_1.function
 	signoff run signoff/bgcal_1_1.toml --only lock,design,bench --out build/signoff/bgcal_1_1.function
+	$(MAKE) g12-sources
+	cd $(G12_SRC) && $(PYTHON) -m pytest -q tests/model
+	signoff run signoff/bgcal_lane_g12.toml --only lock,design,bench --out build/signoff/bgcal_lane_g12.function
+	signoff run signoff/bgcal_g12.toml --only lock,design,bench --out build/signoff/bgcal_g12.function
+	$(MAKE) -f tools/bench.mk g12-bench-1ghz
 	$(MAKE) lane-global-place lane-equiv
 	$(MAKE) early LANE_VIEWS=$(LANE)/views
 	$(MAKE) check-floorplan check-floorplan-case LANE_VIEWS=$(LANE)/views

@@ -239,14 +239,18 @@ signoff:
 	$(MAKE) checks CHECK_STAGE=eco
 	$(MAKE) release-1.1-signoff
 
-# Hand-off views of both levels of the current release, 1.1: databases,
-# layouts, netlists, parasitics by corner, constraints by mode, abstracts and
-# timing views, with a manifest of their hashes. It collects the layouts and
-# their sign-off runs and builds nothing, so run make release-1.1-signoff
-# first. HANDOFF_RELEASE=1.0 collects release 1.0 (the kit update's layouts)
-# after make eco-signoff.
+# Hand-off views of both levels of release 1.1: databases, layouts,
+# netlists, parasitics by corner, constraints by mode, abstracts and timing
+# views, with a manifest of their hashes. It collects the layouts and their
+# sign-off runs and builds nothing, so run make release-1.1-signoff first.
+# HANDOFF_RELEASE=1.0 collects release 1.0 (the kit update's layouts) after
+# make eco-signoff, and HANDOFF_RELEASE=2.0 the 1.2 GHz grade after make
+# g12-signoff.
 HANDOFF := build/handoff
 HANDOFF_RELEASE ?= 1.1
+handoff_final = final
+handoff_views = views
+handoff_constraints =
 ifeq ($(HANDOFF_RELEASE),1.1)
 handoff_lane = $(R11_LANE)
 handoff_top = $(R11_TOP)
@@ -255,8 +259,15 @@ else ifeq ($(HANDOFF_RELEASE),1.0)
 handoff_lane = $(LANE_ECO)
 handoff_top = $(TOP_ECO)
 handoff_runs = _eco
+else ifeq ($(HANDOFF_RELEASE),2.0)
+handoff_lane = $(G12_LANE)
+handoff_top = $(G12_TOP)
+handoff_runs = _g12
+handoff_final = 17_final
+handoff_views = routed_views
+handoff_constraints = _g12
 else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.1 or 1.0)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.1, 1.0 or 2.0)
 endif
 handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bgcal_lane $(HANDOFF)/bgcal
@@ -264,15 +275,15 @@ handoff:
 	@for level in bgcal_lane bgcal; do \
 		if [ $$level = bgcal ]; then eco=$(handoff_top); else eco=$(handoff_lane); fi; \
 		run=build/signoff/$${level}$(handoff_runs); \
-		for name in final.odb final.def final.gds final.v; do echo "$$eco/$$name $$level/$$name"; done; \
-		echo "$$eco/views/$$level.lef $$level/$$level.lef"; \
+		for type in odb def gds v; do echo "$$eco/$(handoff_final).$$type $$level/final.$$type"; done; \
+		echo "$$eco/$(handoff_views)/$$level.lef $$level/$$level.lef"; \
 		for corner in ss tt ff; do \
-			echo "$$eco/views/$${level}_$$corner.lib $$level/$${level}_$$corner.lib"; \
+			echo "$$eco/$(handoff_views)/$${level}_$$corner.lib $$level/$${level}_$$corner.lib"; \
 			echo "$$run/parasitics/$$(echo $$corner | tr a-z A-Z).spef $$level/$${level}_$$corner.spef"; \
 		done; \
 		for mode in func shift; do \
-			echo "constraints/$$level/$$mode.sdc $$level/$$mode.sdc"; \
-			echo "constraints/$$level/$${mode}_case.sdc $$level/$${mode}_case.sdc"; \
+			echo "constraints/$$level$(handoff_constraints)/$$mode.sdc $$level/$$mode.sdc"; \
+			echo "constraints/$$level$(handoff_constraints)/$${mode}_case.sdc $$level/$${mode}_case.sdc"; \
 		done; \
 	done > $(HANDOFF)/files.txt
 	@echo "constraints/derate.sdc derate.sdc" >> $(HANDOFF)/files.txt
@@ -284,7 +295,7 @@ handoff:
 		if [ ! -s $$source ]; then echo "handoff: missing or empty: $$source"; missing=1; fi; \
 	done < $(HANDOFF)/files.txt; \
 	for pair in bgcal_lane:$(handoff_lane) bgcal:$(handoff_top); do \
-		report=build/signoff/$${pair%%:*}$(handoff_runs)/report.json; def=$${pair#*:}/final.def; \
+		report=build/signoff/$${pair%%:*}$(handoff_runs)/report.json; def=$${pair#*:}/$(handoff_final).def; \
 		if [ ! -s $$report ]; then echo "handoff: missing or empty: $$report"; missing=1; \
 		elif [ -e $$def ] && [ ! $$report -nt $$def ]; then \
 			echo "handoff: $$report is older than $$def"; missing=1; fi; \

@@ -14,8 +14,8 @@ G12_EFFORT ?= high
 
 .PHONY: g12-sources g12-lane-synth g12-lane-place g12-lane-timing g12-lane-views g12-lane-final \
 	g12-lane-routed-views g12-lane g12-top-synth g12-top-place g12-top-timing g12-top-final g12-top g12 \
-	g12-lane-early g12-top-early g12-early g12-lane-equiv g12-top-equiv g12-equiv \
-	g12-lane-signoff g12-top-signoff g12-signoff
+	g12-lane-early g12-top-early g12-early \
+	g12-lane-signoff g12-top-signoff g12-signoff g12-top-views g12-top-bumps
 
 # Sources: release 1.1's patched copy, with the grade's own patches on top
 $(G12)/src.sum: scripts/release_copy.py $(G12_PATCHES) $(r11_frozen) FORCE
@@ -55,20 +55,21 @@ $(or $(5),$(1)/$(3).odb): $(1)/$(3).sum
 endef
 
 # Block views of the grade, one corner a session: folder, level, stage,
-# input database, view folder
+# input database, view folder, design, lane folder, lane views
 define g12_views
 $(1)/$(3).sum: $(4) flow/$(3).tcl scripts/open_abstract_layers.py $(flow_common) $(level_inputs_$(2)) FORCE
 	$$(content_sum)
 
-$(1)/$(5)/bgcal_lane_ss.lib: $(1)/$(3).sum
+$(1)/$(5)/$(6)_ss.lib: $(1)/$(3).sum
 	@mkdir -p $(1)/logs
 	@for corner in SS TT FF; do \
 		echo "$(2): $(3) $$$$corner"; \
-		CORNER=$$$$corner LEVEL=$(2) BUILD_DIR=$(1) KIT_DIR=$(KIT) THREADS=$(THREADS) $$(pnr_run) flow/$(3).tcl \
+		CORNER=$$$$corner LEVEL=$(2) BUILD_DIR=$(1) LANE_BUILD_DIR=$(7) LANE_VIEW_DIR=$(8) KIT_DIR=$(KIT) \
+			THREADS=$(THREADS) $$(pnr_run) flow/$(3).tcl \
 			> $(1)/logs/$(3)_$$$$corner.log 2>&1 || { tail -20 $(1)/logs/$(3)_$$$$corner.log; exit 1; }; \
 	done
 
-$(1)/$(5)/bgcal_lane.lef $(1)/$(5)/bgcal_lane_tt.lib $(1)/$(5)/bgcal_lane_ff.lib: $(1)/$(5)/bgcal_lane_ss.lib
+$(1)/$(5)/$(6).lef $(1)/$(5)/$(6)_tt.lib $(1)/$(5)/$(6)_ff.lib: $(1)/$(5)/$(6)_ss.lib
 endef
 
 # Synthesis of the grade with the kit update's usable set: level, folder,
@@ -105,7 +106,7 @@ $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,6_global_place,$(G12_LANE)/5_
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,7_scan_stitch,$(G12_LANE)/6_global_place.odb))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,8_detail_place,$(G12_LANE)/7_scan_stitch.odb))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,9_timing,$(G12_LANE)/8_detail_place.odb,$(G12_LANE)/reports/9_timing.txt))
-$(eval $(call g12_views,$(G12_LANE),bgcal_lane_g12,10_views,$(G12_LANE)/8_detail_place.odb,views))
+$(eval $(call g12_views,$(G12_LANE),bgcal_lane_g12,10_views,$(G12_LANE)/8_detail_place.odb,views,bgcal_lane))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,11_cts,$(G12_LANE)/8_detail_place.odb))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,12_global_route,$(G12_LANE)/11_cts.odb))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,13_antenna,$(G12_LANE)/12_global_route.odb))
@@ -113,7 +114,7 @@ $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,14_detail_route,$(G12_LANE)/1
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,15_eco,$(G12_LANE)/14_detail_route.odb,,,,flow/g12/15_eco.tcl))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,16_fill,$(G12_LANE)/15_eco.odb))
 $(eval $(call g12_stage,$(G12_LANE),bgcal_lane_g12,17_final,$(G12_LANE)/16_fill.odb flow/stream_gds.py))
-$(eval $(call g12_views,$(G12_LANE),bgcal_lane_g12,18_views,$(G12_LANE)/17_final.odb,routed_views))
+$(eval $(call g12_views,$(G12_LANE),bgcal_lane_g12,18_views,$(G12_LANE)/17_final.odb,routed_views,bgcal_lane))
 $(G12_LANE)/8_detail_place.def: $(G12_LANE)/8_detail_place.odb
 $(G12_LANE)/17_final.def $(G12_LANE)/17_final.v $(G12_LANE)/17_final.gds: $(G12_LANE)/17_final.odb
 
@@ -148,6 +149,7 @@ $(eval $(call g12_top_stage,14_detail_route,$(G12_TOP)/13_antenna.odb))
 $(eval $(call g12_top_stage,15_eco,$(G12_TOP)/14_detail_route.odb,,flow/g12/15_eco.tcl))
 $(eval $(call g12_top_stage,16_fill,$(G12_TOP)/15_eco.odb))
 $(eval $(call g12_top_stage,17_final,$(G12_TOP)/16_fill.odb $(G12_LANE)/17_final.gds flow/stream_gds.py))
+$(eval $(call g12_views,$(G12_TOP),bgcal_g12,18_views,$(G12_TOP)/17_final.odb,routed_views,bgcal,$(G12_LANE),$(G12_LANE_VIEWS)))
 $(G12_TOP)/8_detail_place.def: $(G12_TOP)/8_detail_place.odb
 $(G12_TOP)/17_final.def $(G12_TOP)/17_final.v $(G12_TOP)/17_final.gds: $(G12_TOP)/17_final.odb
 
@@ -155,10 +157,40 @@ g12-top-synth: $(G12_TOP)/1_synth.v
 g12-top-place: $(G12_TOP)/8_detail_place.odb
 g12-top-timing: $(G12_TOP)/reports/9_timing.txt
 g12-top-final: $(G12_TOP)/17_final.odb
-g12-top: g12-top-timing g12-top-final
+g12-top-views: $(G12_TOP)/routed_views/bgcal_ss.lib
+g12-top: g12-top-timing g12-top-final g12-top-views
 g12: g12-lane g12-top
 
 # Bump feed points of the grade's top grid for sign-off, from the straps of
 # the placed top; the file is committed and written again when the grid moves
 g12-top-bumps: $(G12_TOP)/8_detail_place.def flow/bump_sources.py flow/settings/bgcal_g12.tcl
 	$(PYTHON) flow/bump_sources.py $< signoff/bgcal_g12_bumps.toml --level bgcal_g12
+
+# Sign-off of constraints and taps on the grade's placed layouts
+g12-lane-early: $(G12_LANE)/8_detail_place.def
+	signoff run signoff/bgcal_lane_g12.toml --early $< --out build/signoff/bgcal_lane_g12.early
+
+g12-top-early: $(G12_TOP)/8_detail_place.def
+	signoff run signoff/bgcal_g12.toml --early $< -D lane_views=$(G12_LANE_VIEWS) --out build/signoff/bgcal_g12.early
+
+g12-early: g12-lane-early g12-top-early
+
+# Whole sign-off of each level of the grade, each in its own folder
+g12-lane-signoff: $(G12_LANE)/17_final.def $(G12_LANE)/17_final.gds $(G12_LANE)/1_synth.v $(R11_LANE)/final.def \
+		$(G12_SRC)/designs/bgcal.json
+	signoff run signoff/bgcal_lane_g12.toml --out build/signoff/bgcal_lane_g12
+
+g12-top-signoff: $(G12_TOP)/17_final.def $(G12_TOP)/17_final.gds $(G12_TOP)/1_synth.v $(R11_TOP)/final.def \
+		$(G12_LANE_VIEWS)/bgcal_lane_ss.lib $(G12_LANE)/17_final.gds $(G12_SRC)/designs/bgcal.json
+	signoff run signoff/bgcal_g12.toml --out build/signoff/bgcal_g12
+
+# Release 2.0 from a clean checkout: release 1.1, whose pins and outlines the
+# grade keeps, both levels of the grade to GDS and views, their sign-off, and
+# the project's own checks on the grade's layouts
+g12-signoff:
+	$(MAKE) release-1.1
+	$(MAKE) g12-lane
+	$(MAKE) g12-lane-signoff
+	$(MAKE) g12-top
+	$(MAKE) g12-top-signoff
+	$(MAKE) checks CHECK_STAGE=g12

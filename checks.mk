@@ -75,6 +75,49 @@ COUPLING_LANE_VIEWS ?= build/release_1_1/lane/views
 COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
 # The four-state reset check of the RTL reads the patched copy
 RESET_X_RTL ?= build/release_1_1/src/rtl/bgcal.f
+else ifeq ($(CHECK_STAGE),g12)
+# The 1.2 GHz grade: its routed layouts and sign-off runs, read with the
+# grade's own settings, constraints, limits and figures
+CHECK_G12 ?= build/g12
+CHECK_SIGNOFF_LANE ?= build/signoff/bgcal_lane_g12
+CHECK_SIGNOFF_TOP ?= build/signoff/bgcal_g12
+CHECK_LANE_DEF ?= $(CHECK_G12)/lane/$(CHECK_FINAL).def
+CHECK_TOP_DEF ?= $(CHECK_G12)/top/$(CHECK_FINAL).def
+CHECK_LANE_NETLIST ?= $(CHECK_G12)/lane/$(CHECK_FINAL).v
+CHECK_TOP_NETLIST ?= $(CHECK_G12)/top/$(CHECK_FINAL).v
+CHECK_LANE_VIEWS ?= $(CHECK_G12)/lane/routed_views
+CHECK_LANE_CONFIG ?= bgcal_lane_g12
+CHECK_TOP_CONFIG ?= bgcal_g12
+CHECK_PERIOD ?= 0.833
+FLAT_LANE_NETLIST ?= $(CHECK_SIGNOFF_LANE)/layout/final.v
+FLAT_TOP_NETLIST ?= $(CHECK_SIGNOFF_TOP)/layout/final.v
+FLAT_LANE_SPEF_DIR ?= $(CHECK_SIGNOFF_LANE)/parasitics
+FLAT_TOP_SPEF_DIR ?= $(CHECK_SIGNOFF_TOP)/parasitics
+FLAT_TREE ?= 1
+SIGNOFF_LANE_REPORT ?= $(CHECK_SIGNOFF_LANE)/report.json
+SIGNOFF_TOP_REPORT ?= $(CHECK_SIGNOFF_TOP)/report.json
+COUPLING_LANE_DEF ?= $(CHECK_LANE_DEF)
+COUPLING_TOP_DEF ?= $(CHECK_TOP_DEF)
+COUPLING_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
+COUPLING_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+COUPLING_LANE_VIEWS ?= $(CHECK_LANE_VIEWS)
+COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
+# Targets of the grade, the specification's. The grade is built on the kit
+# update already, so the SLVT aim that left room for the update is its limit.
+TARGET_OPTIONS ?= --slvt-limit 32 --slvt-aim 32 --hold-limit 8 --utilization 53 --utilization-tolerance 3 \
+	--channel-limit 12
+IR_OPTIONS ?= --limit 3 --period $(CHECK_PERIOD) --lane-power
+# The accumulator read into the update, the grade's expected limiter, timed on
+# its own. The recipes that read these patterns turn off the shell's globbing.
+MEMORY_PATH_OPTIONS ?= --path accumulator_read u_acc_bank_b.u_macro/rd_out* u_update.*
+TARGETS_CASE_LANE_DEF ?= $(CHECK_G12)/lane/8_detail_place.def
+TARGETS_CASE_TOP_DEF ?= $(CHECK_G12)/top/8_detail_place.def
+# The four-state reset check reads the grade's sources, models and benches
+CHECK_SOURCES ?= $(CHECK_G12)/src/
+RESET_X_DIR ?= $(CHECKS)/reset_x
+RESET_X_RTL ?= $(CHECK_G12)/src/rtl/bgcal.f
+RESET_X_SIM ?= -f $(CHECK_G12)/src/sim/sim.f
+RESET_X_TESTS ?= $(CHECK_G12)/src/tests/reset_x
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def
 CHECK_TOP_DEF ?= $(TOP)/8_detail_place.def
@@ -86,10 +129,25 @@ FLAT_LANE_SPEF_DIR ?=
 FLAT_TOP_SPEF_DIR ?=
 FLAT_TREE ?= 0
 else
-$(error CHECK_STAGE is $(CHECK_STAGE), not placed, routed, eco or release_1_1)
+$(error CHECK_STAGE is $(CHECK_STAGE), not placed, routed, eco, release_1_1 or g12)
 endif
 SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane/report.json
 SIGNOFF_TOP_REPORT ?= build/signoff/bgcal/report.json
+
+# A grade's own settings, constraints, limits and figures. Left empty, each
+# check reads the releases' own.
+CHECK_LANE_CONFIG ?=
+CHECK_TOP_CONFIG ?=
+CHECK_LANE_VIEWS ?=
+CHECK_PERIOD ?=
+CHECK_SOURCES ?=
+TARGET_OPTIONS ?=
+IR_OPTIONS ?=
+MEMORY_PATH_OPTIONS ?=
+FLAT_SDC_DIR ?= $(if $(CHECK_TOP_CONFIG),constraints/$(CHECK_TOP_CONFIG))
+MEMORY_SDC_DIR ?= $(if $(CHECK_LANE_CONFIG),constraints/$(CHECK_LANE_CONFIG))
+target_options = $(TARGET_OPTIONS) $(if $(CHECK_$(1)_CONFIG),--config $(CHECK_$(1)_CONFIG)) \
+	$(if $(and $(filter TOP,$(1)),$(CHECK_LANE_VIEWS)),--lane-views $(CHECK_LANE_VIEWS))
 
 include tools/reset_x.mk
 
@@ -98,7 +156,7 @@ include tools/reset_x.mk
 	check-flat-timing-case
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-targets check-flat-timing \
-	$(if $(filter routed eco release_1_1,$(CHECK_STAGE)),check-ir check-memory-corners check-coupling) \
+	$(if $(filter routed eco release_1_1 g12,$(CHECK_STAGE)),check-ir check-memory-corners check-coupling) \
 	$(if $(filter eco,$(CHECK_STAGE)),check-eco) $(if $(filter release_1_1,$(CHECK_STAGE)),check-eco-1-1)
 checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case check-eco-case check-eco-1-1-case check-memory-corners-case check-coupling-case
 
@@ -134,55 +192,87 @@ check-scan-shift-case: check-netlists
 $(CHECKS)/reset_x_netlist/netlist.f: check-netlists scripts/cell_models.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/cell_models.py $(@D)/cells.v
-	printf '%s\n' rtl/bgcal_pkg.sv $(@D)/cells.v sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv \
-		sim/fakeregfile_128x64.sv $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) > $@
+	printf '%s\n' $(CHECK_SOURCES)rtl/bgcal_pkg.sv $(@D)/cells.v $(CHECK_SOURCES)sim/ICGx1_ASAP7_75t_R.sv \
+		$(CHECK_SOURCES)sim/fakeram_256x64.sv $(CHECK_SOURCES)sim/fakeregfile_128x64.sv $(CHECK_LANE_NETLIST) \
+		$(CHECK_TOP_NETLIST) > $@
 
 check-reset-x-netlist: $(CHECKS)/reset_x_netlist/netlist.f
-	$(MAKE) -f tools/reset_x.mk check-reset-x RESET_X_RTL=$< RESET_X_SIM= RESET_X_DIR=$(CHECKS)/reset_x_netlist
+	$(MAKE) -f tools/reset_x.mk check-reset-x RESET_X_RTL=$< RESET_X_SIM= RESET_X_TESTS=$(RESET_X_TESTS) \
+		RESET_X_DIR=$(CHECKS)/reset_x_netlist
 
-# The reset check must fail on RTL whose clear_done has no reset
+# The reset check must fail on RTL whose clear_done has no reset, a copy of
+# the stage's sources
 check-reset-x-case:
-	bash tests/cases/reset_x_bad/make_bad.sh $(CHECKS)/reset_x_bad
+	bash tests/cases/reset_x_bad/make_bad.sh $(CHECKS)/reset_x_bad $(or $(CHECK_SOURCES:%/=%),.)
 	@if $(MAKE) -f tools/reset_x.mk check-reset-x RESET_X_RTL=$(CHECKS)/reset_x_bad/bgcal.f \
-		RESET_X_DIR=$(CHECKS)/reset_x_bad/sim; \
+		'RESET_X_SIM=$(RESET_X_SIM)' RESET_X_TESTS=$(RESET_X_TESTS) RESET_X_DIR=$(CHECKS)/reset_x_bad/sim; \
 	then echo "reset check passed a bad case"; exit 1; else echo "reset check failed the bad case, as it must"; fi
 
 # Layout targets of both levels
 check-targets: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
-	$(PYTHON) scripts/check_targets.py bgcal_lane $(CHECK_LANE_DEF) --stage $(if $(filter placed,$(CHECK_STAGE)),placed,routed)
-	$(PYTHON) scripts/check_targets.py bgcal $(CHECK_TOP_DEF) --stage $(if $(filter placed,$(CHECK_STAGE)),placed,routed)
+	$(PYTHON) scripts/check_targets.py bgcal_lane $(CHECK_LANE_DEF) --stage $(if $(filter placed,$(CHECK_STAGE)),placed,routed) \
+		$(call target_options,LANE)
+	$(PYTHON) scripts/check_targets.py bgcal $(CHECK_TOP_DEF) --stage $(if $(filter placed,$(CHECK_STAGE)),placed,routed) \
+		$(call target_options,TOP)
 
 # The target check must fail on each level's bad copy: SLVT cells, renamed
 # hold buffers and a wire above the top layer, with widened channels at the
-# top and half the core in the lane
-check-targets-case: $(LANE)/8_detail_place.def $(TOP)/8_detail_place.def
+# top and half the core in the lane. A grade's check must also fail on a
+# settings and limits name that does not exist, rather than read another's.
+TARGETS_CASE_LANE_DEF ?= $(LANE)/8_detail_place.def
+TARGETS_CASE_TOP_DEF ?= $(TOP)/8_detail_place.def
+check-targets-case: $(TARGETS_CASE_LANE_DEF) $(TARGETS_CASE_TOP_DEF)
 	@mkdir -p $(CHECKS)/targets_bad
 	@status=0; \
-	for level in bgcal_lane:$(LANE) bgcal:$(TOP); do \
-	  name=$${level%%:*}; folder=$${level#*:}; \
-	  $(PYTHON) tests/cases/targets_bad/make_bad.py $$folder/8_detail_place.def $(CHECKS)/targets_bad/$$name.def \
-	    || exit 1; \
-	  if $(PYTHON) scripts/check_targets.py $$name $(CHECKS)/targets_bad/$$name.def --stage routed; \
+	for level in bgcal_lane:$(TARGETS_CASE_LANE_DEF) bgcal:$(TARGETS_CASE_TOP_DEF); do \
+	  name=$${level%%:*}; layout=$${level#*:}; \
+	  if [ $$name = bgcal ]; then options="$(call target_options,TOP)"; else options="$(call target_options,LANE)"; fi; \
+	  $(PYTHON) tests/cases/targets_bad/make_bad.py $$layout $(CHECKS)/targets_bad/$$name.def || exit 1; \
+	  if $(PYTHON) scripts/check_targets.py $$name $(CHECKS)/targets_bad/$$name.def --stage routed $$options; \
 	  then echo "target check passed the bad $$name"; status=1; \
 	  else echo "target check failed the bad $$name, as it must"; fi; \
-	done; exit $$status
+	done; \
+	if [ -n "$(CHECK_LANE_CONFIG)" ]; then \
+	  $(PYTHON) scripts/check_targets.py bgcal_lane $(TARGETS_CASE_LANE_DEF) --config $(CHECK_LANE_CONFIG)_missing \
+	    > $(CHECKS)/targets_bad/missing_config.log 2>&1; code=$$?; tail -2 $(CHECKS)/targets_bad/missing_config.log; \
+	  if [ $$code -ne 0 ] && grep -q "FAIL: missing flow/settings/$(CHECK_LANE_CONFIG)_missing.tcl" \
+	    $(CHECKS)/targets_bad/missing_config.log; \
+	  then echo "target check failed a settings name that does not exist, as it must"; \
+	  else echo "target check did not fail a settings name that does not exist"; status=1; fi; \
+	fi; exit $$status
 
 # Static IR drop of both levels together, from their sign-off runs
 check-ir:
-	$(PYTHON) scripts/ir_combined.py $(SIGNOFF_LANE_REPORT) $(SIGNOFF_TOP_REPORT)
+	$(PYTHON) scripts/ir_combined.py $(SIGNOFF_LANE_REPORT) $(SIGNOFF_TOP_REPORT) $(IR_OPTIONS)
 
+# The IR check must fail on drops that add up to more than the limit. With the
+# grade's options it must also fail on grade levels whose drops add up to
+# more than the limit, on a lane whose power was taken at 1.0 GHz, and on a
+# top whose power leaves out the lanes' own, each for its reason.
+ir_case = tests/cases/ir_combined_bad
 check-ir-case:
-	@if $(PYTHON) scripts/ir_combined.py tests/cases/ir_combined_bad/bgcal_lane.json \
-		tests/cases/ir_combined_bad/bgcal.json; \
-	then echo "IR check passed a bad case"; exit 1; else echo "IR check failed the bad case, as it must"; fi
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	if $(PYTHON) scripts/ir_combined.py $(ir_case)/bgcal_lane.json $(ir_case)/bgcal.json; \
+	then echo "IR check passed a bad case"; status=1; else echo "IR check failed the bad case, as it must"; fi; \
+	for case in grade_over:grade_lane:grade_top:"at most 3.0%" \
+	    grade_release_lane:release_lane:grade_top:"not at 0.833 ns" \
+	    grade_no_lanes:grade_lane:grade_top_no_lanes:"does not count the lanes"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; lane=$${rest%%:*}; rest=$${rest#*:}; top=$${rest%%:*}; sign=$${rest#*:}; \
+	  $(PYTHON) scripts/ir_combined.py $(ir_case)/$$lane.json $(ir_case)/$$top.json --limit 3 --period 0.833 --lane-power \
+	    > $(CHECKS)/ir_$$name.log 2>&1; code=$$?; cat $(CHECKS)/ir_$$name.log; \
+	  if [ $$code -ne 0 ] && grep -q "FAIL.*$$sign" $(CHECKS)/ir_$$name.log; \
+	  then echo "IR check failed the $$name case, as it must"; \
+	  else echo "IR check did not fail the $$name case for its reason"; status=1; fi; \
+	done; exit $$status
 
 # Flat timing across the hierarchy: setup at SS and hold at FF, both modes,
 # the four sessions side by side on one thread each
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=$(FLAT_TOP_NETLIST) FLAT_LANE=$(FLAT_LANE_NETLIST) \
 	FLAT_TOP_SPEF=$(if $(FLAT_TOP_SPEF_DIR),$(FLAT_TOP_SPEF_DIR)/$(2).spef) \
 	FLAT_LANE_SPEF=$(if $(FLAT_LANE_SPEF_DIR),$(FLAT_LANE_SPEF_DIR)/$(2).spef) \
-	FLAT_TREE=$(FLAT_TREE) FLAT_OUT=$(3) FLAT_EXTRA_SDC=$(4) \
-	timeout $(CHECK_TIMEOUT) sta -no_init -exit -threads $(5) scripts/flat_timing.tcl \
+	FLAT_TREE=$(FLAT_TREE) FLAT_OUT=$(3) FLAT_EXTRA_SDC=$(4) FLAT_SDC_DIR=$(or $(6),$(FLAT_SDC_DIR)) \
+	FLAT_PERIOD=$(or $(7),$(CHECK_PERIOD)) timeout $(CHECK_TIMEOUT) sta -no_init -exit -threads $(5) scripts/flat_timing.tcl \
 	> $(3)/$(1)_$(2).log 2>&1; code=$$?; grep -E '^(flat:|[0-9]+ passed|Error)' $(3)/$(1)_$(2).log; exit $$code
 
 check-flat-timing: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
@@ -199,17 +289,23 @@ check-flat-timing: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
 	done; exit $$status
 
 # Flat timing must fail each bad case for its reason: setup out of the lanes
-# with an extra load on a lane output, and registers without a clock in the
-# shift mode with the clock gates' test enables held at 1. The two sessions
-# run side by side on one thread each.
+# with an extra load on a lane output, registers without a clock in the
+# shift mode with the clock gates' test enables held at 1, and constraints
+# whose sclk period is not the one given: the releases' constraints held to
+# the 1.2 GHz grade's period. The three sessions run side by side on one
+# thread each.
 flat_case = $(CHECKS)/flat_timing_bad
+FLAT_CASE_SDC_DIR ?= constraints/bgcal
+FLAT_CASE_PERIOD ?= 0.833
 check-flat-timing-case: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
-	@mkdir -p $(flat_case)
-	@echo "flat: two bad cases, func setup at SS and shift hold at FF"; \
+	@mkdir -p $(flat_case) $(flat_case)/period
+	@echo "flat: three bad cases, func setup at SS, shift hold at FF and func setup at SS"; \
 	( $(call flat_run,func,SS,$(flat_case),tests/cases/flat_timing_bad/lane_output_load.sdc,1) ) \
 	  > $(flat_case)/lane_output_load.out 2>&1 & load=$$!; \
 	( $(call flat_run,shift,FF,$(flat_case),tests/cases/flat_timing_bad/clock_gate_test_enable.sdc,1) ) \
 	  > $(flat_case)/clock_gate_test_enable.out 2>&1 & gate=$$!; \
+	( $(call flat_run,func,SS,$(flat_case)/period,,1,$(FLAT_CASE_SDC_DIR),$(FLAT_CASE_PERIOD)) ) \
+	  > $(flat_case)/period.out 2>&1 & period=$$!; \
 	status=0; \
 	wait $$load; code=$$?; cat $(flat_case)/lane_output_load.out; \
 	if [ $$code -ne 0 ] && grep -q "FAIL: setup out of the lanes" $(flat_case)/lane_output_load.out; \
@@ -219,6 +315,10 @@ check-flat-timing-case: $(if $(filter placed,$(CHECK_STAGE)),check-netlists)
 	if [ $$code -ne 0 ] && grep -q "registers have no clock arrival" $(flat_case)/clock_gate_test_enable.out; \
 	then echo "flat timing failed the clock gates' test enables held at 1, as it must"; \
 	else echo "flat timing did not fail the clock gates' test enables held at 1"; status=1; fi; \
+	wait $$period; code=$$?; cat $(flat_case)/period.out; \
+	if [ $$code -ne 0 ] && grep -q "not at the given $(FLAT_CASE_PERIOD) ns" $(flat_case)/period.out; \
+	then echo "flat timing failed constraints of another sclk period, as it must"; \
+	else echo "flat timing did not fail constraints of another sclk period"; status=1; fi; \
 	exit $$status
 
 
@@ -386,22 +486,37 @@ MEMORY_SPEF_DIR ?= $(FLAT_LANE_SPEF_DIR)
 
 .PHONY: check-memory-corners check-memory-corners-case
 
+memory_options = $(if $(MEMORY_SDC_DIR),--constraints $(MEMORY_SDC_DIR)) $(if $(CHECK_PERIOD),--period $(CHECK_PERIOD))
+
 check-memory-corners:
-	$(PYTHON) scripts/memory_corners.py --netlist $(MEMORY_NETLIST) --spef-dir '$(MEMORY_SPEF_DIR)' \
-		--out $(CHECKS)/memory_corners --jobs $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+	set -f; $(PYTHON) scripts/memory_corners.py --netlist $(MEMORY_NETLIST) --spef-dir '$(MEMORY_SPEF_DIR)' \
+		--out $(CHECKS)/memory_corners --jobs $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT) $(memory_options) \
+		$(MEMORY_PATH_OPTIONS)
 
 # The memory check must fail with memories three times slower than typical at
-# SS, on a lane netlist without u_acc_bank_b's memory, and in the shift mode
-# with the clock gates' test enables held at 1, each for its reason
+# SS, on a lane netlist without u_acc_bank_b's memory, in the shift mode with
+# the clock gates' test enables held at 1, with constraints whose sclk period
+# is not the one given (the releases' held to the 1.2 GHz grade's period), and
+# with a named path that ends nowhere, each for its reason
+MEMORY_CASE_SDC_DIR ?= constraints/bgcal_lane
+MEMORY_CASE_PERIOD ?= 0.833
 check-memory-corners-case:
 	@mkdir -p $(CHECKS)/memory_corners_bad
 	$(PYTHON) tests/cases/memory_corners_bad/make_bad.py $(MEMORY_NETLIST) $(CHECKS)/memory_corners_bad/final.v
-	@status=0; ratios="--ratios tests/cases/memory_corners_bad/ratios.json --modes func --corners SS"; \
+	@set -f; status=0; ratios="--ratios tests/cases/memory_corners_bad/ratios.json --modes func --corners SS"; \
 	gates="--extra-sdc tests/cases/flat_timing_bad/clock_gate_test_enable.sdc --modes shift --corners FF"; \
+	period="--modes func --corners SS --constraints $(MEMORY_CASE_SDC_DIR) --period $(MEMORY_CASE_PERIOD)"; \
+	nowhere="--modes func --corners SS --path nowhere u_acc_bank_b.u_macro/rd_out* no_such_register.*"; \
 	for case in slow:$(MEMORY_NETLIST):misses missing:$(CHECKS)/memory_corners_bad/final.v:instances \
-	    gates:$(MEMORY_NETLIST):arrival; do \
+	    gates:$(MEMORY_NETLIST):arrival period:$(MEMORY_NETLIST):"not at the given" \
+	    nowhere:$(MEMORY_NETLIST):"no timed path through"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; netlist=$${rest%%:*}; sign=$${rest#*:}; \
-	  if [ $$name = gates ]; then options=$$gates; else options=$$ratios; fi; \
+	  case $$name in \
+	    gates) options="$$gates $(memory_options)";; \
+	    period) options=$$period;; \
+	    nowhere) options="$$nowhere $(memory_options)";; \
+	    *) options="$$ratios $(memory_options) $(MEMORY_PATH_OPTIONS)";; \
+	  esac; \
 	  $(PYTHON) scripts/memory_corners.py --netlist $$netlist --spef-dir '$(MEMORY_SPEF_DIR)' $$options --no-baseline \
 	    --out $(CHECKS)/memory_corners_bad/$$name --jobs 1 --timeout $(CHECK_TIMEOUT) \
 	    > $(CHECKS)/memory_corners_bad/$$name.log 2>&1; code=$$?; \
@@ -410,7 +525,12 @@ check-memory-corners-case:
 	  elif ! grep -q "FAIL.*$$sign" $(CHECKS)/memory_corners_bad/$$name.log; then \
 	    echo "memory check failed the $$name case for another reason"; status=1; \
 	  else echo "memory check failed the $$name case, as it must"; fi; \
-	done; exit $$status
+	done; \
+	if [ -n "$(MEMORY_PATH_OPTIONS)" ]; then \
+	  if grep -q "FAIL: .*: path .* misses by" $(CHECKS)/memory_corners_bad/slow.log; \
+	  then echo "memory check failed the named path in the slow case, as it must"; \
+	  else echo "memory check did not fail the named path in the slow case"; status=1; fi; \
+	fi; exit $$status
 
 # Coupling between the top's wires over the lanes and the lanes' wires under
 # them, which neither level's own extraction sees
@@ -422,7 +542,9 @@ COUPLING_LANE_VIEWS ?= $(LANE)/routed_views
 COUPLING_RULES ?=
 coupling_run = $(PYTHON) scripts/coupling.py --lane-def $(COUPLING_LANE_DEF) --lane-netlist $(COUPLING_LANE_NETLIST) \
 	--top-netlist $(COUPLING_TOP_NETLIST) --lane-views $(COUPLING_LANE_VIEWS) --threads $(CHECK_THREADS) \
-	--timeout $(CHECK_TIMEOUT) $(if $(COUPLING_RULES),--rules $(COUPLING_RULES))
+	--timeout $(CHECK_TIMEOUT) $(if $(COUPLING_RULES),--rules $(COUPLING_RULES)) \
+	$(if $(CHECK_LANE_CONFIG),--lane-config $(CHECK_LANE_CONFIG)) $(if $(CHECK_TOP_CONFIG),--top-config $(CHECK_TOP_CONFIG)) \
+	$(if $(CHECK_PERIOD),--period $(CHECK_PERIOD))
 
 .PHONY: check-coupling check-coupling-case
 
@@ -430,8 +552,12 @@ check-coupling:
 	$(coupling_run) --top-def $(COUPLING_TOP_DEF) --work $(CHECKS)/coupling
 
 # The coupling check must fail on a top without M6 and M7 signal wires, where
-# nothing is added, on the lane with 100 ps more setup uncertainty, and on the
-# lane with its clock gates' test enables held at 1
+# nothing is added, on the lane with 100 ps more setup uncertainty, on the
+# lane with its clock gates' test enables held at 1, on the lane with
+# constraints whose sclk period is not the one given (the releases' held to
+# the 1.2 GHz grade's period), and on a settings name that does not exist
+COUPLING_CASE_CONFIG ?= bgcal_lane
+COUPLING_CASE_PERIOD ?= 0.833
 check-coupling-case:
 	@mkdir -p $(CHECKS)/coupling_bad
 	$(PYTHON) tests/cases/coupling_bad/make_bad.py $(COUPLING_TOP_DEF) $(CHECKS)/coupling_bad/bgcal.def
@@ -453,4 +579,16 @@ check-coupling-case:
 	if [ $$code -ne 0 ] && grep -q "registers have no clock arrival" $(CHECKS)/coupling_bad/gates.log; \
 	then echo "coupling check failed the clock gates' test enables held at 1, as it must"; \
 	else echo "coupling check did not fail the clock gates' test enables held at 1"; status=1; fi; \
+	$(coupling_run) --top-def $(COUPLING_TOP_DEF) --levels lane --lane-config $(COUPLING_CASE_CONFIG) \
+	  --period $(COUPLING_CASE_PERIOD) --work $(CHECKS)/coupling_bad/period > $(CHECKS)/coupling_bad/period.log 2>&1; \
+	  code=$$?; tail -2 $(CHECKS)/coupling_bad/period.log; \
+	if [ $$code -ne 0 ] && grep -q "not at the given $(COUPLING_CASE_PERIOD) ns" $(CHECKS)/coupling_bad/period.log; \
+	then echo "coupling check failed constraints of another sclk period, as it must"; \
+	else echo "coupling check did not fail constraints of another sclk period"; status=1; fi; \
+	$(coupling_run) --top-def $(COUPLING_TOP_DEF) --levels lane --lane-config no_such_settings \
+	  --work $(CHECKS)/coupling_bad/settings > $(CHECKS)/coupling_bad/settings.log 2>&1; code=$$?; \
+	  tail -2 $(CHECKS)/coupling_bad/settings.log; \
+	if [ $$code -ne 0 ] && grep -q "missing flow/settings/no_such_settings.tcl" $(CHECKS)/coupling_bad/settings.log; \
+	then echo "coupling check failed a settings name that does not exist, as it must"; \
+	else echo "coupling check did not fail a settings name that does not exist"; status=1; fi; \
 	exit $$status

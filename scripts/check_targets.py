@@ -11,7 +11,7 @@ import tomllib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import LAYERS, ROOT, box, lane_channels, read_def, read_lef, read_settings, setting  # noqa: E402
 
-# Targets from the specification
+# Targets from the specification, which a grade may give its own
 SLVT_LIMIT = 0.32
 SLVT_AIM = 0.25
 HOLD_AREA_LIMIT = 0.08
@@ -88,18 +88,44 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=["placed", "routed"], default="routed",
                         help="placed: figures that need routing are estimates, and wiring is not yet judged")
+    parser.add_argument("--config", help="settings and limits to read, flow/settings/NAME.tcl and "
+                                         "signoff/NAME.limits.toml, such as a grade's; default: the level's own")
+    parser.add_argument("--lane-views", help="folder of the lane's abstract that the top reads, in place of the "
+                                             "settings' default")
+    parser.add_argument("--slvt-limit", type=float, default=100 * SLVT_LIMIT, help="percent of cells")
+    parser.add_argument("--slvt-aim", type=float, default=100 * SLVT_AIM,
+                        help="percent of cells above which a note is given")
+    parser.add_argument("--hold-limit", type=float, default=100 * HOLD_AREA_LIMIT, help="percent of cell area")
+    parser.add_argument("--utilization", type=float, default=100 * LANE_UTILIZATION, help="the lane's, in percent")
+    parser.add_argument("--utilization-tolerance", type=float, default=100 * UTILIZATION_TOLERANCE,
+                        help="points either side")
+    parser.add_argument("--channel-limit", type=float, default=CHANNEL_LIMIT, help="um")
     arguments = parser.parse_args()
     level = arguments.level
+    config = arguments.config or level
+    slvt_limit = arguments.slvt_limit / 100
+    slvt_aim = arguments.slvt_aim / 100
+    hold_area_limit = arguments.hold_limit / 100
+    lane_utilization = arguments.utilization / 100
+    utilization_tolerance = arguments.utilization_tolerance / 100
+    channel_limit = arguments.channel_limit
     routed = arguments.stage == "routed"
     report = Report()
-    print(f"checking the {arguments.stage} {level} in {arguments.def_file}", flush=True)
+    print(f"checking the {arguments.stage} {level} in {arguments.def_file}"
+          + (f", with the settings and limits of {config}" if config != level else ""), flush=True)
     if not os.path.isfile(arguments.def_file):
         report.item("FAIL", f"missing layout {arguments.def_file}")
         return finish(report)
 
     # Read the settings, the views and the layout
-    tcl = read_settings(level, None)
-    limits = tomllib.load(open(os.path.join(ROOT, f"signoff/{level}.limits.toml"), "rb"))
+    for path in (f"flow/settings/{config}.tcl", f"signoff/{config}.limits.toml"):
+        if not os.path.isfile(os.path.join(ROOT, path)):
+            report.item("FAIL", f"missing {path}")
+            return finish(report)
+    if arguments.lane_views:
+        os.environ["LANE_VIEW_DIR"] = arguments.lane_views
+    tcl = read_settings(config, None)
+    limits = tomllib.load(open(os.path.join(ROOT, f"signoff/{config}.limits.toml"), "rb"))
     signal_top = limits["routing"]["top_layer"]
     supply_top = limits["routing"]["top_supply_layer"]
     lefs = [setting(tcl, "tech_lef")] + list(tcl.splitlist(setting(tcl, "cell_lefs")))
@@ -162,18 +188,18 @@ def main():
         report.item("FAIL", f"{by_vt[None]} cells of no known threshold voltage")
     share = by_vt.get("SLVT", 0) / len(cells)
     mix = ", ".join(f"{vt} {100 * n / len(cells):.1f}%" for vt, n in sorted(by_vt.items(), key=str))
-    report.check(share <= SLVT_LIMIT, f"SLVT share {100 * share:.1f}% of {len(cells)} cells, at most "
-                 f"{100 * SLVT_LIMIT:.0f}% ({mix}){estimate}")
-    if share > SLVT_AIM:
-        print(f"note: SLVT share is above the aim of {100 * SLVT_AIM:.0f}% that leaves room for the kit update", flush=True)
+    report.check(share <= slvt_limit, f"SLVT share {100 * share:.1f}% of {len(cells)} cells, at most "
+                 f"{100 * slvt_limit:.0f}% ({mix}){estimate}")
+    if slvt_aim < slvt_limit and share > slvt_aim:
+        print(f"note: SLVT share is above the aim of {100 * slvt_aim:.0f}% that leaves room for the kit update", flush=True)
 
     # Hold buffers
     hold_area = area(kinds["hold"])
     hold_share = hold_area / cell_area
     note = "" if routed or kinds["hold"] else "; hold repair comes with the clock tree"
-    report.check(hold_share < HOLD_AREA_LIMIT,
+    report.check(hold_share < hold_area_limit,
                  f"hold buffers {len(kinds['hold'])} ({hold_area:.1f} um2), {100 * hold_share:.2f}% of cell area, "
-                 f"under {100 * HOLD_AREA_LIMIT:.0f}%, named by /{hold_pattern}/ from {pattern_source}{estimate}{note}")
+                 f"under {100 * hold_area_limit:.0f}%, named by /{hold_pattern}/ from {pattern_source}{estimate}{note}")
 
     # Lane utilization, as the specification counts it
     if level == "bgcal_lane":
@@ -188,10 +214,10 @@ def main():
             core = ((max(x[1] for x in xs) - min(x[0] for x in xs)) / units) * ((max(ys) - min(ys)) / units + height)
             used = area(cells) + area(kinds["tap"]) + area(kinds["macro"])
             utilization = used / core
-            report.check(abs(utilization - LANE_UTILIZATION) <= UTILIZATION_TOLERANCE,
+            report.check(abs(utilization - lane_utilization) <= utilization_tolerance,
                          f"utilization {100 * utilization:.1f}% (cells and taps {used - area(kinds['macro']):.1f} um2, "
                          f"macros {area(kinds['macro']):.1f} um2, core {core:.1f} um2), target "
-                         f"{100 * LANE_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%{estimate}")
+                         f"{100 * lane_utilization:.0f} +- {100 * utilization_tolerance:.0f}%{estimate}")
 
     # Channels between the lanes at the top
     if level == "bgcal":
@@ -200,9 +226,9 @@ def main():
             report.item("FAIL", f"{len(lanes)} lane instances found, not 8")
         else:
             channels, spines = lane_channels(lanes, masters)
-            report.check(channels and spines and max(channels + spines) <= CHANNEL_LIMIT and min(channels + spines) > 0,
+            report.check(channels and spines and max(channels + spines) <= channel_limit and min(channels + spines) > 0,
                          f"column channels {min(channels):.2f} to {max(channels):.2f} um and spine "
-                         f"{min(spines):.2f} to {max(spines):.2f} um, at most {CHANNEL_LIMIT} um")
+                         f"{min(spines):.2f} to {max(spines):.2f} um, at most {channel_limit} um")
 
     # Routing layers of signal and supply wiring
     vias = read_vias(lefs, text)

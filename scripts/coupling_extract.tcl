@@ -3,7 +3,8 @@
 # Run in OpenROAD from the repository root with COUPLING_LEVEL, COUPLING_DEF
 # and COUPLING_SPEF set, and COUPLING_SHAPES naming a file of added shapes
 # (one "layer x1 y1 x2 y2" a line, in the DEF's units) or left empty for the
-# level alone. LANE_VIEW_DIR names the lane's abstract for the top.
+# level alone. LANE_VIEW_DIR names the lane's abstract for the top, and
+# COUPLING_SETTINGS the settings to read, the level's own if empty.
 proc fail {text} {
     puts "coupling: FAIL: $text"
     exit 1
@@ -15,7 +16,9 @@ set level $::env(COUPLING_LEVEL)
 set shapes $::env(COUPLING_SHAPES)
 source flow/settings/kit.tcl
 set corner SS
-source flow/settings/$level.tcl
+set settings $level
+if {[info exists ::env(COUPLING_SETTINGS)] && $::env(COUPLING_SETTINGS) ne ""} { set settings $::env(COUPLING_SETTINGS) }
+source flow/settings/$settings.tcl
 
 # Read the physical views and the layout
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] {

@@ -3,7 +3,9 @@
 # Run in OpenSTA (sta) from the repository root, one mode and corner a
 # session. The COUPLING_* variables of the environment name the level, mode,
 # corner, netlist, parasitics and output stem, and LANE_VIEW_DIR the lane's
-# timing views for the top.
+# timing views for the top. COUPLING_SETTINGS and COUPLING_SDC_DIR name the
+# settings and constraints folder in place of the level's own, and
+# COUPLING_PERIOD the functional sclk period to hold the constraints to.
 set start [clock seconds]
 proc say {text} {
     puts "coupling: \[[expr {[clock seconds] - $::start}] s\] $text"
@@ -27,9 +29,17 @@ set corner $::env(COUPLING_CORNER)
 if {$level ni {bgcal bgcal_lane}} { fail "COUPLING_LEVEL is $level, not bgcal or bgcal_lane" }
 if {$mode ni {func shift}} { fail "COUPLING_MODE is $mode, not func or shift" }
 if {$corner ni {SS FF}} { fail "COUPLING_CORNER is $corner, not SS or FF" }
-source flow/settings/$level.tcl
+set settings $level
+if {[info exists ::env(COUPLING_SETTINGS)] && $::env(COUPLING_SETTINGS) ne ""} { set settings $::env(COUPLING_SETTINGS) }
+source flow/settings/$settings.tcl
 set extra_sdc [expr {[info exists ::env(COUPLING_EXTRA_SDC)] ? $::env(COUPLING_EXTRA_SDC) : ""}]
-set sdc_files [list constraints/$level/$mode.sdc constraints/$level/${mode}_case.sdc]
+set sdc_dir constraints/$level
+if {[info exists ::env(COUPLING_SDC_DIR)] && $::env(COUPLING_SDC_DIR) ne ""} { set sdc_dir $::env(COUPLING_SDC_DIR) }
+set period [expr {[info exists ::env(COUPLING_PERIOD)] ? $::env(COUPLING_PERIOD) : ""}]
+if {$period ne "" && (![string is double -strict $period] || $period <= 0)} {
+    fail "COUPLING_PERIOD is $period, not a period in ns"
+}
+set sdc_files [list $sdc_dir/$mode.sdc $sdc_dir/${mode}_case.sdc]
 set libs [concat $corner_libs($corner) $macro_libs $corner_block_libs($corner)]
 set files [concat $libs $sdc_files [list $::env(COUPLING_NETLIST) $::env(COUPLING_SPEF)]]
 if {$extra_sdc ne ""} { lappend files $extra_sdc }
@@ -51,6 +61,19 @@ read_spef $::env(COUPLING_SPEF)
 set ::clock_tree_built 1
 foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
+
+# Check that the functional constraints clock sclk at the period given, so
+# that a grade is never timed with another release's constraints
+if {$period ne ""} {
+    set sclk_period [get_property [get_clocks sclk] period]
+    if {$mode ne "func"} {
+        say "sclk at [format %.1f $sclk_period] ps in the shift mode, the functional period is checked in the func mode"
+    } elseif {abs($sclk_period - 1000.0 * $period) > 0.5} {
+        fail "$sdc_dir/$mode.sdc clocks sclk at [format %.1f $sclk_period] ps, not at the given $period ns"
+    } else {
+        say "sclk at [format %.1f $sclk_period] ps, the period given"
+    }
+}
 
 # Hold the scan flops' own scan enables at 1 in the shift mode, and leave the
 # clock gates' test enables free. The kit's clock gate view gives an enabled

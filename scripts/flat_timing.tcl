@@ -3,7 +3,8 @@
 # Run in OpenSTA (sta) from the repository root, one mode and corner a session,
 # because a session with several corners mixes their clock latencies. The
 # FLAT_* variables of the environment name the mode, corner, netlists,
-# parasitics and clock state, as checks.mk sets them.
+# parasitics, clock state, the top's constraints folder and the functional
+# sclk period to hold them to, as checks.mk sets them.
 
 set start [clock seconds]
 proc say {text} {
@@ -32,7 +33,13 @@ if {$mode ni {func shift}} { fail "FLAT_MODE is $mode, not func or shift" }
 if {$corner ni {SS FF}} { fail "FLAT_CORNER is $corner, not SS or FF" }
 if {($top_spef eq "") != ($lane_spef eq "")} { fail "give the parasitics of both levels or of neither" }
 set extra_sdc [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : ""}]
-set files [list $::env(FLAT_TOP) $::env(FLAT_LANE) constraints/bgcal/$mode.sdc constraints/bgcal/${mode}_case.sdc]
+set sdc_dir constraints/bgcal
+if {[info exists ::env(FLAT_SDC_DIR)] && $::env(FLAT_SDC_DIR) ne ""} { set sdc_dir $::env(FLAT_SDC_DIR) }
+set period [expr {[info exists ::env(FLAT_PERIOD)] ? $::env(FLAT_PERIOD) : ""}]
+if {$period ne "" && (![string is double -strict $period] || $period <= 0)} {
+    fail "FLAT_PERIOD is $period, not a period in ns"
+}
+set files [list $::env(FLAT_TOP) $::env(FLAT_LANE) $sdc_dir/$mode.sdc $sdc_dir/${mode}_case.sdc]
 if {$extra_sdc ne ""} { lappend files $extra_sdc }
 if {$top_spef ne ""} { lappend files $top_spef $lane_spef }
 foreach path $files {
@@ -68,15 +75,28 @@ if {$top_spef ne ""} {
 # Read the top's constraints. Behind a tree the port budgets count from the
 # registers' mean clock arrival.
 if {$tree} { set ::clock_tree_built 1 }
-read_sdc constraints/bgcal/$mode.sdc
-read_sdc constraints/bgcal/${mode}_case.sdc
+read_sdc $sdc_dir/$mode.sdc
+read_sdc $sdc_dir/${mode}_case.sdc
 if {$tree} { set_propagated_clock [all_clocks] }
 
 # Derate the memories inside the lanes by 10%, as the lane's constraints do,
 # since their views are typical only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
-say "read constraints/bgcal/$mode.sdc and ${mode}_case.sdc"
+say "read $sdc_dir/$mode.sdc and ${mode}_case.sdc"
+
+# Check that the functional constraints clock sclk at the period given, so
+# that a grade is never timed with another release's constraints
+if {$period ne ""} {
+    set sclk_period [get_property [get_clocks sclk] period]
+    if {$mode ne "func"} {
+        say "sclk at [format %.1f $sclk_period] ps in the shift mode, the functional period is checked in the func mode"
+    } elseif {abs($sclk_period - 1000.0 * $period) > 0.5} {
+        fail "$sdc_dir/$mode.sdc clocks sclk at [format %.1f $sclk_period] ps, not at the given $period ns"
+    } else {
+        say "sclk at [format %.1f $sclk_period] ps, the period given"
+    }
+}
 
 # Hold the scan flops' own scan enables at 1 in the shift mode, and leave the
 # clock gates' test enables free. The kit's clock gate view gives an enabled

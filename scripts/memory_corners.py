@@ -456,7 +456,9 @@ def run_session(arguments, label, mode, corner, libs, out):
                        MEMORY_MODE=mode, MEMORY_CORNER=corner, MEMORY_NETLIST=arguments.netlist, MEMORY_SPEF=spef,
                        MEMORY_LIBS=" ".join(libs), MEMORY_OUT=os.path.join(out, "sta"), MEMORY_LABEL=label,
                        MEMORY_EXPECT=" ".join(f"{name} {count}" for name, count in MEMORY_COUNT.items()),
-                       MEMORY_EXTRA_SDC=arguments.extra_sdc or "")
+                       MEMORY_EXTRA_SDC=arguments.extra_sdc or "", MEMORY_SDC_DIR=arguments.constraints,
+                       MEMORY_PERIOD=arguments.period or "",
+                       MEMORY_PATHS="\n".join("\t".join(path) for path in arguments.path))
     command = ["sta", "-no_init", "-exit", "-threads", "1", os.path.join(ROOT, "scripts/memory_corners.tcl")]
     try:
         with open(log, "w") as handle:
@@ -470,9 +472,9 @@ def run_session(arguments, label, mode, corner, libs, out):
     return stem, code, log
 
 
-def read_session(stem, code, log, check):
+def read_session(stem, code, log, check, path_names):
     """Results of one session; any unread line, error or missing item is a failure."""
-    groups, ports, problems, notes = [], {}, [], []
+    groups, ports, paths, problems, notes = [], {}, {}, [], []
     done = False
     text = open(log).read() if os.path.isfile(log) else ""
     for line in text.splitlines():
@@ -488,6 +490,13 @@ def read_session(stem, code, log, check):
                                "pins": int(pins), "timed": int(timed), "constant": int(constant),
                                "slack": float(slack) if slack != "none" else None, "failing": int(failing),
                                "start": start, "end": end, "tied": tied, "check": check})
+            except ValueError:
+                problems.append(f"unread line: {line}")
+        elif fields[0] == "path" and len(fields) == 7:
+            _, name, slack, count, failing, start, end = fields
+            try:
+                paths[name] = {"slack": float(slack), "endpoints": int(count), "failing": int(failing),
+                               "start": start, "end": end, "check": check}
             except ValueError:
                 problems.append(f"unread line: {line}")
         elif fields[0] == "ports" and len(fields) == 4:
@@ -514,7 +523,10 @@ def read_session(stem, code, log, check):
     for way in ("into", "out"):
         if way not in ports and done:
             problems.append(f"no port count {way}")
-    return {"stem": stem, "groups": groups, "ports": ports, "problems": problems, "notes": notes}
+    for name in path_names:
+        if name not in paths and done:
+            problems.append(f"no result for the path {name}")
+    return {"stem": stem, "groups": groups, "ports": ports, "paths": paths, "problems": problems, "notes": notes}
 
 
 def main():
@@ -531,6 +543,12 @@ def main():
     parser.add_argument("--corners", default=",".join(CHECKS))
     parser.add_argument("--no-baseline", action="store_true", help="leave out the sessions with the unscaled views")
     parser.add_argument("--extra-sdc", help="constraints read after the mode's own, as in a test case")
+    parser.add_argument("--constraints", default="constraints/bgcal_lane",
+                        help="the lane's constraints folder, with MODE.sdc and MODE_case.sdc")
+    parser.add_argument("--period", help="the functional sclk period in ns that the constraints must give")
+    parser.add_argument("--path", nargs=3, action="append", default=[], metavar=("NAME", "PINS", "ENDPOINTS"),
+                        help="also time the worst path through the memory pins PINS to an endpoint matching the "
+                             "pattern ENDPOINTS, and report it under NAME")
     parser.add_argument("--jobs", type=int, default=4, help="sessions side by side, one thread each")
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
@@ -550,7 +568,16 @@ def main():
             raise Failure("give either --spef-dir or --no-parasitics")
         if not arguments.jobs or arguments.jobs > 4:
             raise Failure("--jobs must be 1 to 4")
-        needed = [arguments.netlist] + [f"constraints/bgcal_lane/{mode}{kind}.sdc" for mode in modes
+        if arguments.period is not None:
+            try:
+                if float(arguments.period) <= 0:
+                    raise ValueError
+            except ValueError:
+                raise Failure(f"--period {arguments.period} is not a period in ns")
+        for name, pins, endpoints in arguments.path:
+            if not name or any(re.search(r"[\t\n]", item) for item in (name, pins, endpoints)):
+                raise Failure(f"--path {name!r} {pins!r} {endpoints!r}: no name, or a tab or line break in it")
+        needed = [arguments.netlist] + [os.path.join(arguments.constraints, f"{mode}{kind}.sdc") for mode in modes
                                         for kind in ("", "_case")]
         needed += [os.path.join(arguments.spef_dir, f"{corner}.spef") for corner in corners if arguments.spef_dir]
         needed += [arguments.extra_sdc] if arguments.extra_sdc else []
@@ -583,7 +610,7 @@ def main():
                    for label, mode, corner in sessions}
         for future, key in futures.items():
             stem, code, log = future.result()
-            results[key] = read_session(stem, code, log, CHECKS[key[2]])
+            results[key] = read_session(stem, code, log, CHECKS[key[2]], [path[0] for path in arguments.path])
             problems = results[key]["problems"]
             say(f"{stem}: {'done' if not problems else 'FAIL, ' + '; '.join(problems[:3])} ({log})")
             failures += [f"{stem}: {problem}" for problem in problems]
@@ -648,6 +675,31 @@ def main():
             else:
                 limits.append(f"{'':6}")
         print(f"{instance:22} {group_name:10} {direction:4} " + " ".join(cells) + " " + "".join(limits), flush=True)
+
+    # Tabulate each named path
+    if arguments.path:
+        path_handle = open(os.path.join(out, "paths.csv"), "w", newline="")
+        path_writer = csv.writer(path_handle)
+        path_writer.writerow(["path", "pins", "endpoints", "views", "mode", "check", "slack_ps", "failing_endpoints",
+                              "timed_endpoints", "start", "end"])
+        for name, pins, endpoints in arguments.path:
+            print(f"\npath {name}: {pins} to {endpoints}", flush=True)
+            for (label, mode, corner), result in sorted(results.items()):
+                found = result["paths"].get(name)
+                if found is None:
+                    continue
+                slack = found["slack"]
+                path_writer.writerow([name, pins, endpoints, label, mode, found["check"], f"{slack:.1f}",
+                                      found["failing"], found["endpoints"], found["start"], found["end"]])
+                print(f"  {label:8} {mode:5} {found['check']:5} at {corner}: slack {slack:7.1f} ps, {found['failing']} "
+                      f"of {found['endpoints']} endpoints failing, worst {found['start']} to {found['end']}", flush=True)
+                if slack < 0:
+                    failures.append(f"{label} views, {mode} mode, {found['check']} at {corner}: path {name} misses by "
+                                    f"{-slack:.1f} ps, {found['start']} to {found['end']}, {found['failing']} failing "
+                                    f"endpoints")
+                else:
+                    passed += 1
+        path_handle.close()
     handle.close()
     print(flush=True)
 

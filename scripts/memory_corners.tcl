@@ -2,7 +2,10 @@
 
 # Run in OpenSTA (sta) from the repository root, one mode and corner a session.
 # scripts/memory_corners.py sets the MEMORY_* variables of the environment and
-# reads the lines that start with "memory:".
+# reads the lines that start with "memory:". MEMORY_SDC_DIR names the lane's
+# constraints folder, MEMORY_PERIOD the functional sclk period to hold them
+# to, and MEMORY_PATHS the named paths, one "name, pins, endpoints" a line
+# with tabs between.
 
 set start [clock seconds]
 proc say {text} {
@@ -27,10 +30,16 @@ set label $::env(MEMORY_LABEL)
 set memory_libs $::env(MEMORY_LIBS)
 set spef [expr {[info exists ::env(MEMORY_SPEF)] ? $::env(MEMORY_SPEF) : ""}]
 set extra_sdc [expr {[info exists ::env(MEMORY_EXTRA_SDC)] ? $::env(MEMORY_EXTRA_SDC) : ""}]
+set sdc_dir constraints/bgcal_lane
+if {[info exists ::env(MEMORY_SDC_DIR)] && $::env(MEMORY_SDC_DIR) ne ""} { set sdc_dir $::env(MEMORY_SDC_DIR) }
+set period [expr {[info exists ::env(MEMORY_PERIOD)] ? $::env(MEMORY_PERIOD) : ""}]
+set named_paths [expr {[info exists ::env(MEMORY_PATHS)] ? $::env(MEMORY_PATHS) : ""}]
 if {$mode ni {func shift}} { fail "MEMORY_MODE is $mode, not func or shift" }
 if {$corner ni {SS FF}} { fail "MEMORY_CORNER is $corner, not SS or FF" }
-set files [concat [list $::env(MEMORY_NETLIST) constraints/bgcal_lane/$mode.sdc constraints/bgcal_lane/${mode}_case.sdc] \
-    $memory_libs]
+if {$period ne "" && (![string is double -strict $period] || $period <= 0)} {
+    fail "MEMORY_PERIOD is $period, not a period in ns"
+}
+set files [concat [list $::env(MEMORY_NETLIST) $sdc_dir/$mode.sdc $sdc_dir/${mode}_case.sdc] $memory_libs]
 if {$spef ne ""} { lappend files $spef }
 if {$extra_sdc ne ""} { lappend files $extra_sdc }
 foreach path $files {
@@ -53,9 +62,22 @@ if {$spef ne ""} { read_spef $spef }
 
 # Read the constraints as sign-off does, with the port budgets behind the tree
 set ::clock_tree_built 1
-read_sdc constraints/bgcal_lane/$mode.sdc
-read_sdc constraints/bgcal_lane/${mode}_case.sdc
+read_sdc $sdc_dir/$mode.sdc
+read_sdc $sdc_dir/${mode}_case.sdc
 set_propagated_clock [all_clocks]
+
+# Check that the functional constraints clock sclk at the period given, so
+# that a grade is never timed with another release's constraints
+if {$period ne ""} {
+    set sclk_period [get_property [get_clocks sclk] period]
+    if {$mode ne "func"} {
+        say "sclk at [format %.1f $sclk_period] ps in the shift mode, the functional period is checked in the func mode"
+    } elseif {abs($sclk_period - 1000.0 * $period) > 0.5} {
+        fail "$sdc_dir/$mode.sdc clocks sclk at [format %.1f $sclk_period] ps, not at the given $period ns"
+    } else {
+        say "sclk at [format %.1f $sclk_period] ps, the period given"
+    }
+}
 
 # Hold the scan flops' own scan enables at 1 in the shift mode, and leave the
 # clock gates' test enables free. The kit's clock gate view gives an enabled
@@ -171,6 +193,40 @@ foreach memory $memories {
             $timed $constant $worst $failing $from $to [join $tied ,]]
         puts "memory: [join $fields \t]"
     }
+}
+
+# Time each named path: the worst path through the given memory pins to an
+# endpoint whose name matches the given pattern
+foreach line [split $named_paths \n] {
+    if {[string trim $line] eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 3} { fail "unread named path: $line" }
+    lassign $fields name through ends
+    set pins [get_pins -quiet $through]
+    if {![llength $pins]} { fail "path $name: no pin matches $through" }
+    set found {}
+    foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1000000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -sort_by_slack] {
+        if {[string match $ends [get_full_name [get_property $path endpoint]]]} { lappend found $path }
+    }
+    if {![llength $found]} { fail "path $name: no timed path through $through ends on $ends" }
+    # Take every figure before the report, which starts a new search and
+    # frees the paths found
+    set path [lindex $found 0]
+    set failing 0
+    foreach item $found { if {[get_property $item slack] < 0} { incr failing } }
+    set worst [format %.1f [get_property $path slack]]
+    set from [get_full_name [get_property $path startpoint]]
+    set endpoint [get_property $path endpoint]
+    set to [get_full_name $endpoint]
+    set count [llength $found]
+    unset found path
+    set handle [open $report a]
+    puts $handle "path $name, [llength $pins] pins $through to $ends, $check at $corner, $mode mode, $label memory views"
+    close $handle
+    report_checks -path_delay $delay -through $pins -to $endpoint -format full_clock_expanded \
+        -fields {slew capacitance} -digits 1 >> $report
+    puts "memory: [join [list path $name $worst $count $failing $from $to] \t]"
 }
 
 # Find the lane ports that reach a memory pin without a register between,

@@ -7,9 +7,11 @@ RESET_X_SEED ?= 1
 RESET_X_TIMEOUT ?= 900
 
 # Design under test: the RTL, a bad copy or the netlists, with their models
+# and the benches of the same sources
 RESET_X_RTL ?= rtl/bgcal.f
 RESET_X_SIM ?= -f sim/sim.f
-reset_x_sources = -f $(RESET_X_RTL) $(RESET_X_SIM) tests/reset_x/reset_x_tb.sv tests/reset_x/reset_x_lane_tb.sv
+RESET_X_TESTS ?= tests/reset_x
+reset_x_sources = -f $(RESET_X_RTL) $(RESET_X_SIM) $(RESET_X_TESTS)/reset_x_tb.sv $(RESET_X_TESTS)/reset_x_lane_tb.sv
 
 .PHONY: check-reset-x
 check-reset-x:

@@ -809,8 +809,10 @@ slot.
 The oscillator's registers ``x1``, ``x2``, ``w_f`` and ``w_a``
 (``u_tone/u_osc/x1_q``, ``x2_q``, ``wf_q``, ``wa_q``) load only on a step or
 while the loop is stopped. Two multiplies and two additions lie between them
-and ``x1_q`` and ``x2_q``, about 3.6 ns at SS, so that path is timed as a
-four-cycle multicycle path (setup 4, hold 3). A step never follows a load of
+and ``x1_q`` and ``x2_q``, 3.24 ns at SS in release 1.0's placement and
+2.76 ns in the grade's (3.03 ns on the grade's routed wires), so that path
+is timed as a four-cycle multicycle path (setup 4, hold 3), 4 ns at 1.0 GHz
+and 3.33 ns at the grade. A step never follows a load of
 these registers within three cycles: a settle counter skips a step that would
 (only the first slot after the run bit is set can), and a concurrent
 assertion in ``bgcal_tone_osc`` checks the rule in every simulation.

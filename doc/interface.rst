@@ -23,7 +23,7 @@ Top-level ports
      - 1
      - west
      -
-     - sample clock, 1.0 GHz
+     - sample clock, 1.0 GHz (1.2 GHz in release 2.0)
    * - ``srst_n``
      - in
      - 1

@@ -53,12 +53,27 @@ def main():
     os.makedirs(os.path.join(args.work, "in"))
     shutil.copy(args.released, os.path.join(args.work, "in", "released.v"))
     shutil.copy(args.patched, os.path.join(args.work, "in", "patched.v"))
-    command = ["eqcheck", "in/released.v", "in/patched.v", "--top", args.top, "--paired", "--const", "scan_en=0",
-               "--report", "report.json", "--threads", str(args.threads), "--wall", str(args.wall)]
-    for clock in args.clocks:
-        command += ["--clock", clock]
-    for library in libraries:
-        command += ["--lib", library]
+    # Registers paired by name, scan held off, and one sweep over every compare
+    # point (search: points). A plain run's diagnosis left one to four points
+    # undecided at 4 and 8 threads on one host; the sweep decides them all there
+    # (at one thread it does not, and the step then stops)
+    quoted = ", ".join(f'"{name}"' for name in libraries)
+    job = [
+        "input_paths: [in/released.v, in/patched.v]",
+        f"verilog_design1_top: {args.top}",
+        f"verilog_design2_top: {args.top}",
+        f"liberty_files: [{quoted}]",
+        "registers: paired",
+        "constants: {scan_en: 0}",
+        f"clock: [{', '.join(args.clocks)}]",
+        "search: points",
+        "report_json: report.json",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+    ]
+    with open(os.path.join(args.work, "job.yaml"), "w") as out:
+        out.write("\n".join(job) + "\n")
+    command = ["eqcheck", "--config", "job.yaml"]
     work = os.path.realpath(args.work)
     with open(os.path.join(work, "eqcheck.out"), "w") as out:
         try:

@@ -66,7 +66,8 @@ set_max_delay 833 -ignore_clock_latency -from [get_ports {srst_n crst_n}]
 
 # Tone oscillator
 # The oscillator's state passes through both multipliers back into x1_q and
-# x2_q in about 2 ns. Its registers load only once every upd_period cycles
+# x2_q in 2.76 ns at SS at the grade's placement (3.03 ns routed), more than
+# three periods. Its registers load only once every upd_period cycles
 # (4 or more), and a step never follows a load within three cycles, which
 # the assertion step_spacing in the oscillator checks in every simulation. The
 # path is therefore given four cycles for setup, and hold stays at the

@@ -279,3 +279,109 @@ A further risk had no failing case: synthesis barred the ``*xp*`` and
 ``CKINVDCx9p33`` in SLVT, which the kit update bans. The ECO's synthesis
 therefore reads the kit update's list of banned cells, and ``make
 check-eco-1-1`` finds no banned instance at either level.
+
+Release 2.0, the 1.2 GHz grade
+-------------------------------
+
+The 1.2 GHz grade had the same review, from the requirements, the released
+specification, RTL, constraints and run records, the grade's plan and its
+limits and testbench, hunting faults against the budgets, at the limits, and
+in errors and mode changes. Its findings G1 to G5 are below. The runs named
+are those of the grade's sign-off configurations (``bgcal_lane_g12`` and
+``bgcal_g12``) and the checks those of ``make checks CHECK_STAGE=g12``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - when
+   * - G1
+     - The clip runs send each request 10 or 40 ``sclk`` edges after a phase
+       edge, stepping along ``cclk`` falling edges. At three ``sclk`` edges
+       a ``cclk`` period the step overshoots (9 then 12, 39 then 42), and
+       every clearing write and read of those runs fails. The model cases'
+       phase search and the packet run's same-cycle answers rest on the same
+       five-to-two ratio.
+     - high
+     - The grade's bench is the release 1.1 bench with one patch
+       (``g12/tb.patch``) that finds the clocks' phase from simulated time,
+       counts the offsets from both periods and places the ``sclk`` edges
+       from absolute time, so that the period is exactly 0.833 ns (the
+       released generator rounded it to 0.834 ns). It removes and loosens no
+       check.
+     - the twelve bench entries of both grade configurations at 0.833 ns and
+       2.5 ns; ``make -f tools/bench.mk g12-bench-1ghz``, the patched bench
+       on release 1.1 at 1.0 ns (24 of 24 runs pass, and it was seen to fail
+       on a copy with a wrong ``ID``); a check in the patch that every rising
+       ``sclk`` edge lies on the period's grid, seen to fail on the released
+       generator
+     - exists
+   * - G2
+     - 450 ps and 400 ps are the back end's launch-to-pin and the DFE's
+       pin-to-capture times, which a faster clock does not shorten. Port
+       budgets scaled with the period (375 ps and 333 ps) would pass an SDC
+       that takes 75 ps and 67 ps from the neighbours.
+     - high
+     - The grade keeps 450 ps and 400 ps, leaving 353 ps and 403 ps for the
+       port paths (specification, Release 2.0, the 1.2 GHz grade).
+     - the grade's sign-off ``sdc`` and ``slack`` checks on the port paths;
+       the worst ``adc_data`` path has +19.2 ps at SS in the first routed
+       top
+     - exists
+   * - G3
+     - At 1.2 times the power the lane's drop on release 1.1's grid reaches
+       about 1.04% (share 1%), the top's about 2.3% (share 2%) and the rails
+       together about 3.2% and 3.3% (limit 3%). The top's M8 and M9 straps
+       are already at their widest.
+     - medium
+     - Both grids designed again together: the lane's M5 pairs every 2.7 um,
+       its M6 straps (its supply pins) kept in release 1.1's pattern so that
+       the top's straps meet them upright and mirrored, and the top's M8
+       pairs every 6.0 um (see Release 2.0 in :doc:`floorplan`).
+     - the grade's ``ir`` checks at both levels and ``make checks
+       CHECK_STAGE=g12`` (combined drop with the grade's power): before,
+       lane 1.038% and 0.967%, top 2.152% and 2.309%; after, lane 0.473%
+       and 0.453%, top 1.652% and 1.553%, together 2.125% and 2.006%
+       (``runs/grade-power-grids.rst``); the combined check fails on a lane
+       whose power was taken at 1.0 GHz and on a top whose power leaves the
+       lanes out
+     - exists
+   * - G4
+     - The plan budgeted the coefficient read into the correction, which has
+       about +367 ps at the grade. The accumulator read into the update
+       (``u_acc_bank_b`` read data to ``u_update``), on the scaled SS memory
+       model with 355 ps of access, had +93 ps at 1.0 GHz and about -74 ps at
+       0.833 ns with release 1.1's netlist.
+     - medium
+     - The plan names that path. Synthesized for 0.833 ns, its logic is
+       shorter, and the path is timed in one cycle, so no multicycle path is
+       needed.
+     - the grade's memory-corner check, which times the path on its own:
+       +70.3 ps at the scaled SS corner on the first routed lane, and fails
+       it by 299.3 ps on the check's slow bad case
+     - exists
+   * - G5
+     - The tone band is written as ``frac(P f / 1 GHz)`` and the step angle
+       against 8 GHz, so at 9.6 GS/s a 900 MHz tone with P = 4 passes the
+       band test while its true step angle is zero (``w_f = +1``, unusable).
+       The skew threshold uses T = 125 ps.
+     - medium
+     - The specification states these rules in terms of the sample rate
+       ``fs`` and ``T = 1 / fs`` (104.2 ps at the grade).
+     - ``tests/model/test_grade_rates.py``: the 900 MHz case, the band edges
+       and lock just inside them at 9.6 GS/s, and the skew signal with
+       T = 104.2 ps; seen to fail with the band rule written against 1 GHz
+       and with T held at 125 ps
+     - exists
+
+The question that reading could not settle, the tone oscillator's four-cycle
+path, is settled by the grade's first timing run: 2.76 ns at SS at the
+grade's placement and 3.03 ns on its routed wires, against 3.33 ns for four
+periods, where the specification had given about 3.6 ns and the RTL's
+comment about 2 ns (``runs/grade-first-build.rst``). The specification and
+the grade's constraints now give those figures.

@@ -410,3 +410,63 @@ orientation, lane rows and channels, scan chains and routing layers. It also
 counts the SLVT share against the project's aim of 25%.
 ``make check-floorplan-case`` runs it on a bad set of settings kept in
 ``tests/cases/floorplan_bad`` and passes only if the check fails.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+The grade keeps release 1.1's outlines, rows, memory and lane places, signal
+pins and pin order at both levels: its floorplans read every signal pin's
+place from release 1.1's routed DEF (``flow/g12/released_pins.py``). Its
+settings (``flow/settings/bgcal_lane_g12.tcl``, ``bgcal_g12.tcl``) and
+floorplans (``flow/floorplan/*_g12.tcl``) source release 1.1's and change
+only what the faster clock needs. The grids are designed again, because the
+grade draws about 1.2 times release 1.1's current.
+
+Power grids
+~~~~~~~~~~~
+
+On release 1.1's grids the grade's routed lane dropped 1.038% on VDD and
+0.967% on VSS, at the accumulator bank column, against its 1% share, and the
+grade's routed top 2.152% and 2.309%, at the lanes, against 2%. Together the
+rails reached about 3.2% and 3.3%.
+
+* Lane: the M5 pairs stand every 2.7 um instead of every 5.4 um, from the
+  same place 1.74 um from the west edge, so that three pairs cross each
+  register file and a pair passes each memory's row ends. Every pair stays at
+  least 0.44 um clear of a memory's pin edge (0.2 um is needed). M5 carries
+  signals too, and the routed lane keeps its timing with the denser straps.
+  The M6 straps, which are the lane's supply pins, keep release 1.1's pattern
+  and pitch, so the lane's M6 pattern still falls on the top's M6 and M7
+  straps upright in the north row and mirrored in the south row, as under
+  Top, Power grid.
+* Top: the M8 pairs stand every 6.0 um instead of every 10.8 um, the closest
+  that two 2.0 um straps 1.0 um apart allow, and carry the bumps' current
+  across the M7 straps over the lanes. M7 keeps its 5.4 um pitch, because it
+  is the top's vertical signal layer, and M9 and the bumps do not move, so
+  ``signoff/bgcal_g12_bumps.toml`` holds the same feed points as at release
+  1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - lane, before
+     - lane, after
+     - top, before
+     - top, after
+     - together, after (limit 3%)
+   * - VDD
+     - 1.038%
+     - 0.473%
+     - 2.152%
+     - 1.652%
+     - 2.125%
+   * - VSS
+     - 0.967%
+     - 0.453%
+     - 2.309%
+     - 1.553%
+     - 2.006%
+
+The figures are the sign-off's ``ir`` check with the grade's power, on the
+routed layouts (``runs/grade-power-grids.rst``).

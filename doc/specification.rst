@@ -143,8 +143,65 @@ terms of ``fs`` and ``T``.
 Timing budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's timing budgets are derived from its own synthesis and layout runs,
-not scaled from those of release 1.1.
+Every budget below is taken from the 0.833 ns period, less the 30 ps setup
+uncertainty, and checked against the grade's own placed and routed layouts;
+none is release 1.1's scaled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - ``adc_*`` to the west input register
+     - 353 ps
+     - 833 - 450 - 30; the port delay is the back end's and stays absolute
+   * - east output register to ``dfe_*``
+     - 403 ps
+     - 833 - 400 - 30
+   * - spine register to a lane pin, and a lane pin to a spine register
+     - 300 ps outside the lane, 503 ps inside
+     - clock to output 65 ps, a buffer 50 ps and 50 um of wire 10 ps, plus
+       100 ps of skew across the hierarchy, is 225 ps one way and 190 ps the
+       other; both are given 300 ps, as at 1.0 GHz, so the lane keeps
+       833 - 300 - 30 = 503 ps for its port paths
+   * - ``scan_in`` and ``scan_en``, ``scan_mode`` in the functional mode
+     - 200 ps outside
+     - the scan ports carry no data while ``scan_en`` is low; with
+       ``scan_out`` at 300 ps outside, a chain's last flop keeps about 0.5 ns
+       to its port, as at 1.0 GHz, since a chain can end across the die
+   * - ``cfg_*``
+     - 1.1 ns in, 1.0 ns out, of the 2.5 ns ``cclk``
+     - unchanged; ``cclk`` is not faster at the grade
+   * - request and acknowledge crossings, ``sclk`` to ``cclk`` and back
+     - at most 833 ps (``set_max_delay``), no hold check
+     - the four-phase handshake holds the word until it is acknowledged,
+       so the data need arrive only within one ``sclk`` period
+   * - ``srst_n``, ``crst_n`` to their synchronizers
+     - at most 833 ps
+     - asynchronous inputs, bounded to one sample period
+   * - tone oscillator state back into ``x1_q``, ``x2_q``
+     - 4 periods, 3.33 ns (setup 4, hold 3)
+     - 2.76 ns at SS at the grade's placement, 3.03 ns on its routed wires;
+       the spacing rule in Tone-replica loop, Timing, keeps four cycles
+       between a load and the next step
+   * - accumulator bank read into the update
+     - one period, 803 ps
+     - on the memory-corner check's scaled SS views (355 ps of access) the
+       path keeps its single cycle, because the grade's synthesis makes the
+       logic after the read shorter; no multicycle path is added
+   * - coefficient bank read into the correction
+     - one period, 803 ps
+     - the same scaled views; the memory-corner check times every memory
+       path of the lane at SS and FF
+   * - static IR drop, with the grade's power
+     - 1% in the lane, 2% at the top, 3% together on each rail
+     - the shares of release 1.1; both grids are designed again for the
+       grade's power (see Release 2.0 in :doc:`floorplan`)
+
+The memories' power estimates scale with the clock (3.0 and 1.2 mW, as
+above), and so does every cell's switching power, so the grids carry about
+1.2 times release 1.1's current.
 
 Number formats
 --------------

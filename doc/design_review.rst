@@ -362,8 +362,9 @@ are those of the grade's sign-off configurations (``bgcal_lane_g12`` and
        shorter, and the path is timed in one cycle, so no multicycle path is
        needed.
      - the grade's memory-corner check, which times the path on its own:
-       +70.3 ps at the scaled SS corner on the first routed lane, and fails
-       it by 299.3 ps on the check's slow bad case
+       +70.3 ps at the scaled SS corner on the first routed lane and +50.7 ps
+       on the signed-off lane, and fails it by 299.3 ps on the check's slow
+       bad case
      - exists
    * - G5
      - The tone band is written as ``frac(P f / 1 GHz)`` and the step angle

@@ -145,6 +145,58 @@ parasitics, as ``scripts/flat_timing.tcl`` does. The three corner files of a
 level hold the same extraction, because the kit has one set of extraction
 rules, and the corners differ in the cell views only.
 
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the block for converters whose sub-ADCs run at 1.2 GS/s
+(9.6 GS/s in all). It is release 1.1's function cycle for cycle, with release
+1.1's ports, signal pins, pin order, outlines, memories and lane places, and
+you place it in the same footprint. Only ``sclk`` is faster, at 0.833 ns. It
+is a new build of release 1.1's RTL at both levels with the kit update's
+usable cells and extraction rules (``make g12-lane g12-top``, build folder
+``build/g12``), not an ECO, and it has its own sign-off configurations
+(``bgcal_lane_g12``, ``bgcal_g12``). ``make handoff HANDOFF_RELEASE=2.0``
+collects its views after ``make g12-signoff``, in the same files and names as
+the table under Delivered views, from ``build/g12/lane`` and ``build/g12/top``
+(``17_final.*`` and ``routed_views/``), ``constraints/bgcal_lane_g12/`` and
+``constraints/bgcal_g12/``, and the runs ``build/signoff/bgcal_lane_g12`` and
+``build/signoff/bgcal_g12``.
+
+What differs from release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+   * - ``sclk``
+     - 0.833 ns; ``cclk`` (2.5 ns) and the shift mode (10 ns) as at 1.1
+   * - port budgets
+     - ``adc_*`` 450 ps and ``dfe_*`` 400 ps outside, as at 1.0 GHz, which
+       leaves 353 ps and 403 ps inside; scan ports 200 ps in and 300 ps out
+       in the functional mode; the lane's pin budgets 300 ps both ways (see
+       Release 2.0 in :doc:`specification`)
+   * - crossings and resets
+     - bounded to 833 ps
+   * - power grids
+     - lane M5 pairs every 2.7 um, top M8 pairs every 6.0 um; the lane's M6
+       supply pins, the top's M7 and M9 straps and the bumps as at 1.1
+       (Release 2.0 in :doc:`floorplan`)
+   * - databases, DEF, GDS, netlists, parasitics
+     - new at both levels, from the grade's synthesis, placement and routing
+   * - Liberty timing views
+     - new, at 0.833 ns, same pins
+   * - abstracts
+     - the lane's equal to release 1.1's but for comment lines; the top's
+       signal pins as at 1.1 and its M8 supply shapes at the new pitch
+   * - constraints
+     - the grade's own, ``constraints/*_g12/``; every exception of release
+       1.1 carried with its reason
+
+Power is 288.3 mW for the block with its eight lanes (34.6 mW a lane) at TT
+on the workload, against 239.6 mW at release 1.1, and the static drop with
+that power is at most 2.13% on either rail, lane and top together.
+
 Ports
 -----
 

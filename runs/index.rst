@@ -329,6 +329,66 @@ file.
      - 0
      - 0
      - 2,228, 4,568
+   * - `grade-first-build`_
+     - 2026-12-21
+     - lane
+     - 1.2 GHz grade, detailed placement, release 1.1's settings
+     - +41.8
+     - 0
+     - not recorded
+     - not routed
+     - not run
+     - not recorded
+   * - `grade-first-build`_
+     - 2026-12-21
+     - top
+     - 1.2 GHz grade, detailed placement, release 1.1's settings
+     - -157.0
+     - not recorded
+     - not recorded
+     - not routed
+     - not run
+     - not recorded
+   * - `grade-first-build`_
+     - 2026-12-21
+     - lane, top
+     - 1.2 GHz grade, detailed placement, scan port budgets, high effort, leakage price 0.2
+     - +38.3, +10.7
+     - 0, 0
+     - not recorded
+     - not routed
+     - not run
+     - not recorded
+   * - `grade-first-build`_
+     - 2026-12-21
+     - lane, top
+     - 1.2 GHz grade, routed, setup repaired in the ECO stage; release 1.1's grids
+     - +38.1, +15.2
+     - 0, 0
+     - +14.5, +14.0
+     - 0
+     - 0
+     - 15,152 and 36,266 cells
+   * - `grade-power-grids`_
+     - 2026-12-21
+     - lane
+     - 1.2 GHz grade, routed with the grade's grid (M5 every 2.7 um), sign-off whole with --record, PASS
+     - +41.5
+     - 0
+     - +14.3
+     - 0 short of tracks
+     - 0
+     - 2,287
+   * - `grade-power-grids`_
+     - 2026-12-21
+     - top
+     - 1.2 GHz grade, routed with the grade's grid (M8 every 6.0 um), sign-off whole with --record, PASS
+     - +27.0
+     - 0
+     - +13.9
+     - 0 short of tracks
+     - 0
+     - 4,589
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
@@ -345,3 +405,5 @@ file.
 .. _kit-update-eco: kit-update-eco.rst
 .. _bench-survivors: bench-survivors.rst
 .. _release-1.1-eco: release-1.1-eco.rst
+.. _grade-first-build: grade-first-build.rst
+.. _grade-power-grids: grade-power-grids.rst

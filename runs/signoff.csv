@@ -62,6 +62,27 @@ bgcal_eco,setup_slack_ns,0.060025
 bgcal_eco,synth_cells,19955
 bgcal_eco,timed_endpoints,17086
 bgcal_eco,wire_length_um,365551
+bgcal_g12,bench_cycles,47712
+bgcal_g12,bench_latency_cycles,16
+bgcal_g12,bench_throughput_gsps,9.604
+bgcal_g12,bench_update_latency_cycles,8
+bgcal_g12,bench_workload_end_ns,39483
+bgcal_g12,bench_workload_start_ns,22823
+bgcal_g12,cell_area_um2,4588.46
+bgcal_g12,core_area_um2,90894.3
+bgcal_g12,die_area_um2,91575.1
+bgcal_g12,excepted_endpoints,456
+bgcal_g12,exceptions,16
+bgcal_g12,hold_slack_ns,0.013927
+bgcal_g12,latency_spread_cycles,0
+bgcal_g12,max_delays_ns,0.833
+bgcal_g12,multicycles,7
+bgcal_g12,period_ns,0.833
+bgcal_g12,power_mw,288.288
+bgcal_g12,setup_slack_ns,0.027042
+bgcal_g12,synth_cells,20164
+bgcal_g12,timed_endpoints,17086
+bgcal_g12,wire_length_um,358009
 bgcal_lane,bench_cycles,46090
 bgcal_lane,bench_latency_cycles,16
 bgcal_lane,bench_throughput_gsps,8
@@ -116,3 +137,21 @@ bgcal_lane_eco,setup_slack_ns,0.044218
 bgcal_lane_eco,synth_cells,13284
 bgcal_lane_eco,timed_endpoints,10066
 bgcal_lane_eco,wire_length_um,83821.7
+bgcal_lane_g12,bench_cycles,47712
+bgcal_lane_g12,bench_latency_cycles,16
+bgcal_lane_g12,bench_throughput_gsps,9.604
+bgcal_lane_g12,bench_update_latency_cycles,8
+bgcal_lane_g12,bench_workload_end_ns,39483
+bgcal_lane_g12,bench_workload_start_ns,22823
+bgcal_lane_g12,cell_area_um2,2287.31
+bgcal_lane_g12,core_area_um2,7932.25
+bgcal_lane_g12,die_area_um2,8128.5
+bgcal_lane_g12,excepted_endpoints,0
+bgcal_lane_g12,exceptions,4
+bgcal_lane_g12,hold_slack_ns,0.01427
+bgcal_lane_g12,period_ns,0.833
+bgcal_lane_g12,power_mw,34.6145
+bgcal_lane_g12,setup_slack_ns,0.041528
+bgcal_lane_g12,synth_cells,13408
+bgcal_lane_g12,timed_endpoints,10070
+bgcal_lane_g12,wire_length_um,85875.6

@@ -282,8 +282,8 @@ handoff:
 			echo "$$run/parasitics/$$(echo $$corner | tr a-z A-Z).spef $$level/$${level}_$$corner.spef"; \
 		done; \
 		for mode in func shift; do \
-			echo "constraints/$$level$(handoff_constraints)/$$mode.sdc $$level/$$mode.sdc"; \
-			echo "constraints/$$level$(handoff_constraints)/$${mode}_case.sdc $$level/$${mode}_case.sdc"; \
+			echo "constraints/$${level}$(handoff_constraints)/$$mode.sdc $$level/$$mode.sdc"; \
+			echo "constraints/$${level}$(handoff_constraints)/$${mode}_case.sdc $$level/$${mode}_case.sdc"; \
 		done; \
 	done > $(HANDOFF)/files.txt
 	@echo "constraints/derate.sdc derate.sdc" >> $(HANDOFF)/files.txt

@@ -389,6 +389,16 @@ file.
      - 0 short of tracks
      - 0
      - 4,589
+   * - `grade-signoff`_
+     - 2026-12-21
+     - lane, top
+     - 1.2 GHz grade, sign-off whole with --release, PASS at both levels; project checks pass
+     - +41.5, +27.0
+     - 0
+     - +14.3, +13.9
+     - 0 short of tracks
+     - 0
+     - 2,287, 4,589
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
@@ -407,3 +417,4 @@ file.
 .. _release-1.1-eco: release-1.1-eco.rst
 .. _grade-first-build: grade-first-build.rst
 .. _grade-power-grids: grade-power-grids.rst
+.. _grade-signoff: grade-signoff.rst

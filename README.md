@@ -9,6 +9,8 @@ stall. Sign-error LMS updaters adapt the coefficients against the replica of a
 calibration tone, which a numerically controlled waveguide oscillator locks to
 lane 0's raw samples. One lane partition, `bgcal_lane`, is hardened once and
 placed eight times inside the top level, `bgcal`, with 32 memories in all.
+Release 2.0 is the same block for a 1.2 GHz sample clock (9.6 GS/s), in the
+same footprint.
 
 ![The routed top level](doc/images/bgcal_routed.png)
 
@@ -20,7 +22,13 @@ spine between them, the west strip (ingress, tone loop) and the east strip
 (egress, error path, estimator, configuration), under the M7, M8 and M9 grid.
 The routed lane is in `doc/images/bgcal_lane_routed.png`.
 
-**Status: release 1.1, signed off.** Release 1.1 maps the output -8192 to
+**Status: release 1.1 and release 2.0, signed off.** Release 2.0, the
+1.2 GHz grade, ends the whole sign-off of both levels in SIGNOFF PASS with
+`--record` and then with `--release`, on the sources of commit
+`434b5bb`, and the project's checks pass on its layouts (see Release
+2.0 below). Release 1.1 is described next.
+
+**Release 1.1.** Release 1.1 maps the output -8192 to
 -8191, adds the clip flag `CLIPPED` (`LANE_STATUS` bit 2) and reads `ID` as
 0x4243_0002. It was taken as a functional ECO on the released layouts of
 release 1.0 at both levels, and both levels end their whole sign-off with
@@ -34,7 +42,7 @@ sources of commit `d72681c`, whose release 1.0 inputs are those of
 `01cb555`; so did the first configurations on the layouts before the kit
 update, on commit `c86d4b9`.
 
-## Targets and results
+## Targets and results, release 1.1
 
 Figures come from the whole sign-off runs of release 1.1
 (`signoff/bgcal_lane_1_1.toml` and `signoff/bgcal_1_1.toml`, with `--record`,
@@ -120,6 +128,62 @@ layouts:
 | every flop a scan flop on a chain, every chain shifting | lane 2,266 scan flops on 4 chains, top 3,781 on its own 3 and the lanes' 32; all 35 chains shift |
 | latency and update latency unchanged | 16 and 8 cycles at both levels |
 
+## Release 2.0, the 1.2 GHz grade
+
+Release 2.0 runs `sclk` at 0.833 ns for converters of 9.6 GS/s. It is
+release 1.1's RTL, function, ports, signal pins, pin order and outlines,
+built anew at both levels on the kit update's usable set and extraction
+rules (`g12.mk`, `g12/`, `constraints/*_g12/`, `flow/g12/`, the settings,
+floorplans and grids `flow/*/*_g12.tcl`), with sign-off configurations of its
+own, `signoff/bgcal_lane_g12.toml` and `signoff/bgcal_g12.toml`, which
+include the specification's locked limits of the grade. Its bench is the
+locked release 1.1 bench with one patch (`g12/tb.patch`) that replaces only
+the assumption that two `cclk` periods are five `sclk` periods and runs `sclk`
+at exactly 0.833 ns; the patched bench also passes release 1.1 at 1.0 GHz
+(`make -f tools/bench.mk g12-bench-1ghz`, 24 of 24 runs). No RTL change was
+needed: every timing report of the grade closed on release 1.1's RTL. The
+budgets are derived in the specification's section "Release 2.0, the 1.2 GHz
+grade" and the grids in the floorplan's; the runs are in
+`runs/grade-first-build.rst`, `runs/grade-power-grids.rst` and
+`runs/grade-signoff.rst`.
+
+![The routed top of release 2.0](doc/images/bgcal_g12_routed.png)
+
+The picture is the routed top of release 2.0
+(`doc/images/bgcal_g12_routed.png`, and the lane in
+`doc/images/bgcal_lane_g12_routed.png`, drawn by `scripts/layout_picture.tcl`
+from `build/g12/top/17_final.def` and `build/g12/lane/17_final.def`).
+
+Figures come from the whole sign-off runs of the grade with `--record`
+(commit `434b5bb`, `runs/signoff.csv`) and from
+`make checks CHECK_STAGE=g12` on the same layouts; both levels then ended a
+whole run with `--release` in SIGNOFF PASS on the same sources.
+
+| target | limit | measured, release 2.0 | source |
+|---|---|---|---|
+| sample clock, lane | 1.2 GHz (0.833 ns) at SS | +41.5 ps setup, +14.3 ps hold, both modes and corners | lane sign-off |
+| sample clock, top | 1.2 GHz (0.833 ns) at SS | +27.0 ps setup (tone loop), +13.9 ps hold | top sign-off |
+| `adc_*`, `dfe_*` ports | 450 ps in and 400 ps out, absolute | met within 353 and 403 ps | top sign-off (`sdc`, `slack`) |
+| configuration clock | 400 MHz, asynchronous | met; crossings bounded to 0.833 ns | top sign-off |
+| throughput | 9.6 GS/s | 9.604 GS/s | sign-off bench, both levels |
+| latency, sample to output | 16 cycles, as release 1.1 (limit 19) | 16 on every lane and run | sign-off bench, goals |
+| update latency | 8 cycles, as release 1.1 (limit 18) | 8 | sign-off bench, goals |
+| pins, pin order, outline | those of release 1.1 | unchanged at both levels | `frozen` against release 1.1's DEF |
+| SLVT share | at most 32% per level | lane 11.8%, top 22.9% | `scripts/check_targets.py` |
+| lane utilization | 53% within 3 points | 54.0% | `scripts/check_targets.py` |
+| top channels | at most 12 um | columns 5.96 to 6.01 um, spine 11.88 um | `scripts/check_targets.py` |
+| hold buffers | under 8% of cell area | lane 4.33%, top 3.52% | `scripts/check_targets.py` |
+| static IR drop, grade's power | 1% lane, 2% top, 3% together | lane 0.473% and 0.453%, top 1.652% and 1.553%, together 2.125% (VDD) and 2.006% (VSS) | both sign-offs, `scripts/ir_combined.py` |
+| power | none | lane 34.6 mW, top with its lanes 288.3 mW, at TT on the workload | both sign-offs |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane signals on M1-M5, top on M1-M7, M8-M9 supply only | `scripts/check_targets.py` |
+| scan chains | full scan, shift at 100 MHz | 4 and 35 chains shift through | `scripts/scan_shift.py` |
+| mutants, coverage | the specification's limits | lane 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 (the survivors are release 1.1's, argued in `tb/README.rst` and its release 1.1 patch); lines 99.5% and 99.4% | both sign-offs |
+| DRC, LVS | no error class beyond a stock block's | no judged marker in the sampled windows (36 of 88, 189 of 943), LVS clean | both sign-offs |
+| reset | no control output unknown after reset | none, RTL and the grade's netlists | `tools/reset_x.mk` |
+| sample-clock skew | at most 100 ps through the hierarchy | 39.0 ps over 21,767 registers (flat, SS, functional mode); worst flat paths +27.0 ps setup and +14.3 ps hold (functional), +609.8 ps and +9.0 ps (scan shift) | `scripts/flat_timing.tcl` |
+| memory paths at scaled corners | own check | worst +44.0 ps setup (accumulator bank A's read data) and +18.7 ps hold (a coefficient bank's read address) at the scaled corners; the path of finding G4, bank B's read into the update, +50.7 ps | `scripts/memory_corners.py` |
+| coupling between the levels | own check | lane setup 43.42 to 43.11 ps, top unchanged, no slack negative | `scripts/coupling.py` |
+
 ## The kit update
 
 The kit's late release barred 77 cells (65 fractional-drive SLVT cells and
@@ -147,7 +211,10 @@ checks (scan shift, four-state reset, layout targets, combined IR drop, flat
 timing in both modes, memory corners, coupling between the levels, the ECO
 conditions of both ECOs, the kit update's wire test), each seen to fail on a
 bad case. The review cases, release 1.1's C1 to C5 among them, are in
-`doc/design_review.rst`.
+`doc/design_review.rst`. Release 2.0 is closed as well: its budgets, grids,
+bench patch, constraints, flow and views, the whole sign-off of both levels
+with `--record` and `--release`, and the project's checks on its layouts,
+with the review's findings G1 to G5 in `doc/design_review.rst`.
 
 Open: DRC beyond the sampled windows, and mutants that no run kills. The deck
 judges a sample of windows at each level (36 of the lane's 88 and 189 of the
@@ -172,6 +239,22 @@ about 13,000 cells against the planned 25,000 (`runs/trial-synthesis.rst`), so
 the block is about 151,000 placed cells (14,809 a lane and 36,224 at the top),
 not 215,000.
 
+Open in release 2.0, besides the sampled DRC windows (the default draw at
+each level) and the estimates that rest on the memories' typical-only views:
+the grade has no calibration run of its own (the model's converter runs at
+8 GS/s only, so the adaptation figures of the specification are release
+1.1's); the patched bench's stimulus labels still name 8 GS/s frequencies;
+the `srst_read` run's sweep of reset lengths is not monotone in time at
+0.833 ns, though every point of it passes; the four-state reset check runs
+its benches at release 1.1's clocks; the skew estimator's decision at zero
+skew swings with the window length at both grades, so the threshold wants a
+margin (specification, Skew estimator); and after lock the replica differs
+from the tone by 1.5 to 1.8 LSB rms near the upper band edge in the model,
+against 0.5 to 1.1 LSB across the rest of the band. Release 1.0 and 1.1's
+constraints still say the tone oscillator's path takes about 2 ns (it takes
+3.24 ns at SS); the comment was left so that those releases' inputs stay as
+they were signed off, and the specification gives the figure.
+
 ## Running
 
 The test command is:
@@ -187,7 +270,10 @@ on both levels of release 1.0, the patched model tests and the lock, design
 and bench checks of both levels of release 1.1 (after deriving the kit
 update, whose extraction rules the release 1.1 corners name), the lane through global
 placement with its equivalence check, early sign-off of both levels and the
-floorplan check. It takes about 20 minutes on an idle machine.
+floorplan check, and for release 2.0 the grade's patched sources and model
+tests, the lock, design and bench checks of both grade configurations and the
+patched bench on release 1.1 at 1.0 GHz. It takes about 25 minutes on an idle
+machine.
 
 Outside CI, `make signoff` builds both levels from the sources to GDS, runs
 the whole sign-off on each and the project's own checks on the routed
@@ -195,7 +281,13 @@ layouts, then derives the kit update, runs its ECO of both levels, signs off
 the ECO'd levels and runs the checks on them (`CHECK_STAGE=eco`), and ends
 with `make release-1.1-signoff`: the release 1.1 ECO of both levels, its
 equivalence proofs, the whole sign-off of both levels and the checks on them
-(`CHECK_STAGE=release_1_1`), about four hours on 15 cores.
+(`CHECK_STAGE=release_1_1`), about four hours on 15 cores. `make
+g12-signoff` builds release 1.1's layouts (for the pins that the grade keeps)
+and the grade's two levels from the sources, signs off the lane and then the
+top, and runs the project's checks on the grade's layouts
+(`CHECK_STAGE=g12`), about an hour and a half on 15 cores; `make g12-lane
+g12-top` builds the grade's layouts alone, and `make handoff
+HANDOFF_RELEASE=2.0` collects its views.
 `make lane top-final` builds the layouts alone, `make eco` the kit update's
 layouts and `make release-1.1` those of release 1.1 (each rebuilding what it
 starts from when it is absent), `make handoff` collects the hand-off views of
@@ -224,7 +316,7 @@ with NumPy are used as installed on the machine.
 | `model/` | the bit-accurate Python reference model and the calibration script |
 | `tests/` | model tests, the unit check of the tone loop and estimator, testbench cases and bad-input cases of the project's checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | one Tcl script per layout stage, with settings, floorplans and power grids by level, the kit update's ECO stages in `flow/eco/` and release 1.1's in `flow/release_1_1/` |
+| `flow/` | one Tcl script per layout stage, with settings, floorplans and power grids by level, the kit update's ECO stages in `flow/eco/`, release 1.1's in `flow/release_1_1/` and release 2.0's own stages in `flow/g12/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configurations and the locked limits |
 | `designs/` | the design descriptions that sign-off reads |
@@ -232,3 +324,4 @@ with NumPy are used as installed on the machine.
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks (floorplan, targets, scan shift, flat timing, combined IR, memory corners, coupling, ECO conditions), the kit update, the functional ECO's cone copy (`functional_eco.py`) and patched source copy (`release_copy.py`), the abstract's layer opening and the layout picture |
 | `eco/` | RTL, model, testbench and test patches of an ECO: release 1.1's in `eco/release_1_1/` (none for the kit update) |
+| `g12/` | release 2.0's patches (design files, testbench) and their notes; `g12.mk` builds and signs off the grade |

@@ -346,7 +346,7 @@ are those of the grade's sign-off configurations (``bgcal_lane_g12`` and
      - the grade's ``ir`` checks at both levels and ``make checks
        CHECK_STAGE=g12`` (combined drop with the grade's power): before,
        lane 1.038% and 0.967%, top 2.152% and 2.309%; after, lane 0.473%
-       and 0.453%, top 1.652% and 1.553%, together 2.125% and 2.006%
+       and 0.453%, top 1.652% and 1.553%, together 2.125% and 2.005%
        (``runs/grade-power-grids.rst``); the combined check fails on a lane
        whose power was taken at 1.0 GHz and on a top whose power leaves the
        lanes out

@@ -466,7 +466,7 @@ rails reached about 3.2% and 3.3%.
      - 0.453%
      - 2.309%
      - 1.553%
-     - 2.006%
+     - 2.005%
 
 The figures are the sign-off's ``ir`` check with the grade's power, on the
 routed layouts (``runs/grade-power-grids.rst``).

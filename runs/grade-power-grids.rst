@@ -85,7 +85,7 @@ After
      - ``--only ir`` on the routed top, build ``pdn_top_a``
    * - together
      - 2.125%
-     - 2.006%
+     - 2.005%
      - 3%
      -
      - the two above, rail by rail

@@ -173,7 +173,7 @@ whole run with `--release` in SIGNOFF PASS on the same sources.
 | lane utilization | 53% within 3 points | 54.0% | `scripts/check_targets.py` |
 | top channels | at most 12 um | columns 5.96 to 6.01 um, spine 11.88 um | `scripts/check_targets.py` |
 | hold buffers | under 8% of cell area | lane 4.33%, top 3.52% | `scripts/check_targets.py` |
-| static IR drop, grade's power | 1% lane, 2% top, 3% together | lane 0.473% and 0.453%, top 1.652% and 1.553%, together 2.125% (VDD) and 2.006% (VSS) | both sign-offs, `scripts/ir_combined.py` |
+| static IR drop, grade's power | 1% lane, 2% top, 3% together | lane 0.473% and 0.453%, top 1.652% and 1.553%, together 2.125% (VDD) and 2.005% (VSS) | both sign-offs, `scripts/ir_combined.py` |
 | power | none | lane 34.6 mW, top with its lanes 288.3 mW, at TT on the workload | both sign-offs |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane signals on M1-M5, top on M1-M7, M8-M9 supply only | `scripts/check_targets.py` |
 | scan chains | full scan, shift at 100 MHz | 4 and 35 chains shift through | `scripts/scan_shift.py` |

@@ -54,6 +54,7 @@ COUPLING_LANE_NETLIST ?= build/lane_eco/final.v
 COUPLING_TOP_NETLIST ?= build/top_eco/final.v
 COUPLING_LANE_VIEWS ?= build/lane_eco/views
 COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
+CHECK_LANE_VIEWS ?= build/lane_eco/views
 else ifeq ($(CHECK_STAGE),release_1_1)
 CHECK_LANE_DEF ?= build/release_1_1/lane/final.def
 CHECK_TOP_DEF ?= build/release_1_1/top/final.def
@@ -73,6 +74,9 @@ COUPLING_LANE_NETLIST ?= build/release_1_1/lane/final.v
 COUPLING_TOP_NETLIST ?= build/release_1_1/top/final.v
 COUPLING_LANE_VIEWS ?= build/release_1_1/lane/views
 COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
+# The top's targets read release 1.1's lane abstract, which make release-1.1
+# builds, rather than the placed lane's of release 1.0
+CHECK_LANE_VIEWS ?= build/release_1_1/lane/views
 # The four-state reset check of the RTL reads the patched copy
 RESET_X_RTL ?= build/release_1_1/src/rtl/bgcal.f
 else ifeq ($(CHECK_STAGE),g12)

@@ -40,7 +40,11 @@ checks and the ECO's conditions pass on the release 1.1 layouts. Release 1.0
 configurations ended their whole sign-off in SIGNOFF PASS again on the
 sources of commit `d72681c`, whose release 1.0 inputs are those of
 `01cb555`; so did the first configurations on the layouts before the kit
-update, on commit `c86d4b9`.
+update, on commit `c86d4b9`. On a replaced machine, with every layout
+rebuilt from the committed sources, release 1.1's and release 1.0's four
+configurations ended whole runs in SIGNOFF PASS again on the sources of
+commit `b0abbdf`, release 1.1's with its recorded figures unchanged, and
+`make checks CHECK_STAGE=release_1_1` passed with the figures below.
 
 ## Targets and results, release 1.1
 

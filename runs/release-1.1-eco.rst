@@ -281,3 +281,20 @@ What failed or went unchecked
   sign-off's own ``gatesim`` check, which passed at both levels.
 * No adaptive run of the bench produces a corrected word at -8191 or +8191,
   so the error path's sign at a mapped word is not exercised.
+
+Rebuild on a replaced machine
+-----------------------------
+
+``make release-1.1 THREADS=8`` from an empty build folder stopped at the
+top's changed points: the plain eqcheck run found the same two registers
+(``u_regbus.local_rdata_q[0]``, ``[1]``) but left one point undecided at 4
+threads (four at 8, 656 at one), and ``tools/eco_points.py`` stops on any
+undecided point. The step now asks eqcheck for one sweep over every compare
+point (``search: points``), which decides them all at 4 and 8 threads and
+names the same points at both levels (lane: ``u_regs.clipped`` new and
+``u_correct.corrected_l10[0]``). The rest of the ECO then ran as before.
+On those layouts, on the sources of commit ``b0abbdf``, all four
+configurations of releases 1.0 and 1.1 ended whole runs in SIGNOFF PASS
+(without ``--record``; release 1.1's ``record`` check found its figures
+unchanged), and ``make checks CHECK_STAGE=release_1_1`` passed with the same
+figures as before (flat skew 26.9 ps, combined IR 2.657% and 2.727%).

@@ -297,4 +297,6 @@ On those layouts, on the sources of commit ``b0abbdf``, all four
 configurations of releases 1.0 and 1.1 ended whole runs in SIGNOFF PASS
 (without ``--record``; release 1.1's ``record`` check found its figures
 unchanged), and ``make checks CHECK_STAGE=release_1_1`` passed with the same
-figures as before (flat skew 26.9 ps, combined IR 2.657% and 2.727%).
+figures as before (flat skew 26.9 ps, combined IR 2.657% and 2.727%), and
+``make release-1.1-lane-equiv release-1.1-top-equiv`` proved both rebuilt
+netlists EQUIVALENT to the patched RTL again.

@@ -42,10 +42,15 @@ Which views changed from release 1.0:
    * - constraints
      - unchanged
 
-After scan, assert ``srst_n`` before functional use. Scan leaves chain
-contents in the pipeline registers, so until ``srst_n`` has been asserted
-``dfe_data`` can show 0x2000 with ``dfe_valid`` high, which release 1.1 never
-presents in the functional mode after ``srst_n``.
+After scan, with ``scan_mode`` and ``scan_en`` low again, assert both
+``srst_n`` and ``crst_n`` before functional use, each for at least two
+``cclk`` cycles while both clocks run. Scan leaves chain contents in the
+pipeline registers, so until ``srst_n`` has been asserted ``dfe_data`` can
+show 0x2000 with ``dfe_valid`` high, which release 1.1 never presents in the
+functional mode after ``srst_n``. It also leaves the packet parser (chain 2)
+in the pattern's state, which only ``crst_n`` clears. Until then the parser
+can send a response to no request, take your next header as write data, or
+hold ``cfg_in_ready`` low for good.
 
 Delivered views
 ---------------
@@ -310,8 +315,9 @@ Clocks and modes
 The paths between ``sclk`` and ``cclk`` cross inside the block through
 synchronizers and a four-phase handshake, bounded to 1 ns and without hold
 checks in both modes, so you need nothing between the two clocks beyond
-declaring them asynchronous. Only the two modes below are constrained and
-signed off.
+declaring them asynchronous. While ``sclk`` is stopped, a request waits, and
+it is answered once ``sclk`` runs again. Only the two modes below are
+constrained and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +468,8 @@ resets.
 The lengths were counted along the chains of the release 1.1 netlists. They
 equal those of the flow's scan stitching, but for the lanes' chain 1, which
 the release 1.1 ECO lengthened by its new flop (``u_regs.clipped``). After
-scan, assert ``srst_n`` before functional use (see above). The
-longest chain takes 18.2 us to load at 100 MHz.
+scan, assert both ``srst_n`` and ``crst_n`` before functional use (see
+above). The longest chain takes 18.2 us to load at 100 MHz.
 
 Estimates
 ---------

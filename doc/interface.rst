@@ -178,6 +178,7 @@ which the lane registers ``reg_valid``, a register access answers on R+1. A
 table access reads the accumulator bank on R+1 and writes it, with the masked
 coefficient bank word, on R+2, where it also answers. While an update is in
 flight the table access waits, and a read then returns the updated value.
+Collisions below gives the outcome of a grant near R.
 ``reg_ready`` falls on the edge after a request and rises with its
 ``reg_rvalid``.
 
@@ -253,8 +254,10 @@ status 0.
      - unknown opcode or target, an unmapped address, or a read to all lanes
    * - 2
      - timeout
-     - the data word of a write did not arrive within 256 ``cclk`` cycles of the
-       header; the packet is discarded and the next word is taken as a header
+     - the data word of a write did not arrive by the 256th ``cclk`` edge after
+       the header's edge (a word on that edge is in time); the response can
+       move from the 257th edge, the packet is discarded and the next word,
+       a late data word included, is taken as a header
    * - 3
      - aborted
      - the sample domain was not ready when the packet was complete, or its
@@ -351,8 +354,10 @@ start at 0x400.
      - 0
      - bit 0 table clear done, bit 1 update in flight, bit 2 ``CLIPPED``
 
-Fields not listed read as zero and ignore writes. Addresses 0x40D to 0x7FF are
-unmapped: the top answers them with status 1 and does not send them to a lane.
+In this table and in every register table below, fields not listed read as
+zero and ignore writes, but for the sign extension given under Tone-replica
+loop registers. Addresses 0x40D to 0x7FF are unmapped: the top answers them
+with status 1 and does not send them to a lane.
 Every register resets with ``srst_n`` and is kept through ``crst_n``.
 
 ``CLIPPED`` is set by every valid sample whose ``rnd(s, 2)`` overflows 14 bits
@@ -439,8 +444,10 @@ The tone-replica loop's registers are at top addresses 0x010 to 0x02F in the
 sample domain. Signed fields read back sign-extended to 32 bits. A write to
 ``TONE_FREQ`` or ``TONE_AMP`` on the edge on which the loop updates that
 accumulator wins, and a read returns the value held before the edge of the
-read. The other addresses from 0x010 to 0x03F are unmapped. Formats and rules
-are those of :doc:`specification` (Tone-replica loop).
+read. A write of ``TONE_GAIN`` while the loop runs may reach ``LP`` one slot
+before the shifts (the order is free). The other addresses from 0x010 to 0x03F
+are unmapped. Formats and rules are those of :doc:`specification` (Tone-replica
+loop).
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +539,8 @@ Skew estimator registers
 The skew estimator's registers are at top addresses 0x040 to 0x043 in the
 sample domain, and 0x044 to 0x04F are unmapped. A write to ``SKEW_WINDOW``
 applies to the window being counted, which closes once its count reaches the
-new length. Formats and rules are those of :doc:`specification` (Skew
+new length. A window whose count already exceeds the new length closes on the
+next counted vector. Formats and rules are those of :doc:`specification` (Skew
 estimator).
 
 .. list-table::
@@ -553,7 +561,7 @@ estimator).
      - ``SKEW_THRESH``
      - RW
      - 0x0000_8000
-     - dead band for ``D_p``, unsigned
+     - bits 31:0, dead band for ``D_p``, unsigned
    * - 0x042
      - ``SKEW_WINDOWS``
      - RO
@@ -592,17 +600,17 @@ not yet sent, and holds the sample side of the crossing in reset. The sample
 domain keeps running and keeps every coefficient. ``crst_n`` passes a two-flop
 synchronizer, so the parser is reset on the third ``cclk`` edge after
 ``crst_n`` falls. A request word or response word can still move on the first
-two edges, and such a word belongs to the packet that the reset discards. From
-the third edge on, ``cfg_in_ready`` and ``cfg_out_valid`` are low, and no
-response word of a packet begun before the reset is sent. ``cfg_in_ready``
-stays low up to and including the second ``cclk`` edge after ``crst_n`` rises,
-and rises within eight ``cclk`` cycles of the rise when the sample domain is
-ready. A header is accepted in the first ``cclk`` cycle in which
-``cfg_in_ready`` is high after the reset ends, and the first word after the
-reset is always taken as a header. A request that the sample domain was
-carrying out is completed there, but its response is discarded. The sample
-domain takes the next request only once that access has ended, and answers it
-with its own status and data.
+two edges, and such a word belongs to the packet that the reset discards. No
+word moves on the third ``cclk`` edge after the fall, or on any later edge up
+to and including the second edge after ``crst_n`` rises, because
+``cfg_in_ready`` and ``cfg_out_valid`` are low on those edges. No response
+word of a packet begun before the reset is sent. ``cfg_in_ready`` rises within
+eight ``cclk`` cycles of the rise when the sample domain is ready. A header is
+accepted in the first ``cclk`` cycle in which ``cfg_in_ready`` is high after
+the reset ends, and the first word after the reset is always taken as a
+header. A request that the sample domain was carrying out is completed there,
+but its response is discarded. The sample domain takes the next request only
+once that access has ended, and answers it with its own status and data.
 
 Each reset must be held low for at least two ``cclk`` cycles (5 ns), so that
 the synchronizers of both domains see it. The configuration side drops its
@@ -628,16 +636,22 @@ Collisions
        coefficients are applied
    * - configuration write of a coefficient register on G+16 of an update
      - the write is lost, because the update writes back on G+17 a sum formed
-       from the value before it
+       from the value before it; this holds for a frozen coefficient (step
+       exponent 31) too, which the update writes back unchanged
    * - configuration write of ``tau`` and a skew step on one edge
      - the configuration write wins
-   * - table access while an update is in flight
+   * - table access while an update is in flight, or registered on the edge
+       R = G of an accepted grant
      - the access waits until the update's write (G+17) and then sees its
        result
-   * - grant while a table access holds the accumulator port
+   * - grant on R+1 of a table access registered on R
      - the grant is dropped and counted in ``GRANTS_DROPPED``
+   * - grant from R+2 on of a table access registered on R
+     - the grant is accepted, given ``smp_valid`` and ``upd_enable``
    * - grant while ``smp_valid`` or ``upd_enable`` is low
-     - the grant is dropped and counted in ``GRANTS_DROPPED``
+     - the grant is dropped and counted in ``GRANTS_DROPPED``; in the block,
+       ``upd_enable`` travels with the grant, so it is never low here (see
+       Adaptation in :doc:`specification`)
    * - write to all lanes
      - each lane carries it out in its own time; the response comes once all
        eight are done

@@ -309,10 +309,15 @@ Release 1.0 output ``sat(rnd(s, 2), 14)``, including -8192, and had no
 These output rules hold in the functional mode (``scan_mode`` and
 ``scan_en`` low) from the end of ``srst_n`` on. In scan shift, and after scan
 until ``srst_n`` has been asserted, the pipeline registers hold chain
-contents, so ``dfe_data`` can show 0x2000 with ``dfe_valid`` high. ``srst_n``
-must therefore follow scan before functional use. The polynomial order is the package parameter ``CORR_ORDER``
-(2 to 4). At order 2 the ``c3`` term, its multiplier and its updater are
-absent, and at order 4 the ``c4`` term is added.
+contents, so ``dfe_data`` can show 0x2000 with ``dfe_valid`` high. The packet
+parser is on the ``cclk`` chain and only ``crst_n`` resets it. After scan,
+with ``scan_mode`` and ``scan_en`` low again, both ``srst_n`` and ``crst_n``
+must therefore be asserted before functional use, each for at least two
+``cclk`` cycles while both clocks run.
+
+The polynomial order is the package parameter ``CORR_ORDER`` (2 to 4). At
+order 2 the ``c3`` term, its multiplier and its updater are absent, and at
+order 4 the ``c4`` term is added.
 
 Pipeline and latency
 --------------------
@@ -526,31 +531,35 @@ limit of 18.
 
 A lane accepts a grant only when ``smp_valid``, ``upd_enable`` and a free
 accumulator port (no table access between its read and its write) coincide.
-Otherwise the grant is dropped and counted. An update that was accepted
-retires at G+16 whatever arrives, and is applied only if ``upd_sign_valid`` is
-high at G+15. With ``upd_period`` at 4 or more, one lane is granted at most once
-every 32 cycles, which is longer than the 18-cycle window, so a lane never
-holds two updates. The port stays owned through G+17 whether or not the update
-is applied. The step exponents that apply are those standing at G+16.
-``GRANTS_TAKEN`` counts on G+1, and ``LANE_STATUS`` bit 1 is set from G+1 to
-G+17.
+Otherwise the grant is dropped and counted. A lane's ``upd_enable`` passes the
+same registers as the grant, so a grant always meets the ``upd_enable`` that
+issued it. An update that was accepted retires at G+16 whatever arrives, and is
+applied only if ``upd_sign_valid`` is high at G+15. With ``upd_period`` at 4 or
+more, one lane is granted at most once every 32 cycles, which is longer than
+the 18-cycle window, so a lane never holds two updates. The port stays owned
+through G+17 whether or not the update is applied. The step exponents that
+apply are those standing at G+16. ``GRANTS_TAKEN`` counts on G+1, and
+``LANE_STATUS`` bit 1 is set from G+1 to G+17.
 
 Scheduler and error path
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scheduler counts slots of ``upd_period`` cycles (values below 4 are held
-at 4) while the tone loop runs, and slot k belongs to lane ``k mod 8``. The
-tone-replica oscillator steps once a slot. Slot numbering starts again at lane 0
-whenever the tone loop is stopped, and the first slot strobe comes one cycle
-after the run bit is seen. The grant travels with the aligned
-vector, and it is issued only if ``upd_enable`` is high and that vector and
-both neighbours of the granted phase are valid. Otherwise the slot passes
-unused. Such a slot is no grant, so no lane sees it, counts it as dropped or
-adapts from it. In particular the slot of lane 0 on the first vector of a
-valid run, and that of lane 7 on the last one, pass unused, because the
-lane's outer neighbour is missing and the substituted sample would give it a
-false slope ``d``. ``upd_enable`` is a register set when the calibration
-window is open, adaptation is enabled and the tone-replica loop reports lock.
+The scheduler counts slots of ``upd_period`` cycles (values below 4 are held at
+4) while the tone loop runs, and slot k belongs to lane ``k mod 8``. The
+tone-replica oscillator steps once a slot. Slot numbering starts again at lane
+0 whenever the tone loop is stopped, and the first slot strobe comes one cycle
+after the run bit is seen. The tone loop and the slot counter see ``CTRL`` bit
+3 on the same edge. A write of ``UPD_PERIOD`` while the loop runs leaves the
+next slot strobe at the old spacing, and the slots after it follow the new
+value. The grant travels with the aligned vector, and it is issued only if
+``upd_enable`` is high and that vector and both neighbours of the granted phase
+are valid. Otherwise the slot passes unused. Such a slot is no grant, so no
+lane sees it, counts it as dropped or adapts from it. In particular the slot of
+lane 0 on the first vector of a valid run, and that of lane 7 on the last one,
+pass unused, because the lane's outer neighbour is missing and the substituted
+sample would give it a false slope ``d``. ``upd_enable`` is a register set when
+the calibration window is open, adaptation is enabled and the tone-replica loop
+reports lock.
 
 The slot strobe is registered one edge before the alignment register (edge A =
 e+1 of the vector it travels with), so the first slot comes two edges after
@@ -564,7 +573,7 @@ The error path takes the granted lane's word from the egress at G+12, together
 with the replica for that sample, and registers ``neg`` at G+13. The sign is
 broadcast on ``upd_sign``, and ``upd_sign_valid`` goes to the granted lane
 alone. It is high if the grant was issued, the granted word was valid and
-``upd_enable`` is still high.
+``upd_enable`` is high as it stands on G+13.
 
 Skew equalizer and estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,8 +717,10 @@ One step of the oscillator is
    x2' = sat(rnd(w_a * (t + x1), 17), 20)
 
 While the run bit is clear the state is held at ``x1 = TONE_INIT``,
-``x2 = 0``, and the words are loaded from the filter every cycle. In each
-slot, with lane 0's sample ``x0`` and the state before that slot's step:
+``x2 = 0``, and the words are loaded from the filter every cycle. The terms
+``pdf``, ``adf``, ``pf`` and ``pa`` and the 64-slot vote are then held at
+zero too. In each slot, with lane 0's sample ``x0`` and the state before
+that slot's step:
 
 .. code-block:: text
 
@@ -721,7 +732,8 @@ slot, with lane 0's sample ``x0`` and the state before that slot's step:
    ad  = e * i                               power detector, (2 x0)^2 - r0^2
 
 A slot whose ``x0_valid`` is low leaves the low-pass filters, the
-accumulators, the vote and the lock counter alone and gives ``pf = pa = 0``.
+accumulators, the vote and the lock counter alone. Its words are still formed,
+with ``pf = pa = 0``, and the residues advance.
 On every other slot, with ``pdf`` and ``adf`` taken before their own update:
 
 .. code-block:: text
@@ -804,9 +816,12 @@ starts at ``2^24 - 1`` whenever the run bit is clear:
 On each valid slot a level at or above ``UNLOCK_LEVEL`` clears the quiet count,
 the tracking gains and lock. A level below ``LOCK_LEVEL`` adds one to the count
 (which stops at 2^17 - 1), turns the tracking gains on once the count reaches
-``LOCK_COUNT`` and asserts lock once it reaches ``2 LOCK_COUNT``. A level in
-between holds all three. The count, the tracking gains and lock clear while
-the run bit is clear.
+``LOCK_COUNT`` and asserts lock once it reaches ``2 LOCK_COUNT``. The count
+is compared with ``LOCK_COUNT`` and ``2 LOCK_COUNT`` (at or above) on every
+valid slot whose level is below ``LOCK_LEVEL``, so a new ``LOCK_COUNT``
+applies from the next such slot, and a larger one does not clear the tracking
+gains or lock. A level in between holds all three. The count, the tracking
+gains and lock clear while the run bit is clear.
 
 A sinusoidal detector can hang near 180 degrees, so the loop also votes, on
 each valid slot, whether ``u`` and ``x1`` have the same sign. After 64 votes
@@ -904,7 +919,9 @@ on V+3, and ``skew_step`` is a one-cycle pulse from edge V+4. The sums are
 read on the edge on which the next window's first vector loads them, so no
 vector is lost between windows. Clearing ``enable`` clears the vector count
 and suppresses the pulse, so a window that a calibration window interrupts
-starts again from zero.
+starts again from zero. Around a change of ``CTRL`` bits 0 or 2, which vectors
+are counted, and whether a window that closes within a few edges of the change
+gives its pulse, is free.
 
 For a tone of amplitude ``A_t`` (in ``t`` LSBs, 128 at full scale) and angular
 frequency ``w``, a lane late by ``dt`` gives ``D = A_t^2 w sin(w T) dt`` per

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Changed points of a functional ECO, by eqcheck on the released and the patched netlist."""
+"""Changed registers and outputs of a functional ECO, by eqcheck on the released and the patched netlist."""
 
 import argparse
 import json
@@ -101,11 +101,18 @@ def main():
     if undecided or still_open:
         return fail(f"{undecided} undecided and {len(still_open)} open points")
     lines = []
+    # a register's point ends in ':data', an output's is the port's name; the
+    # patch script checks that such a name is an output of the patched netlist
     for item in failing:
         golden, candidate = item.get("golden", ""), item.get("candidate", "")
-        if golden != candidate or not candidate.endswith(":data"):
+        if golden != candidate or not candidate:
             return fail(f"unread point {golden} / {candidate}")
-        lines.append(f"register {candidate[:-len(':data')]}")
+        if candidate.endswith(":data"):
+            lines.append(f"register {candidate[:-len(':data')]}")
+        elif ":" not in candidate:
+            lines.append(f"output {candidate}")
+        else:
+            return fail(f"unread point {golden} / {candidate}")
     for item in unmatched:
         if item.get("design") != "candidate":
             return fail(f"the patched netlist lacks register {item.get('register')}")

@@ -340,23 +340,40 @@ check-floorplan-case: $(LANE)/8_detail_place.def
 # 1.0 GHz, the lane through global placement with its equivalence check,
 # early sign-off of both levels and the floorplan check; the top reads the
 # placed lane's views there
+# Function checks of every configuration, four sign-off runs side by side:
+# the bench, mutants and coverage of release 1.0, and the bench of each later
+# release at both levels
+ci_function_full := bgcal_lane bgcal
+ci_function_bench := bgcal_lane_1_1 bgcal_1_1 bgcal_lane_g12 bgcal_g12 bgcal_lane_1_2 bgcal_1_2 \
+	bgcal_lane_2_1 bgcal_2_1
+
+.PHONY: ci-function $(addprefix ci-function-,$(ci_function_full) $(ci_function_bench))
+
+$(addprefix ci-function-,$(ci_function_full)): ci_checks = lock,design,bench,mutants,coverage
+$(addprefix ci-function-,$(ci_function_bench)): ci_checks = lock,design,bench
+$(addprefix ci-function-,$(ci_function_full) $(ci_function_bench)):
+	@signoff run signoff/$(@:ci-function-%=%).toml --only $(ci_checks) --out build/signoff/$(@:ci-function-%=%).function \
+		> build/signoff/$(@:ci-function-%=%).function.log 2>&1; code=$$?; \
+		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff/$(@:ci-function-%=%).function.log \
+		| sed 's/^/$(@:ci-function-%=%): /'; \
+		if [ $$code -ne 0 ]; then tail -40 build/signoff/$(@:ci-function-%=%).function.log; exit 1; fi
+
+ci-function:
+	@mkdir -p build/signoff
+	$(MAKE) -j4 $(addprefix ci-function-,$(ci_function_full) $(ci_function_bench))
+
 ci:
 	$(PYTHON) -m pytest -q tests/model tests/scripts
 	$(PYTHON) tests/dsp/check_units.py
-	signoff run signoff/bgcal_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/bgcal_lane.function
-	signoff run signoff/bgcal.toml --only lock,design,bench,mutants,coverage --out build/signoff/bgcal.function
-	$(MAKE) release-1.1-sources kit-update
+	$(MAKE) release-1.1-sources kit-update g12-sources release-1.2-sources release-2.1-sources
 	cd $(R11_SRC) && $(PYTHON) -m pytest -q tests/model
-	signoff run signoff/bgcal_lane_1_1.toml --only lock,design,bench --out build/signoff/bgcal_lane_1_1.function
-	signoff run signoff/bgcal_1_1.toml --only lock,design,bench --out build/signoff/bgcal_1_1.function
-	$(MAKE) g12-sources
 	cd $(G12_SRC) && $(PYTHON) -m pytest -q tests/model
-	signoff run signoff/bgcal_lane_g12.toml --only lock,design,bench --out build/signoff/bgcal_lane_g12.function
-	signoff run signoff/bgcal_g12.toml --only lock,design,bench --out build/signoff/bgcal_g12.function
+	$(MAKE) ci-function
 	$(MAKE) -f tools/bench.mk g12-bench-1ghz
 	$(MAKE) lane-global-place lane-equiv
 	$(MAKE) early LANE_VIEWS=$(LANE)/views
 	$(MAKE) check-floorplan check-floorplan-case LANE_VIEWS=$(LANE)/views
+	$(MAKE) ci-early
 
 clean-lane:
 	rm -rf $(LANE)
@@ -370,4 +387,5 @@ include kit.mk
 include eco.mk
 include release11.mk
 include g12.mk
+include mend.mk
 include checks.mk

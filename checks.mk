@@ -122,6 +122,93 @@ RESET_X_DIR ?= $(CHECKS)/reset_x
 RESET_X_RTL ?= $(CHECK_G12)/src/rtl/bgcal.f
 RESET_X_SIM ?= -f $(CHECK_G12)/src/sim/sim.f
 RESET_X_TESTS ?= $(CHECK_G12)/src/tests/reset_x
+else ifeq ($(CHECK_STAGE),release_1_2)
+# Release 1.2: release 1.1's lane and the mended top, read with release
+# 1.1's settings
+CHECK_LANE_DEF ?= build/release_1_1/lane/final.def
+CHECK_TOP_DEF ?= build/release_1_2/top/final.def
+CHECK_LANE_NETLIST ?= build/release_1_1/lane/final.v
+CHECK_TOP_NETLIST ?= build/release_1_2/top/final.v
+FLAT_LANE_NETLIST ?= build/signoff/bgcal_lane_1_2/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/bgcal_1_2/layout/final.v
+FLAT_LANE_SPEF_DIR ?= build/signoff/bgcal_lane_1_2/parasitics
+FLAT_TOP_SPEF_DIR ?= build/signoff/bgcal_1_2/parasitics
+FLAT_TREE ?= 1
+SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane_1_2/report.json
+SIGNOFF_TOP_REPORT ?= build/signoff/bgcal_1_2/report.json
+COUPLING_LANE_DEF ?= $(CHECK_LANE_DEF)
+COUPLING_TOP_DEF ?= $(CHECK_TOP_DEF)
+COUPLING_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
+COUPLING_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+COUPLING_LANE_VIEWS ?= build/release_1_1/lane/views
+COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
+CHECK_LANE_VIEWS ?= build/release_1_1/lane/views
+RESET_X_RTL ?= build/release_1_2/src/rtl/bgcal.f
+# The ECO's conditions, release 1.1's layouts against release 1.2's
+ECO11_LANE ?= build/release_1_1/lane
+ECO11_TOP ?= build/release_1_2/top
+ECO11_LANE_REPORT ?= build/signoff/bgcal_lane_1_2/report.json
+ECO11_TOP_REPORT ?= build/signoff/bgcal_1_2/report.json
+ECO11_START_LANE_DEF ?= build/release_1_1/lane/final.def
+ECO11_START_TOP_DEF ?= build/release_1_1/top/final.def
+ECO11_START_LANE_NETLIST ?= build/release_1_1/lane/final.v
+ECO11_START_LANE_LEF ?= build/release_1_1/lane/views/bgcal_lane.lef
+ECO11_START_LANE_REPORT ?= build/signoff/bgcal_lane_1_1/report.json
+ECO11_START_TOP_REPORT ?= build/signoff/bgcal_1_1/report.json
+ECO11_CHECKS ?= $(CHECKS)/eco_1_2
+else ifeq ($(CHECK_STAGE),release_2_1)
+# Release 2.1: release 2.0's lane and the mended top, read with the grade's
+# own settings, constraints, limits and figures
+CHECK_G12 ?= build/g12
+CHECK_SIGNOFF_LANE ?= build/signoff/bgcal_lane_2_1
+CHECK_SIGNOFF_TOP ?= build/signoff/bgcal_2_1
+CHECK_LANE_DEF ?= $(CHECK_G12)/lane/$(CHECK_FINAL).def
+CHECK_TOP_DEF ?= build/release_2_1/top/final.def
+CHECK_LANE_NETLIST ?= $(CHECK_G12)/lane/$(CHECK_FINAL).v
+CHECK_TOP_NETLIST ?= build/release_2_1/top/final.v
+CHECK_LANE_VIEWS ?= $(CHECK_G12)/lane/routed_views
+CHECK_LANE_CONFIG ?= bgcal_lane_g12
+CHECK_TOP_CONFIG ?= bgcal_g12
+CHECK_PERIOD ?= 0.833
+FLAT_LANE_NETLIST ?= $(CHECK_SIGNOFF_LANE)/layout/final.v
+FLAT_TOP_NETLIST ?= $(CHECK_SIGNOFF_TOP)/layout/final.v
+FLAT_LANE_SPEF_DIR ?= $(CHECK_SIGNOFF_LANE)/parasitics
+FLAT_TOP_SPEF_DIR ?= $(CHECK_SIGNOFF_TOP)/parasitics
+FLAT_TREE ?= 1
+SIGNOFF_LANE_REPORT ?= $(CHECK_SIGNOFF_LANE)/report.json
+SIGNOFF_TOP_REPORT ?= $(CHECK_SIGNOFF_TOP)/report.json
+COUPLING_LANE_DEF ?= $(CHECK_LANE_DEF)
+COUPLING_TOP_DEF ?= $(CHECK_TOP_DEF)
+COUPLING_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
+COUPLING_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+COUPLING_LANE_VIEWS ?= $(CHECK_LANE_VIEWS)
+COUPLING_RULES ?= build/kit/rcx_patterns_eco.rules
+TARGET_OPTIONS ?= --slvt-limit 32 --slvt-aim 32 --hold-limit 8 --utilization 53 --utilization-tolerance 3 \
+	--channel-limit 12
+IR_OPTIONS ?= --limit 3 --period $(CHECK_PERIOD) --lane-power
+MEMORY_PATH_OPTIONS ?= --path accumulator_read u_acc_bank_b.u_macro/rd_out* u_update.*
+TARGETS_CASE_LANE_DEF ?= $(CHECK_G12)/lane/8_detail_place.def
+TARGETS_CASE_TOP_DEF ?= $(CHECK_G12)/top/8_detail_place.def
+CHECK_SOURCES ?= build/release_2_1/src/
+RESET_X_DIR ?= $(CHECKS)/reset_x
+RESET_X_RTL ?= build/release_2_1/src/rtl/bgcal.f
+RESET_X_SIM ?= -f build/release_2_1/src/sim/sim.f
+RESET_X_TESTS ?= build/release_2_1/src/tests/reset_x
+# The ECO's conditions, release 2.0's layouts against release 2.1's
+ECO11_LANE_DEF ?= $(CHECK_LANE_DEF)
+ECO11_TOP_DEF ?= $(CHECK_TOP_DEF)
+ECO11_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
+ECO11_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+ECO11_LANE_LEF ?= $(CHECK_LANE_VIEWS)/bgcal_lane.lef
+ECO11_LANE_REPORT ?= $(SIGNOFF_LANE_REPORT)
+ECO11_TOP_REPORT ?= $(SIGNOFF_TOP_REPORT)
+ECO11_START_LANE_DEF ?= $(CHECK_LANE_DEF)
+ECO11_START_TOP_DEF ?= $(CHECK_G12)/top/$(CHECK_FINAL).def
+ECO11_START_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
+ECO11_START_LANE_LEF ?= $(CHECK_LANE_VIEWS)/bgcal_lane.lef
+ECO11_START_LANE_REPORT ?= build/signoff/bgcal_lane_g12/report.json
+ECO11_START_TOP_REPORT ?= build/signoff/bgcal_g12/report.json
+ECO11_CHECKS ?= $(CHECKS)/eco_2_1
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def
 CHECK_TOP_DEF ?= $(TOP)/8_detail_place.def
@@ -133,7 +220,7 @@ FLAT_LANE_SPEF_DIR ?=
 FLAT_TOP_SPEF_DIR ?=
 FLAT_TREE ?= 0
 else
-$(error CHECK_STAGE is $(CHECK_STAGE), not placed, routed, eco, release_1_1 or g12)
+$(error CHECK_STAGE is $(CHECK_STAGE), not placed, routed, eco, release_1_1, g12, release_1_2 or release_2_1)
 endif
 SIGNOFF_LANE_REPORT ?= build/signoff/bgcal_lane/report.json
 SIGNOFF_TOP_REPORT ?= build/signoff/bgcal/report.json
@@ -160,8 +247,9 @@ include tools/reset_x.mk
 	check-flat-timing-case
 
 checks: check-scan-shift check-reset-x check-reset-x-netlist check-targets check-flat-timing \
-	$(if $(filter routed eco release_1_1 g12,$(CHECK_STAGE)),check-ir check-memory-corners check-coupling) \
-	$(if $(filter eco,$(CHECK_STAGE)),check-eco) $(if $(filter release_1_1,$(CHECK_STAGE)),check-eco-1-1)
+	$(if $(filter routed eco release_1_1 g12 release_1_2 release_2_1,$(CHECK_STAGE)),check-ir check-memory-corners \
+	check-coupling) $(if $(filter eco,$(CHECK_STAGE)),check-eco) \
+	$(if $(filter release_1_1 release_1_2 release_2_1,$(CHECK_STAGE)),check-eco-1-1)
 checks-cases: check-scan-shift-case check-reset-x-case check-targets-case check-ir-case check-flat-timing-case check-eco-case check-eco-1-1-case check-memory-corners-case check-coupling-case
 
 # Netlists of the placed levels, written from their DEF

@@ -121,11 +121,14 @@ $(eval $(call r11_synth,bgcal_lane,$(R11_LANE),bgcal_lane,$(R11_SRC)/rtl/bgcal_l
 $(eval $(call r11_patch,bgcal_lane,$(R11_LANE),$(LANE_ECO)/final,$(LANE)/1_synth.v,$(R11_LANE)/synth/1_synth.v,\
 	sclk,,$(R11_CELL_LEFS),$(R11_LANE)))
 
-# Top: from the kit update's routed top, with the lanes of release 1.1
+# Top: from the kit update's routed top, with the lanes of release 1.1. CI,
+# which routes no lane, synthesizes it against other lane views of the same
+# ports (R11_SYNTH_LANE_VIEWS).
+R11_SYNTH_LANE_VIEWS ?= $(R11_LANE)/views
 $(eval $(call r11_synth,bgcal,$(R11_TOP),bgcal,$(R11_SRC)/rtl/bgcal.f,\
 	constraints/bgcal/func.sdc constraints/bgcal/flow_case.sdc,\
-	SYNTH_BLACKBOXES=bgcal_lane SYNTH_KEEP_MODULES=bgcal_reset SYNTH_BLOCK_LIBS=$(R11_LANE)/views/bgcal_lane_ss.lib,\
-	$(R11_LANE)/views/bgcal_lane_ss.lib))
+	SYNTH_BLACKBOXES=bgcal_lane SYNTH_KEEP_MODULES=bgcal_reset SYNTH_BLOCK_LIBS=$(R11_SYNTH_LANE_VIEWS)/bgcal_lane_ss.lib,\
+	$(R11_SYNTH_LANE_VIEWS)/bgcal_lane_ss.lib))
 $(eval $(call r11_patch,bgcal,$(R11_TOP),$(TOP_ECO)/final,$(TOP)/1_synth.v,$(R11_TOP)/synth/1_synth.v,\
 	sclk cclk,$(R11_LANE)/views/bgcal_lane_ss.lib,$(R11_CELL_LEFS) $(R11_LANE)/views/bgcal_lane.lef,$(R11_LANE)))
 

@@ -306,9 +306,16 @@ def main():
         for name in changed:
             if name not in netlist.cells or not patch.is_register(name):
                 raise PatchError(f"changed register {name} is not a register of {args.netlist}")
-        if points["output"]:
-            raise PatchError(f"changed outputs {points['output']}: the patch handles registers only")
-        print(f"eco patch: {len(changed)} changed and {len(new)} new registers")
+        outputs = []
+        for port in points["output"]:
+            base = re.sub(r"\[\d+\]$", "", port)
+            if netlist.ports.get(base) != "output":
+                raise PatchError(f"changed output {port} is not an output of {args.netlist}")
+            bits = netlist.bits(base) if port == base else [port]
+            if port not in bits:
+                raise PatchError(f"changed output {port} is not a bit of {base}")
+            outputs.extend(bits)
+        print(f"eco patch: {len(changed)} changed and {len(new)} new registers, {len(outputs)} changed outputs")
 
         # give each new register a new output net, which the copied cones read
         for name in sorted(new):
@@ -334,6 +341,9 @@ def main():
         for register in registers:
             if register["new"]:
                 register["output_net"] = patch.copied[register["output"]][1]
+
+        # copy each changed output's cone
+        output_cones = [{"port": port, "data": patch.copy(port)} for port in outputs]
     except (PatchError, OSError) as error:
         print(f"eco patch: FAIL, {error}", file=sys.stderr)
         return 1
@@ -350,13 +360,16 @@ def main():
             out.write(f"eco_cell {cell['name']} {cell['master']} [list {pins}]\n")
         for register in registers:
             out.write(f"eco_register_data {tcl_word(register['name'])} {tcl_reference(register['data'])}\n")
+        for cone in output_cones:
+            out.write(f"eco_output_data {tcl_word(cone['port'])} {tcl_reference(cone['data'])}\n")
     with open(args.json, "w") as out:
         json.dump({"netlist": args.netlist, "changed": sorted(changed), "new": sorted(new),
-                   "cells": patch.cells, "registers": registers}, out, indent=1)
+                   "cells": patch.cells, "registers": registers, "outputs": output_cones}, out, indent=1)
     masters = {}
     for cell in patch.cells:
         masters[cell["master"]] = masters.get(cell["master"], 0) + 1
-    print(f"eco patch: {len(patch.cells)} cells and {len(patch.nets)} nets to add for {len(registers)} registers")
+    print(f"eco patch: {len(patch.cells)} cells and {len(patch.nets)} nets to add for {len(registers)} registers"
+          f" and {len(output_cones)} outputs")
     for master, count in sorted(masters.items()):
         print(f"  {count:4d} {master}")
     return 0

@@ -396,6 +396,34 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# Where the calling stage sets eco_fence, hold every cell and net that the
+# patch neither added nor joined, so that the repairs below work on the
+# patch's own paths and leave the rest of the released layout as it was
+# signed off
+set fenced_insts {}
+set fenced_nets {}
+if {[info exists eco_fence] && $eco_fence} {
+    set open_insts [dict create]
+    set open_nets [dict create]
+    foreach inst $added_cells {
+        dict set open_insts [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set open_nets [[$iterm getNet] getName] 1 }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $open_insts [$inst getName]] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend fenced_insts $inst
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $open_nets [$net getName]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend fenced_nets $net
+    }
+    puts "patch: [llength $fenced_insts] cells and [llength $fenced_nets] nets held for the repairs"
+}
+
 # Repair slew and capacitance, then setup and hold, with the allowed cells;
 # the flow's constraints leave scan_en free, so shift paths are repaired too
 set patched [dict create]
@@ -419,6 +447,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+foreach inst $fenced_insts { $inst setDoNotTouch 0 }
+foreach net $fenced_nets { $net setDoNotTouch 0 }
 
 # Count what changed against the released layout, and clear the wires of every
 # net whose pins changed or that reaches an added or resized cell

@@ -46,12 +46,9 @@
     * - ``srst_packet``
       - A write header, then ``srst_n`` from 1 to 245 ``cclk`` cycles after it
         until 300 cycles after it, past the timeout. The data word, which reads
-@@ -426,15 +436,20 @@
- * the update latency, found as the one distance between a granted sample and
-   the first sample that shows its update that fits every offset change seen;
+@@ -428,13 +438,18 @@
  * in ``crst_ready``, ``cfg_in_ready`` low on every edge from the third
--  ``cclk`` edge after ``crst_n`` falls to the second after it rises, the
-+  ``cclk`` edge after ``crst_n`` falls to the third after it rises, the
+   ``cclk`` edge after ``crst_n`` falls to the second after it rises, the
    header offered through the reset taken in the first cycle of ready, every
 -  response word that moved before the reset took hold against the packets sent
 -  before it, every word after it against the packets sent after it and none
@@ -92,7 +89,7 @@
  Weaknesses
  ----------
  
-@@ -656,13 +684,22 @@
+@@ -656,13 +684,21 @@
    used, so the lane's behaviour is unchanged.
  * A fault that acts only in scan mode with ``scan_en`` high (shifting) is
    outside these runs, which hold ``scan_en`` low.
@@ -114,11 +111,10 @@
 +  synchronizer may take it one edge later, which moves the window by one
 +  edge and is not run. A word offered on the first two edges after the fall
 +  is left to ``crst_ready``.
-+* The ready window of ``crst_ready`` ends on the third ``cclk`` edge after
-+  ``crst_n`` rises, one edge past the second that the interface description
-+  gives, while the design raises ``cfg_in_ready`` for the fourth edge at the
-+  earliest (the fifth in that run), so a ready that rose one edge earlier
-+  would still pass.
++* The ready window of ``crst_ready`` ends on the second ``cclk`` edge after
++  ``crst_n`` rises, as the interface description gives it, while the design
++  raises ``cfg_in_ready`` for the fourth edge at the earliest (the fifth in
++  that run), so a ready that rose one edge earlier would still pass.
  * ``crst_stale`` shows that lane 3 table reads wait behind updates, but not
    which of its resets met a waiting read. With ``sclk`` at 1 ns no new request
    reaches the sample side while the old access is in flight, so only its
@@ -134,17 +130,30 @@
    localparam int WATCH_LOW = 9;
    localparam int WATCH_HIGH = 63;
    bit update_watch = 1'b0;
-@@ -2710,8 +2711,8 @@
+@@ -2710,11 +2711,11 @@
          got_cycles.push_back(j);
        end
  
 -      // ready from the third edge after crst_n falls to the second after it rises
 -      if (fall >= 0 && j >= fall + 3 && (rise < 0 || j <= rise + 2) && cfg_in_ready !== 1'b0)
-+      // ready low from the third edge after crst_n falls (cycle fall + 2) to the third after it rises (rise + 2)
-+      if (fall >= 0 && j >= fall + 2 && (rise < 0 || j <= rise + 2) && cfg_in_ready !== 1'b0)
++      // ready low from the third edge after crst_n falls (cycle fall + 2) to the second after it rises (rise + 1)
++      if (fall >= 0 && j >= fall + 2 && (rise < 0 || j <= rise + 1) && cfg_in_ready !== 1'b0)
          fail($sformatf("crst_ready round %0d: cfg_in_ready %b in cycle %0d after crst_n fell (rose after %0d)",
                         round, cfg_in_ready, j - fall, rise < 0 ? -1 : rise - fall));
-       if (rise >= 0 && j > rise + 2 && ready_from < 0 && cfg_in_ready === 1'b1) ready_from = j;
+-      if (rise >= 0 && j > rise + 2 && ready_from < 0 && cfg_in_ready === 1'b1) ready_from = j;
++      if (rise >= 0 && j > rise + 1 && ready_from < 0 && cfg_in_ready === 1'b1) ready_from = j;
+ 
+       // offer a word for the coming edge
+       offered = 1'b0;
+@@ -2746,7 +2747,7 @@
+           else if (old_packets[old_owner[position]].opcode == OP_WRITE)
+             hold_until = j + gap;
+           position++;
+-        end else if (rise >= 0 && j > rise + 2) begin
++        end else if (rise >= 0 && j > rise + 1) begin
+           if (position == 0) begin
+             header_taken = j;
+             if (j != ready_from)
 @@ -2772,9 +2773,9 @@
        end
  

@@ -239,19 +239,33 @@ signoff:
 	$(MAKE) checks CHECK_STAGE=eco
 	$(MAKE) release-1.1-signoff
 
-# Hand-off views of both levels of release 1.1: databases, layouts,
-# netlists, parasitics by corner, constraints by mode, abstracts and timing
-# views, with a manifest of their hashes. It collects the layouts and their
-# sign-off runs and builds nothing, so run make release-1.1-signoff first.
-# HANDOFF_RELEASE=1.0 collects release 1.0 (the kit update's layouts) after
-# make eco-signoff, and HANDOFF_RELEASE=2.0 the 1.2 GHz grade after make
-# g12-signoff.
+# Hand-off views of both levels of a release: databases, layouts, netlists,
+# parasitics by corner, constraints by mode, abstracts and timing views, with
+# a manifest of their hashes. It collects the layouts and their sign-off runs
+# and builds nothing, so run the release's sign-off first: make
+# release-1.2-signoff for release 1.2 (the default), release-2.1-signoff for
+# 2.1, release-1.1-signoff for 1.1, g12-signoff for 2.0 and eco-signoff for
+# 1.0. Releases 1.2 and 2.1 keep the lanes of 1.1 and 2.0, with sign-off runs
+# of their own.
 HANDOFF := build/handoff
-HANDOFF_RELEASE ?= 1.1
-handoff_final = final
-handoff_views = views
+HANDOFF_RELEASE ?= 1.2
+handoff_lane_final = final
+handoff_top_final = final
+handoff_lane_views = views
+handoff_top_views = views
 handoff_constraints =
-ifeq ($(HANDOFF_RELEASE),1.1)
+ifeq ($(HANDOFF_RELEASE),1.2)
+handoff_lane = $(R11_LANE)
+handoff_top = $(R12_TOP)
+handoff_runs = _1_2
+else ifeq ($(HANDOFF_RELEASE),2.1)
+handoff_lane = $(G12_LANE)
+handoff_top = $(R21_TOP)
+handoff_runs = _2_1
+handoff_lane_final = 17_final
+handoff_lane_views = routed_views
+handoff_constraints = _g12
+else ifeq ($(HANDOFF_RELEASE),1.1)
 handoff_lane = $(R11_LANE)
 handoff_top = $(R11_TOP)
 handoff_runs = _1_1
@@ -263,22 +277,25 @@ else ifeq ($(HANDOFF_RELEASE),2.0)
 handoff_lane = $(G12_LANE)
 handoff_top = $(G12_TOP)
 handoff_runs = _g12
-handoff_final = 17_final
-handoff_views = routed_views
+handoff_lane_final = 17_final
+handoff_top_final = 17_final
+handoff_lane_views = routed_views
+handoff_top_views = routed_views
 handoff_constraints = _g12
 else
-$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.1, 1.0 or 2.0)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not 1.2, 2.1, 1.1, 1.0 or 2.0)
 endif
 handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bgcal_lane $(HANDOFF)/bgcal
 	@echo "handoff: listing the views of bgcal_lane and bgcal"
 	@for level in bgcal_lane bgcal; do \
-		if [ $$level = bgcal ]; then eco=$(handoff_top); else eco=$(handoff_lane); fi; \
+		if [ $$level = bgcal ]; then eco=$(handoff_top); final=$(handoff_top_final); views=$(handoff_top_views); \
+		else eco=$(handoff_lane); final=$(handoff_lane_final); views=$(handoff_lane_views); fi; \
 		run=build/signoff/$${level}$(handoff_runs); \
-		for type in odb def gds v; do echo "$$eco/$(handoff_final).$$type $$level/final.$$type"; done; \
-		echo "$$eco/$(handoff_views)/$$level.lef $$level/$$level.lef"; \
+		for type in odb def gds v; do echo "$$eco/$$final.$$type $$level/final.$$type"; done; \
+		echo "$$eco/$$views/$$level.lef $$level/$$level.lef"; \
 		for corner in ss tt ff; do \
-			echo "$$eco/$(handoff_views)/$${level}_$$corner.lib $$level/$${level}_$$corner.lib"; \
+			echo "$$eco/$$views/$${level}_$$corner.lib $$level/$${level}_$$corner.lib"; \
 			echo "$$run/parasitics/$$(echo $$corner | tr a-z A-Z).spef $$level/$${level}_$$corner.spef"; \
 		done; \
 		for mode in func shift; do \
@@ -294,8 +311,8 @@ handoff:
 	while read source target; do \
 		if [ ! -s $$source ]; then echo "handoff: missing or empty: $$source"; missing=1; fi; \
 	done < $(HANDOFF)/files.txt; \
-	for pair in bgcal_lane:$(handoff_lane) bgcal:$(handoff_top); do \
-		report=build/signoff/$${pair%%:*}$(handoff_runs)/report.json; def=$${pair#*:}/$(handoff_final).def; \
+	for pair in bgcal_lane:$(handoff_lane)/$(handoff_lane_final) bgcal:$(handoff_top)/$(handoff_top_final); do \
+		report=build/signoff/$${pair%%:*}$(handoff_runs)/report.json; def=$${pair#*:}.def; \
 		if [ ! -s $$report ]; then echo "handoff: missing or empty: $$report"; missing=1; \
 		elif [ -e $$def ] && [ ! $$report -nt $$def ]; then \
 			echo "handoff: $$report is older than $$def"; missing=1; fi; \
@@ -334,12 +351,6 @@ check-floorplan-case: $(LANE)/8_detail_place.def
 	@if $(PYTHON) scripts/check_floorplan.py bgcal_lane $< --settings tests/cases/floorplan_bad/bgcal_lane.tcl; \
 	then echo "floorplan check passed a bad case"; exit 1; else echo "floorplan check failed the bad case, as it must"; fi
 
-# Continuous integration: model and unit checks, the function checks of the
-# sign-off command on both levels with mutants and coverage, those of release
-# 1.1 and of the 1.2 GHz grade, the grade's bench patch on release 1.1 at
-# 1.0 GHz, the lane through global placement with its equivalence check,
-# early sign-off of both levels and the floorplan check; the top reads the
-# placed lane's views there
 # Function checks of every configuration, four sign-off runs side by side:
 # the bench, mutants and coverage of release 1.0, and the bench of each later
 # release at both levels
@@ -362,6 +373,11 @@ ci-function:
 	@mkdir -p build/signoff
 	$(MAKE) -j4 $(addprefix ci-function-,$(ci_function_full) $(ci_function_bench))
 
+# Continuous integration: model and unit checks, the function checks of
+# every configuration, the grade's bench patch on release 1.1 at 1.0 GHz, the
+# lane through global placement with its equivalence check, early sign-off of
+# release 1.0's placed levels (the top reads the placed lane's views there)
+# and the floorplan check, and early sign-off of every later release
 ci:
 	$(PYTHON) -m pytest -q tests/model tests/scripts
 	$(PYTHON) tests/dsp/check_units.py

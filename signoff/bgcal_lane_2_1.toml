@@ -23,9 +23,9 @@ name = "FF"
 rcx = "build/kit/rcx_patterns_eco.rules"
 
 [frozen]
-start = "build/g12/lane/17_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 2.1 changes only the top's configuration port, so the lane is release 2.0's, cell for cell"
+start = "build/release_1_1/lane/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.1 changes only the top's configuration port and keeps release 2.0's lane, a drop-in of release 1.1's: its outline, its signal pins and their order"
 
 # Latencies of release 2.0
 [[goal]]

@@ -125,15 +125,22 @@ reasoning about the request crossing, and the run named was added for it.
    * - R12
      - ``cfg_in_ready`` was taken to stay high through a ``crst_n`` reset and
        for about two ``cclk`` cycles after it, so that request words would be
-       accepted and lost.
-     - low
-     - None needed. The parser's ready falls on the third ``cclk`` edge after
-       ``crst_n`` falls and rises only after the reset, with the sample-side
-       ready. A word taken on the first two edges belongs to the packet that
-       the reset discards. The interface description now gives these edges.
+       accepted and lost. In releases 1.1 and 2.0 a pulse low on exactly two
+       ``cclk`` edges does this: a header moves on the first edge after the
+       rise and is never answered, or a held response sends a word of the
+       discarded packet there.
+     - high
+     - ``cfg_in_ready`` and ``cfg_out_valid`` are ANDed with the parser's
+       synchronized reset (releases 1.2 and 2.1), so no word moves from the
+       third ``cclk`` edge after ``crst_n`` falls to the second after it
+       rises. A word taken on the first two edges belongs to the packet that
+       the reset discards. The interface description gives these edges.
      - run ``crst_ready``: ``crst_n`` pulses of 10 to 40 ns at five phases
        against a stream that never pauses, ready checked edge by edge, no
-       stale response, the first header taken and answered
+       stale response, the first header taken and answered; run
+       ``crst_pulse``: pulses of exactly 5 ns and of 7.4 ns with the parser
+       idle and with a response held at the port, both streams checked on
+       every edge of the reset, the next request answered with its own words
      - exists
    * - R13
      - A table read of lane 3 waits behind an update when ``crst_n`` pulses,

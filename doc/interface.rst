@@ -604,7 +604,11 @@ two edges, and such a word belongs to the packet that the reset discards. No
 word moves on the third ``cclk`` edge after the fall, or on any later edge up
 to and including the second edge after ``crst_n`` rises, because
 ``cfg_in_ready`` and ``cfg_out_valid`` are low on those edges. No response
-word of a packet begun before the reset is sent. ``cfg_in_ready`` rises within
+word of a packet begun before the reset is sent. This holds from releases 1.2
+and 2.1 on. In releases 1.1 and 2.0 both outputs still show the parser's
+values from before the reset on the third edge, so after a pulse that is low
+on exactly two edges a word can move on the first edge after the rise (see
+Releases 1.2 and 2.1 in :doc:`specification`). ``cfg_in_ready`` rises within
 eight ``cclk`` cycles of the rise when the sample domain is ready. A header is
 accepted in the first ``cclk`` cycle in which ``cfg_in_ready`` is high after
 the reset ends, and the first word after the reset is always taken as a

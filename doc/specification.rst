@@ -37,7 +37,9 @@ a failing test, and its commit names that reason.
 Releases
 --------
 
-This specification describes release 1.1 and its 1.2 GHz grade, release 2.0.
+This specification describes release 1.2 and its 1.2 GHz grade, release 2.1,
+which mend the configuration port of releases 1.1 and 2.0 (see Releases 1.2
+and 2.1 below).
 Release 1.0 was signed off after the kit's late release and handed over, so
 release 1.1 is taken as a functional ECO on the routed databases of 1.0 at
 both levels. The sources in
@@ -202,6 +204,35 @@ none is release 1.1's scaled.
 The memories' power estimates scale with the clock (3.0 and 1.2 mW, as
 above), and so does every cell's switching power, so the grids carry about
 1.2 times release 1.1's current.
+
+Releases 1.2 and 2.1
+--------------------
+
+Releases 1.2 and 2.1 are releases 1.1 and 2.0 with one change at the
+configuration port. ``cfg_in_ready`` and ``cfg_out_valid`` are ANDed with the
+parser's synchronized ``crst_n``, so both are low on every ``cclk`` edge on
+which the parser is in reset. Each is taken as a functional ECO on the routed
+top of the release it mends, and keeps that release's lanes, which have no
+change. The patches are in ``eco/release_1_2/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.1 and 2.0
+     - releases 1.2 and 2.1
+   * - ``cfg_in_ready`` and ``cfg_out_valid`` on the third ``cclk`` edge
+       after ``crst_n`` falls
+     - the parser's values from before the reset
+     - low
+   * - after a ``crst_n`` pulse that is low on exactly two ``cclk`` edges
+     - a header or a word of the discarded response can move on the first
+       edge after the rise
+     - no word moves up to and including the second edge after the rise
+
+``ID`` stays 0x4243_0002, and no register, port, pin, memory, clock, mode or
+latency changes. The rest of this specification holds for all four releases,
+except where a rule names the release.
 
 Number formats
 --------------
@@ -549,9 +580,11 @@ The scheduler counts slots of ``upd_period`` cycles (values below 4 are held at
 tone-replica oscillator steps once a slot. Slot numbering starts again at lane
 0 whenever the tone loop is stopped, and the first slot strobe comes one cycle
 after the run bit is seen. The tone loop and the slot counter see ``CTRL`` bit
-3 on the same edge. A write of ``UPD_PERIOD`` while the loop runs leaves the
-next slot strobe at the old spacing, and the slots after it follow the new
-value. The grant travels with the aligned vector, and it is issued only if
+3 on the same edge. No slot is strobed on the edge on which the run bit is
+seen clear, but a slot strobed on the edge before it still issues its grant
+under the conditions below. A write of ``UPD_PERIOD`` while the loop runs
+leaves the next slot strobe at the old spacing, and the slots after it follow
+the new value. The grant travels with the aligned vector, and it is issued only if
 ``upd_enable`` is high and that vector and both neighbours of the granted phase
 are valid. Otherwise the slot passes unused. Such a slot is no grant, so no
 lane sees it, counts it as dropped or adapts from it. In particular the slot of

@@ -27,3 +27,25 @@ the repository root, in name order:
 there, and points the copy's design files and file lists at the copy
 (``scripts/release_copy.py``). The sources in the repository stay at release
 1.0, so the build still makes release 1.0 from them.
+
+Releases 1.2 and 2.1 hold the configuration port's handshake outputs low
+while the parser's synchronized reset is asserted. The patches in
+``release_1_2/`` apply after release 1.1's for release 1.2, and after release
+1.1's and ``g12/``'s for release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - changes
+   * - ``rtl.patch``
+     - ``cfg_in_ready`` and ``cfg_out_valid`` ANDed with the parser's
+       synchronized ``crst_n``
+   * - ``tb.patch``
+     - the run ``crst_pulse``, and ``crst_ready`` counting a word on the third
+       ``cclk`` edge after ``crst_n`` falls as after the reset
+   * - ``designs.patch``
+     - ``crst_pulse`` in the top's bench entry of the ``crst_n`` runs
+
+``make release-1.2-sources`` and ``make release-2.1-sources`` make the copies
+in ``build/release_1_2/src`` and ``build/release_2_1/src`` (``mend.mk``).

@@ -41,6 +41,48 @@ bgcal_1_1,setup_slack_ns,0.060028
 bgcal_1_1,synth_cells,19901
 bgcal_1_1,timed_endpoints,17086
 bgcal_1_1,wire_length_um,365698
+bgcal_1_2,bench_cycles,46090
+bgcal_1_2,bench_latency_cycles,16
+bgcal_1_2,bench_throughput_gsps,8
+bgcal_1_2,bench_update_latency_cycles,8
+bgcal_1_2,bench_workload_end_ns,45807
+bgcal_1_2,bench_workload_start_ns,25807
+bgcal_1_2,cell_area_um2,4568.72
+bgcal_1_2,core_area_um2,90894.3
+bgcal_1_2,die_area_um2,91575.1
+bgcal_1_2,excepted_endpoints,454
+bgcal_1_2,exceptions,16
+bgcal_1_2,hold_slack_ns,0.015449
+bgcal_1_2,latency_spread_cycles,0
+bgcal_1_2,max_delays_ns,1
+bgcal_1_2,multicycles,7
+bgcal_1_2,period_ns,1
+bgcal_1_2,power_mw,239.647
+bgcal_1_2,setup_slack_ns,0.060029
+bgcal_1_2,synth_cells,20356
+bgcal_1_2,timed_endpoints,17087
+bgcal_1_2,wire_length_um,365787
+bgcal_2_1,bench_cycles,47712
+bgcal_2_1,bench_latency_cycles,16
+bgcal_2_1,bench_throughput_gsps,9.604
+bgcal_2_1,bench_update_latency_cycles,8
+bgcal_2_1,bench_workload_end_ns,39483
+bgcal_2_1,bench_workload_start_ns,22823
+bgcal_2_1,cell_area_um2,4588.82
+bgcal_2_1,core_area_um2,90894.3
+bgcal_2_1,die_area_um2,91575.1
+bgcal_2_1,excepted_endpoints,458
+bgcal_2_1,exceptions,16
+bgcal_2_1,hold_slack_ns,0.014791
+bgcal_2_1,latency_spread_cycles,0
+bgcal_2_1,max_delays_ns,0.833
+bgcal_2_1,multicycles,7
+bgcal_2_1,period_ns,0.833
+bgcal_2_1,power_mw,288.289
+bgcal_2_1,setup_slack_ns,0.027042
+bgcal_2_1,synth_cells,20175
+bgcal_2_1,timed_endpoints,17087
+bgcal_2_1,wire_length_um,358080
 bgcal_eco,bench_cycles,46090
 bgcal_eco,bench_latency_cycles,16
 bgcal_eco,bench_throughput_gsps,8
@@ -119,6 +161,42 @@ bgcal_lane_1_1,setup_slack_ns,0.04421
 bgcal_lane_1_1,synth_cells,13334
 bgcal_lane_1_1,timed_endpoints,10070
 bgcal_lane_1_1,wire_length_um,84551.4
+bgcal_lane_1_2,bench_cycles,46090
+bgcal_lane_1_2,bench_latency_cycles,16
+bgcal_lane_1_2,bench_throughput_gsps,8
+bgcal_lane_1_2,bench_update_latency_cycles,8
+bgcal_lane_1_2,bench_workload_end_ns,45807
+bgcal_lane_1_2,bench_workload_start_ns,25807
+bgcal_lane_1_2,cell_area_um2,2227.97
+bgcal_lane_1_2,core_area_um2,7932.25
+bgcal_lane_1_2,die_area_um2,8128.5
+bgcal_lane_1_2,excepted_endpoints,0
+bgcal_lane_1_2,exceptions,4
+bgcal_lane_1_2,hold_slack_ns,0.013812
+bgcal_lane_1_2,period_ns,1
+bgcal_lane_1_2,power_mw,28.7941
+bgcal_lane_1_2,setup_slack_ns,0.04421
+bgcal_lane_1_2,synth_cells,13334
+bgcal_lane_1_2,timed_endpoints,10070
+bgcal_lane_1_2,wire_length_um,84551.4
+bgcal_lane_2_1,bench_cycles,47712
+bgcal_lane_2_1,bench_latency_cycles,16
+bgcal_lane_2_1,bench_throughput_gsps,9.604
+bgcal_lane_2_1,bench_update_latency_cycles,8
+bgcal_lane_2_1,bench_workload_end_ns,39483
+bgcal_lane_2_1,bench_workload_start_ns,22823
+bgcal_lane_2_1,cell_area_um2,2287.31
+bgcal_lane_2_1,core_area_um2,7932.25
+bgcal_lane_2_1,die_area_um2,8128.5
+bgcal_lane_2_1,excepted_endpoints,0
+bgcal_lane_2_1,exceptions,4
+bgcal_lane_2_1,hold_slack_ns,0.01427
+bgcal_lane_2_1,period_ns,0.833
+bgcal_lane_2_1,power_mw,34.6145
+bgcal_lane_2_1,setup_slack_ns,0.041528
+bgcal_lane_2_1,synth_cells,13408
+bgcal_lane_2_1,timed_endpoints,10070
+bgcal_lane_2_1,wire_length_um,85875.6
 bgcal_lane_eco,bench_cycles,46090
 bgcal_lane_eco,bench_latency_cycles,16
 bgcal_lane_eco,bench_throughput_gsps,8

@@ -42,7 +42,7 @@
 +       ``GAIN_ACC`` after the idle parser and of ``STEP_A`` after a held
 +       response, and takes every response word. Last, the first word held
 +       with ``cfg_out_ready`` raised only for the third edge after the rise.
-+     -
++     - R12
     * - ``srst_packet``
       - A write header, then ``srst_n`` from 1 to 245 ``cclk`` cycles after it
         until 300 cycles after it, past the timeout. The data word, which reads

@@ -11,7 +11,8 @@ block does, and its ports, registers and resets, are given in
 :doc:`specification` and :doc:`interface`. The layout is derived in
 :doc:`floorplan`.
 
-The views that you receive are those of release 1.1. Release 1.0 was signed
+The views that you receive are those of release 1.2, or of release 2.1 for
+the 1.2 GHz grade (see Releases 2.0 and 2.1 below). Release 1.0 was signed
 off after the kit's late release, which barred every fractional-drive SLVT
 cell and every hold buffer and raised extracted capacitance per unit length
 by 12% on M1 to M3 and by 8% on M4 to M7. An ECO took that release on the
@@ -20,10 +21,32 @@ those databases: the lane's output maps -8192 to -8191, ``LANE_STATUS`` bit 2
 is the clip flag ``CLIPPED``, and ``ID`` reads 0x4243_0002 (see Releases in
 :doc:`specification`). No port, pin, memory, clock, mode or latency changed,
 and the lanes' pins, the memories and the lanes' places stayed where they
-were. Each release and each level has a sign-off configuration of its own with
-the same limits, and Sign-off results below gives where those runs stand.
+were. Release 1.2 holds ``cfg_in_ready`` and ``cfg_out_valid`` low while the
+configuration parser's synchronized reset is asserted, so that no word moves
+after a ``crst_n`` pulse of two ``cclk`` cycles (see Releases 1.2 and 2.1 in
+:doc:`specification`). It was taken as a functional ECO on release 1.1's top
+and keeps release 1.1's lanes. Each release and each level has a sign-off
+configuration of its own with the same limits, and Sign-off results below
+gives where those runs stand.
 
-Which views changed from release 1.0:
+Which views changed from release 1.1 to 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change
+   * - top database, DEF, GDS, netlist, parasitics
+     - the cells of the patch (5 added, none removed, resized or moved),
+       their wires and the fillers beside them
+       (``runs/release-1.2-2.1-eco.rst``)
+   * - top Liberty timing views
+     - the arcs to ``cfg_in_ready`` and ``cfg_out_valid`` gain a path from
+       the synchronized reset; same pins
+   * - lane views, abstracts, constraints
+     - unchanged
+
+Which views changed from release 1.0 to 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +69,7 @@ After scan, with ``scan_mode`` and ``scan_en`` low again, assert both
 ``srst_n`` and ``crst_n`` before functional use, each for at least two
 ``cclk`` cycles while both clocks run. Scan leaves chain contents in the
 pipeline registers, so until ``srst_n`` has been asserted ``dfe_data`` can
-show 0x2000 with ``dfe_valid`` high, which release 1.1 never presents in the
+show 0x2000 with ``dfe_valid`` high, which the block never presents in the
 functional mode after ``srst_n``. It also leaves the packet parser (chain 2)
 in the pattern's state, which only ``crst_n`` clears. Until then the parser
 can send a response to no request, take your next header as write data, or
@@ -58,8 +81,9 @@ Delivered views
 ``make handoff`` copies the views into ``build/handoff/``, one folder a level,
 and writes ``MANIFEST.txt`` beside them with the sha256 of every file, the
 commit and each level's sign-off verdict. It builds nothing and fails when a
-file is missing, so ``make release-1.1-signoff`` must have run first
-(``make handoff HANDOFF_RELEASE=1.0`` collects release 1.0 after ``make
+file is missing, so ``make release-1.2-signoff`` must have run first
+(``HANDOFF_RELEASE=1.1`` collects release 1.1 after ``make
+release-1.1-signoff``, and ``HANDOFF_RELEASE=1.0`` release 1.0 after ``make
 eco-signoff``). You can check
 your copy with ``grep -v '^#' MANIFEST.txt | sha256sum -c``.
 
@@ -72,86 +96,86 @@ your copy with ``grep -v '^#' MANIFEST.txt | sha256sum -c``.
      - written by
      - checked by
    * - ``bgcal_lane/final.odb``
-     - routed lane database of release 1.1
+     - routed lane database of release 1.1, which release 1.2 keeps
      - ``make release-1.1-lane``
      - none, written with ``final.def`` in one session
    * - ``bgcal_lane/final.def``
      - routed lane, with fill and taps
      - ``make release-1.1-lane``
-     - release 1.1 sign-off of ``bgcal_lane``
+     - release 1.2 sign-off of ``bgcal_lane``
    * - ``bgcal_lane/final.gds``
      - lane layout, the memories as empty cells
      - ``make release-1.1-lane``
-     - release 1.1 sign-off of ``bgcal_lane`` (DRC, LVS)
+     - release 1.2 sign-off of ``bgcal_lane`` (DRC, LVS)
    * - ``bgcal_lane/final.v``
      - lane netlist without fill and taps
      - ``make release-1.1-lane``
-     - ``make checks CHECK_STAGE=release_1_1``
+     - ``make checks CHECK_STAGE=release_1_2``
    * - ``bgcal_lane/bgcal_lane_{ss,tt,ff}.spef``
      - lane parasitics, extracted with the kit update's rules
-     - ``make release-1.1-lane-signoff``
+     - ``make release-1.2-lane-signoff``
      - the same run
    * - ``bgcal_lane/{func,shift}.sdc``, ``{func,shift}_case.sdc``
      - lane constraints by mode
      - source, ``constraints/bgcal_lane/``
-     - release 1.1 sign-off of ``bgcal_lane``
+     - release 1.2 sign-off of ``bgcal_lane``
    * - ``bgcal_lane/bgcal_lane.lef``
      - lane abstract, M1 to M5 blocked, M6 open between the supply straps
      - ``make release-1.1-lane``
-     - release 1.1 sign-off of ``bgcal``, which reads it for every lane
+     - release 1.2 sign-off of ``bgcal``, which reads it for every lane
    * - ``bgcal_lane/bgcal_lane_{ss,tt,ff}.lib``
      - lane timing views
      - ``make release-1.1-lane``
-     - release 1.1 sign-off of ``bgcal``
+     - release 1.2 sign-off of ``bgcal``
    * - ``bgcal/final.odb``
-     - routed top database of release 1.1, the lanes as blocks
-     - ``make release-1.1-top``
+     - routed top database of release 1.2, the lanes as blocks
+     - ``make release-1.2``
      - none, written with ``final.def`` in one session
    * - ``bgcal/final.def``
      - routed top, with fill and taps
-     - ``make release-1.1-top``
-     - release 1.1 sign-off of ``bgcal``
+     - ``make release-1.2``
+     - release 1.2 sign-off of ``bgcal``
    * - ``bgcal/final.gds``
      - whole block, with the release 1.1 lane layout merged at every lane place
-     - ``make release-1.1-top``
-     - release 1.1 sign-off of ``bgcal`` (DRC, LVS)
+     - ``make release-1.2``
+     - release 1.2 sign-off of ``bgcal`` (DRC, LVS)
    * - ``bgcal/final.v``
      - top netlist, the lanes as instances of ``bgcal_lane``
-     - ``make release-1.1-top``
-     - ``make checks CHECK_STAGE=release_1_1``
+     - ``make release-1.2``
+     - ``make checks CHECK_STAGE=release_1_2``
    * - ``bgcal/bgcal_{ss,tt,ff}.spef``
      - top parasitics, the lanes left out
-     - ``make release-1.1-top-signoff``
+     - ``make release-1.2-top-signoff``
      - the same run
    * - ``bgcal/{func,shift}.sdc``, ``{func,shift}_case.sdc``
      - block constraints by mode
      - source, ``constraints/bgcal/``
-     - release 1.1 sign-off of ``bgcal``
+     - release 1.2 sign-off of ``bgcal``
    * - ``bgcal/bgcal.lef``
      - block abstract, every layer blocked, supply pins on the grid
-     - ``make release-1.1-top``
+     - ``make release-1.2``
      - none
    * - ``bgcal/bgcal_{ss,tt,ff}.lib``
      - block timing views, lanes included
-     - ``make release-1.1-top``
+     - ``make release-1.2``
      - none
    * - ``derate.sdc``
      - on-chip variation, 5% both ways, read by every mode file
      - source, ``constraints/``
-     - both release 1.1 sign-offs
+     - both release 1.2 sign-offs
 
-The release 1.1 sign-off runs are ``signoff run signoff/bgcal_lane_1_1.toml``
-and ``signoff run signoff/bgcal_1_1.toml`` (``make release-1.1-lane-signoff``
-and ``make release-1.1-top-signoff``), recorded in
-``runs/release-1.1-eco.rst``. Each level's
+The release 1.2 sign-off runs are ``signoff run signoff/bgcal_lane_1_2.toml``
+and ``signoff run signoff/bgcal_1_2.toml`` (``make release-1.2-lane-signoff``
+and ``make release-1.2-top-signoff``), recorded in
+``runs/release-1.2-2.1-eco.rst``. Each level's
 parasitics name the nets of its ``final.v``, and the top's parasitics stop at
 the lanes' pins, so you time ``bgcal`` flat by reading both netlists and both
 parasitics, as ``scripts/flat_timing.tcl`` does. The three corner files of a
 level hold the same extraction, because the kit has one set of extraction
 rules, and the corners differ in the cell views only.
 
-Release 2.0, the 1.2 GHz grade
-------------------------------
+Releases 2.0 and 2.1, the 1.2 GHz grade
+---------------------------------------
 
 Release 2.0 is the block for converters whose sub-ADCs run at 1.2 GS/s
 (9.6 GS/s in all). It is release 1.1's function cycle for cycle, with release
@@ -167,7 +191,15 @@ the table under Delivered views, from ``build/g12/lane`` and ``build/g12/top``
 ``constraints/bgcal_g12/``, and the runs ``build/signoff/bgcal_lane_g12`` and
 ``build/signoff/bgcal_g12``.
 
-What differs from release 1.1:
+Release 2.1 is release 2.0 with the configuration port mended as in release
+1.2, taken as a functional ECO on release 2.0's top (4 cells added), with
+release 2.0's lanes. ``make handoff HANDOFF_RELEASE=2.1`` collects it after
+``make release-2.1-signoff``: the lane from ``build/g12/lane``, the top from
+``build/release_2_1/top`` (``final.*`` and ``views/``), the grade's
+constraints, and the runs ``build/signoff/bgcal_lane_2_1`` and
+``build/signoff/bgcal_2_1``.
+
+What differs from release 1.1, in both releases of the grade:
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +460,10 @@ grid and package come on top of it.
      - ``VDD`` 0.87%, ``VSS`` 0.81%
      - 1.92%
      - VDD 2.66%, VSS 2.73%
+   * - release 1.2 sign-off (``runs/release-1.2-2.1-eco.rst``)
+     - ``VDD`` 0.87%, ``VSS`` 0.81%
+     - ``VDD`` 1.79%, ``VSS`` 1.92%
+     - VDD 2.66%, VSS 2.73%
 
 The power at TT is in Sign-off results below.
 
@@ -503,9 +539,11 @@ Sign-off results
 Slacks are at SS with 5% OCV for setup and at FF for hold, the worst of both
 modes, on parasitics extracted with the kit update's rules. Power is at TT on
 the testbench's sustained workload. The figures come from the whole runs of
-the release 1.1 configurations with ``--record`` (``runs/release-1.1-eco.rst``,
+the release 1.2 configurations with ``--record`` (``runs/release-1.2-2.1-eco.rst``,
 ``runs/signoff.csv``); the runs with ``--release`` followed on the same
-layouts. Release 1.0's figures are in ``runs/kit-update-eco.rst``.
+layouts. Release 1.1's figures are in ``runs/release-1.1-eco.rst``, and
+release 1.2's slacks and power equal them to the tenth of a picosecond and
+milliwatt.
 
 .. list-table::
    :header-rows: 1
@@ -528,10 +566,10 @@ layouts. Release 1.0's figures are in ``runs/kit-update-eco.rst``.
    * - power, the top's with its eight lanes
      - 28.8 mW
      - 239.6 mW
-   * - cells changed by release 1.1 (added, removed, resized; none moved)
-     - 63, 8, 0
-     - 11, 8, 1
-   * - netlist proved equal to the patched RTL
+   * - cells changed by release 1.2 (added, removed, resized; none moved)
+     - none (release 1.1's lane)
+     - 5, 0, 0
+   * - netlist proved equal to the release's RTL
      - EQUIVALENT
      - EQUIVALENT
 

@@ -399,6 +399,26 @@ file.
      - 0 short of tracks
      - 0
      - 2,287, 4,589
+   * - `release-1.2-2.1-eco`_
+     - 2026-12-21
+     - top
+     - releases 1.2 and 2.1, configuration port mended by functional ECO, first patch with repairs over the whole top
+     - +33.6, -7.7 (flow's report)
+     - 0, -7.7
+     - +15.5, +15.2 (flow's report)
+     - not routed again beyond the patch
+     - 0
+     - 4,569, 4,591
+   * - `release-1.2-2.1-eco`_
+     - 2026-12-21
+     - lane, top
+     - releases 1.2 and 2.1, repairs held to the patch, sign-off whole with --record and --release, PASS at every level; project checks pass
+     - 1.2: +44.2, +60.0; 2.1: +41.5, +27.0
+     - 0
+     - 1.2: +13.8, +15.4; 2.1: +14.3, +14.8
+     - 0 short of tracks
+     - 0
+     - 1.2: 2,228, 4,569; 2.1: 2,287, 4,589
 
 .. _trial-synthesis: trial-synthesis.rst
 .. _first-placement: first-placement.rst
@@ -418,3 +438,4 @@ file.
 .. _grade-first-build: grade-first-build.rst
 .. _grade-power-grids: grade-power-grids.rst
 .. _grade-signoff: grade-signoff.rst
+.. _release-1.2-2.1-eco: release-1.2-2.1-eco.rst

@@ -14,19 +14,30 @@ same footprint.
 
 ![The routed top level](doc/images/bgcal_routed.png)
 
-The picture shows the routed top of release 1.1
+The picture shows the routed top of release 1.2
 (`doc/images/bgcal_routed.png`, drawn by `scripts/layout_picture.tcl` from
-`build/release_1_1/top/final.def`): lanes 0, 2, 4 and
+`build/release_1_2/top/final.def`): lanes 0, 2, 4 and
 6 in the north row, the mirrored lanes 1, 3, 5 and 7 in the south row, the
 spine between them, the west strip (ingress, tone loop) and the east strip
 (egress, error path, estimator, configuration), under the M7, M8 and M9 grid.
 The routed lane is in `doc/images/bgcal_lane_routed.png`.
 
-**Status: release 1.1 and release 2.0, signed off.** Release 2.0, the
-1.2 GHz grade, ends the whole sign-off of both levels in SIGNOFF PASS with
-`--record` and then with `--release`, on the sources of commit
-`434b5bb`, and the project's checks pass on its layouts (see Release
-2.0 below). Release 1.1 is described next.
+**Status: releases 1.2 and 2.1, signed off.** They are releases 1.1 and 2.0
+with the configuration port mended: `cfg_in_ready` and `cfg_out_valid` are
+held low while the parser's synchronized reset is asserted, so that no word
+moves after a `crst_n` pulse of two `cclk` cycles (see Releases 1.2 and 2.1
+below). Each was taken as a functional ECO on the routed top of the release
+that it mends and keeps that release's lanes. Both levels of both releases
+end the whole sign-off in SIGNOFF PASS, first with `--record` and then with
+`--release`, on the sources of commit `5e1a8bf` (`runs/release-1.2-2.1-eco.rst`
+says which run read what). Releases 1.1 and 2.0,
+described next, are the layouts that the mend was taken on; every figure of
+theirs below holds for releases 1.2 and 2.1 too, except where the table of
+Releases 1.2 and 2.1 gives another.
+
+**Release 2.0**, the 1.2 GHz grade, ended the whole sign-off of both levels
+in SIGNOFF PASS with `--record` and then with `--release` on the sources of
+commit `434b5bb` (see Release 2.0 below).
 
 **Release 1.1.** Release 1.1 maps the output -8192 to
 -8191, adds the clip flag `CLIPPED` (`LANE_STATUS` bit 2) and reads `ID` as
@@ -45,6 +56,52 @@ rebuilt from the committed sources, release 1.1's and release 1.0's four
 configurations ended whole runs in SIGNOFF PASS again on the sources of
 commit `b0abbdf`, release 1.1's with its recorded figures unchanged, and
 `make checks CHECK_STAGE=release_1_1` passed with the figures below.
+
+## Releases 1.2 and 2.1
+
+Releases 1.1 and 2.0 drove `cfg_in_ready` and `cfg_out_valid` straight from
+parser registers that the synchronized `crst_n` reaches on the third `cclk`
+edge after the fall. After a pulse low on exactly two edges, a word could
+still move on the first edge after the rise: a header that was never
+answered, or a word of the discarded response. Releases 1.2 and 2.1 AND both
+outputs with the parser's synchronized reset (`eco/release_1_2/`); nothing
+else changes, `ID` included. The bench patch adds the run `crst_pulse`, which
+fails every round on release 1.1's RTL and passes on both releases, and
+`crst_ready` now holds the interface's window exactly.
+
+`make release-1.2` and `make release-2.1` (`mend.mk`) take the change as a
+functional ECO on the routed tops of releases 1.1 and 2.0: the two changed
+outputs from an equivalence run of the released netlist against the mended
+one, their cones copied into the routed top and joined at the ports' own
+buffers, repairs held to the patch's own cells and nets, and only the
+touched nets routed again (`runs/release-1.2-2.1-eco.rst`). The lanes are
+those of releases 1.1 and 2.0, proved equal to the new copy of the lane's
+RTL. Figures come from the whole sign-off runs with `--record` (commit
+`5e1a8bf`, `runs/signoff.csv`) and from `make checks
+CHECK_STAGE=release_1_2` and `CHECK_STAGE=release_2_1`.
+
+| target | limit | release 1.2 | release 2.1 | source |
+|---|---|---|---|---|
+| whole sign-off, both levels | SIGNOFF PASS | PASS with `--record` and with `--release` | the same | four runs each |
+| sample clock, lane | 1.0 GHz; 1.2 GHz in 2.1, at SS | +44.2 ps setup, +13.8 ps hold | +41.5 ps, +14.3 ps | lane sign-off |
+| sample clock, top | the same | +60.0 ps setup, +15.4 ps hold | +27.0 ps, +14.8 ps | top sign-off |
+| throughput | 8 GS/s; 9.6 GS/s | 8.0 GS/s | 9.604 GS/s | sign-off bench |
+| latency, update latency | 16 and 8 cycles, as before the mend | 16 and 8 | 16 and 8 | sign-off bench, goals |
+| cells changed by the mend | at most 1% of each level | top 5 of 36,232 (0.014%), 22 of 727,629 with fill; lane none | top 4 of 35,424 (0.011%), 20 of 725,961 with fill; lane none | `scripts/eco_conditions.py` |
+| pins, pin order, outlines, memories, lane places | unchanged | unchanged | unchanged | `scripts/eco_conditions.py`, `frozen` |
+| equivalence with the release's RTL | EQUIVALENT | both levels | both levels | `make release-1.2-equiv`, `release-2.1-equiv` |
+| power at TT | none | lane 28.8 mW, top with lanes 239.6 mW | 34.6 mW, 288.3 mW | both sign-offs |
+| static IR drop | 1% lane, 2% top, 3% together | 0.87%, 1.92%, together VDD 2.66% and VSS 2.73% | 0.473%, 1.652%, together VDD 2.125% and VSS 2.005% | both sign-offs, `scripts/ir_combined.py` |
+| sample-clock skew, flat | at most 100 ps | 26.9 ps; worst flat paths +44.2 ps setup, +14.3 ps hold | 39.0 ps; worst flat paths +27.0 ps setup, +14.3 ps hold | `scripts/flat_timing.tcl` |
+| scan chains | full scan, shift at 100 MHz | 4 and 35 chains shift through | the same | `scripts/scan_shift.py` |
+| reset | no control output unknown after reset | none, RTL and netlists | none | `tools/reset_x.mk` |
+| memory paths at scaled corners | own check | worst +93.1 ps setup, +20.8 ps hold | worst +44.0 ps setup, +18.7 ps hold; finding G4's path +50.7 ps | `scripts/memory_corners.py` |
+| mutants, coverage | the specification's limits | lane 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20 (release 1.1's survivors); lines 99.5% and 99.4% | the same | both sign-offs |
+
+The other figures are those of releases 1.1 and 2.0 below. On the mended
+layouts the project's target check gave the same SLVT shares, utilization,
+channels, hold buffers and routing layers, and the sign-off found no judged
+DRC marker in its sampled windows and clean LVS at every level.
 
 ## Targets and results, release 1.1
 
@@ -153,10 +210,11 @@ grade" and the grids in the floorplan's; the runs are in
 
 ![The routed top of release 2.0](doc/images/bgcal_g12_routed.png)
 
-The picture is the routed top of release 2.0
-(`doc/images/bgcal_g12_routed.png`, and the lane in
-`doc/images/bgcal_lane_g12_routed.png`, drawn by `scripts/layout_picture.tcl`
-from `build/g12/top/17_final.def` and `build/g12/lane/17_final.def`).
+The picture is the routed top of release 2.1, which differs from release
+2.0's by the four cells of the mend (`doc/images/bgcal_g12_routed.png`, and
+the lane of both in `doc/images/bgcal_lane_g12_routed.png`, drawn by
+`scripts/layout_picture.tcl` from `build/release_2_1/top/final.def` and
+`build/g12/lane/17_final.def`).
 
 Figures come from the whole sign-off runs of the grade with `--record`
 (commit `434b5bb`, `runs/signoff.csv`) and from
@@ -218,7 +276,12 @@ bad case. The review cases, release 1.1's C1 to C5 among them, are in
 `doc/design_review.rst`. Release 2.0 is closed as well: its budgets, grids,
 bench patch, constraints, flow and views, the whole sign-off of both levels
 with `--record` and `--release`, and the project's checks on its layouts,
-with the review's findings G1 to G5 in `doc/design_review.rst`.
+with the review's findings G1 to G5 in `doc/design_review.rst`. Releases
+1.2 and 2.1 are closed: the configuration port's mend and its bench run, the
+functional ECO of both tops with its proofs, the whole sign-off of all four
+levels with `--record` and `--release`, the project's checks with the ECO's
+conditions on their layouts, and CI's early sign-off of every release's
+constraints.
 
 Open: DRC beyond the sampled windows, and mutants that no run kills. The deck
 judges a sample of windows at each level (36 of the lane's 88 and 189 of the
@@ -259,6 +322,14 @@ constraints still say the tone oscillator's path takes about 2 ns (it takes
 3.24 ns at SS); the comment was left so that those releases' inputs stay as
 they were signed off, and the specification gives the figure.
 
+Open in releases 1.2 and 2.1, besides the items of the releases they mend:
+`crst_pulse` places every `crst_n` fall 0.02 to 0.3 ns after a `cclk` edge,
+where the simulators resolve the synchronizer on the next edge; a fall nearer
+the edge, which silicon may take one edge later, is not run. The patch holds
+a second copy of the configuration reset's scan bypass (an `AO22x2`) beside
+the original, because the cone that it copies reaches back to the
+synchronizer.
+
 ## Running
 
 The test command is:
@@ -269,15 +340,18 @@ bash .ci/run
 
 It installs pytest and NumPy, then runs `make ci`: the model's and scripts'
 tests (the kit update's wire test among them), the tone and estimator unit
-check, the sign-off command's lock, design, bench, mutant and coverage checks
-on both levels of release 1.0, the patched model tests and the lock, design
-and bench checks of both levels of release 1.1 (after deriving the kit
-update, whose extraction rules the release 1.1 corners name), the lane through global
-placement with its equivalence check, early sign-off of both levels and the
-floorplan check, and for release 2.0 the grade's patched sources and model
-tests, the lock, design and bench checks of both grade configurations and the
-patched bench on release 1.1 at 1.0 GHz. It takes about 25 minutes on an idle
-machine.
+check, the patched sources of releases 1.1, 2.0, 1.2 and 2.1 (after deriving
+the kit update, whose extraction rules their corners name) with the patched
+model tests, the sign-off command's function checks of every configuration
+four at a time (`make ci-function`: lock, design, bench, mutants and
+coverage on both levels of release 1.0, lock, design and bench on both
+levels of every later release), the grade's patched bench on release 1.1 at
+1.0 GHz, the lane through global placement with its equivalence check, early
+sign-off of release 1.0's placed levels and the floorplan check, and early
+sign-off of both levels of releases 1.1, 2.0, 1.2 and 2.1 on their
+synthesized netlists (`make ci-early`). From a clean clone of commit
+`5e1a8bf` it passed in 19 minutes on 15 cores, with a whole sign-off
+running beside it.
 
 Outside CI, `make signoff` builds both levels from the sources to GDS, runs
 the whole sign-off on each and the project's own checks on the routed
@@ -291,12 +365,18 @@ and the grade's two levels from the sources, signs off the lane and then the
 top, and runs the project's checks on the grade's layouts
 (`CHECK_STAGE=g12`), about an hour and a half on 15 cores; `make g12-lane
 g12-top` builds the grade's layouts alone, and `make handoff
-HANDOFF_RELEASE=2.0` collects its views.
+HANDOFF_RELEASE=2.0` collects its views. `make release-1.2-signoff` and
+`make release-2.1-signoff` take the configuration port's mend on the layouts
+of releases 1.1 and 2.0 (rebuilding them when absent), prove both levels,
+sign off the lane and then the top, and run the project's checks with the
+ECO's conditions; `make release-1.2` and `make release-2.1` build the
+layouts alone, and `make handoff` collects release 1.2's views
+(`HANDOFF_RELEASE=2.1` those of release 2.1).
 `make lane top-final` builds the layouts alone, `make eco` the kit update's
 layouts and `make release-1.1` those of release 1.1 (each rebuilding what it
-starts from when it is absent), `make handoff` collects the hand-off views of
-release 1.1 in `build/handoff/` (`HANDOFF_RELEASE=1.0` for release 1.0; see
-`doc/handoff.rst`), and `make -f tools/bench.mk bench-sim` runs the release
+starts from when it is absent), `make handoff HANDOFF_RELEASE=1.1` collects
+the hand-off views of release 1.1 in `build/handoff/` (`HANDOFF_RELEASE=1.0`
+for release 1.0; see `doc/handoff.rst`), and `make -f tools/bench.mk bench-sim` runs the release
 1.0 testbench in the simulator. `build/` is where everything is built; point
 it at a folder of your own if you like.
 
@@ -320,12 +400,12 @@ with NumPy are used as installed on the machine.
 | `model/` | the bit-accurate Python reference model and the calibration script |
 | `tests/` | model tests, the unit check of the tone loop and estimator, testbench cases and bad-input cases of the project's checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | one Tcl script per layout stage, with settings, floorplans and power grids by level, the kit update's ECO stages in `flow/eco/`, release 1.1's in `flow/release_1_1/` and release 2.0's own stages in `flow/g12/` |
+| `flow/` | one Tcl script per layout stage, with settings, floorplans and power grids by level, the kit update's ECO stages in `flow/eco/`, release 1.1's in `flow/release_1_1/`, release 2.0's own stages in `flow/g12/` and the patch stage of releases 1.2 and 2.1 in `flow/release_1_2/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | the sign-off configurations and the locked limits |
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, interface, floorplan, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks (floorplan, targets, scan shift, flat timing, combined IR, memory corners, coupling, ECO conditions), the kit update, the functional ECO's cone copy (`functional_eco.py`) and patched source copy (`release_copy.py`), the abstract's layer opening and the layout picture |
-| `eco/` | RTL, model, testbench and test patches of an ECO: release 1.1's in `eco/release_1_1/` (none for the kit update) |
+| `eco/` | RTL, model, testbench and test patches of an ECO: release 1.1's in `eco/release_1_1/`, the configuration port's mend of releases 1.2 and 2.1 in `eco/release_1_2/` (none for the kit update); `mend.mk` builds and signs off releases 1.2 and 2.1 |
 | `g12/` | release 2.0's patches (design files, testbench) and their notes; `g12.mk` builds and signs off the grade |

@@ -137,7 +137,9 @@ window was corrected, which the lane's entries do not run. The first lane
 run had ended in SIGNOFF FAIL on two errors of its configuration: ``frozen``
 refuses a start layout that is the final layout itself, and ``record`` had
 no row yet. The kept lanes are now held to the layouts that they were taken
-on, as in releases 1.1 and 2.0.
+on, as in releases 1.1 and 2.0. The runs with ``--release`` read the
+sources of commit ``fd92bf2``, which adds the record rows to those of
+``5e1a8bf``.
 
 .. list-table::
    :header-rows: 1

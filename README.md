@@ -29,8 +29,9 @@ moves after a `crst_n` pulse of two `cclk` cycles (see Releases 1.2 and 2.1
 below). Each was taken as a functional ECO on the routed top of the release
 that it mends and keeps that release's lanes. Both levels of both releases
 end the whole sign-off in SIGNOFF PASS, first with `--record` and then with
-`--release`, on the sources of commit `5e1a8bf` (`runs/release-1.2-2.1-eco.rst`
-says which run read what). Releases 1.1 and 2.0,
+`--release` (the runs with `--record` on the sources of commit `5e1a8bf`,
+those with `--release` on commit `fd92bf2`, which adds their record rows;
+`runs/release-1.2-2.1-eco.rst` says which run read what). Releases 1.1 and 2.0,
 described next, are the layouts that the mend was taken on; every figure of
 theirs below holds for releases 1.2 and 2.1 too, except where the table of
 Releases 1.2 and 2.1 gives another.

@@ -180,6 +180,21 @@ sources of commit ``fd92bf2``, which adds the record rows to those of
      - 288.3 mW
      - 1.65%
 
+The last lines of the four runs with ``--release``, and some of release
+2.1's top::
+
+    SIGNOFF PASS bgcal_lane_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgcal_1_2: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS bgcal_lane_2_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgcal_2_1: 31 passed; not applicable: antenna, rebuilt, faults
+
+    PASS  equiv        6 of 6 items passed, 120 s
+    PASS  frozen       4 of 4 items passed, 197 s
+    PASS  slack        36 of 36 items passed, 228 s
+    PASS  lvs          7 of 7 items passed, 518 s
+    PASS  ir           2 of 2 items passed, 862 s
+    PASS  drc          3 of 3 items passed, 1032 s
+
 Every figure equals that of the release mended, but the top 2.1 hold slack,
 which was +13.9 ps at release 2.0. The top's mutant draw left release 1.1's
 two control survivors (``settle_q - 1`` bit 0 and ``valid_l2`` in coefficient

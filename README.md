@@ -9,8 +9,8 @@ stall. Sign-error LMS updaters adapt the coefficients against the replica of a
 calibration tone, which a numerically controlled waveguide oscillator locks to
 lane 0's raw samples. One lane partition, `bgcal_lane`, is hardened once and
 placed eight times inside the top level, `bgcal`, with 32 memories in all.
-Release 2.0 is the same block for a 1.2 GHz sample clock (9.6 GS/s), in the
-same footprint.
+Releases 2.0 and 2.1 are the same block for a 1.2 GHz sample clock
+(9.6 GS/s), in the same footprint.
 
 ![The routed top level](doc/images/bgcal_routed.png)
 

@@ -351,8 +351,8 @@ levels of every later release), the grade's patched bench on release 1.1 at
 sign-off of release 1.0's placed levels and the floorplan check, and early
 sign-off of both levels of releases 1.1, 2.0, 1.2 and 2.1 on their
 synthesized netlists (`make ci-early`). From a clean clone of commit
-`5e1a8bf` it passed in 19 minutes on 15 cores, with a whole sign-off
-running beside it.
+`a7c093a` it passed in 13 minutes on 15 cores with nothing else running (19
+minutes on commit `5e1a8bf`, with a whole sign-off beside it).
 
 Outside CI, `make signoff` builds both levels from the sources to GDS, runs
 the whole sign-off on each and the project's own checks on the routed

@@ -153,8 +153,10 @@ ECO11_START_LANE_DEF ?= build/release_1_1/lane/final.def
 ECO11_START_TOP_DEF ?= build/release_1_1/top/final.def
 ECO11_START_LANE_NETLIST ?= build/release_1_1/lane/final.v
 ECO11_START_LANE_LEF ?= build/release_1_1/lane/views/bgcal_lane.lef
-ECO11_START_LANE_REPORT ?= build/signoff/bgcal_lane_1_1/report.json
-ECO11_START_TOP_REPORT ?= build/signoff/bgcal_1_1/report.json
+# The start's latencies come from the bench of release 1.1's configurations,
+# as make ci-function runs it
+ECO11_START_LANE_REPORT ?= build/signoff/bgcal_lane_1_1.function/report.json
+ECO11_START_TOP_REPORT ?= build/signoff/bgcal_1_1.function/report.json
 ECO11_CHECKS ?= $(CHECKS)/eco_1_2
 else ifeq ($(CHECK_STAGE),release_2_1)
 # Release 2.1: release 2.0's lane and the mended top, read with the grade's
@@ -206,8 +208,8 @@ ECO11_START_LANE_DEF ?= $(CHECK_LANE_DEF)
 ECO11_START_TOP_DEF ?= $(CHECK_G12)/top/$(CHECK_FINAL).def
 ECO11_START_LANE_NETLIST ?= $(CHECK_LANE_NETLIST)
 ECO11_START_LANE_LEF ?= $(CHECK_LANE_VIEWS)/bgcal_lane.lef
-ECO11_START_LANE_REPORT ?= build/signoff/bgcal_lane_g12/report.json
-ECO11_START_TOP_REPORT ?= build/signoff/bgcal_g12/report.json
+ECO11_START_LANE_REPORT ?= build/signoff/bgcal_lane_g12.function/report.json
+ECO11_START_TOP_REPORT ?= build/signoff/bgcal_g12.function/report.json
 ECO11_CHECKS ?= $(CHECKS)/eco_2_1
 else ifeq ($(CHECK_STAGE),placed)
 CHECK_LANE_DEF ?= $(LANE)/8_detail_place.def

@@ -203,12 +203,16 @@ release-2.1-top-signoff: $(R21_TOP)/final.def $(R21_TOP)/final.gds $(R21_TOP)/sy
 	signoff run signoff/bgcal_2_1.toml --out build/signoff/bgcal_2_1
 
 # Each release from the released layouts, which make rebuilds when they are
-# absent: the patch, its proof, its sign-off, and the project's own checks
+# absent: the patch, its proof, its sign-off, the bench of the release it
+# mends (whose latencies the ECO's conditions compare), and the project's own
+# checks
 release-1.2-signoff:
 	$(MAKE) release-1.2
 	$(MAKE) release-1.2-equiv
 	$(MAKE) release-1.2-lane-signoff
 	$(MAKE) release-1.2-top-signoff
+	@mkdir -p build/signoff
+	$(MAKE) -j2 ci-function-bgcal_lane_1_1 ci-function-bgcal_1_1
 	$(MAKE) checks CHECK_STAGE=release_1_2
 
 release-2.1-signoff:
@@ -216,6 +220,8 @@ release-2.1-signoff:
 	$(MAKE) release-2.1-equiv
 	$(MAKE) release-2.1-lane-signoff
 	$(MAKE) release-2.1-top-signoff
+	@mkdir -p build/signoff
+	$(MAKE) -j2 ci-function-bgcal_lane_g12 ci-function-bgcal_g12
 	$(MAKE) checks CHECK_STAGE=release_2_1
 
 # Constraints of every delivered release in CI: the sign-off command's early

@@ -210,7 +210,9 @@ instances changed without filler, decap and tap cells (22 of 727,629 with
 them), none in the lane, no banned cell, pins, pin order, outlines, memories
 and lane places unchanged, every flop on a chain, and latency 16 and update
 latency 8 at both levels, as in the bench of release 1.1's configurations,
-which was run alone for this comparison (``--only lock,design,bench``).
+which was run alone for this comparison (``--only lock,design,bench``, as
+``make ci-function`` runs it; the ECO's conditions were run again on those
+reports when the checks read them from there, with the same result).
 
 ``make checks CHECK_STAGE=release_2_1`` passed with release 2.0's figures:
 the targets (SLVT 11.8% and 22.9%, hold buffers 4.33% and 3.52%, utilization

@@ -398,8 +398,9 @@ input transition of 20 ps the top's views give these rising-edge figures.
      - 56 and 65 ps
 
 These were read from release 1.0's top timing views (``make eco-top-views``),
-which no sign-off run reads; release 1.1's views were not read for them. Time the shift mode, and the functional mode with
-sign-off accuracy, on the netlists and parasitics instead.
+which no sign-off run reads; the views of later releases were not read for
+them. Time the shift mode, and the functional mode with sign-off accuracy, on
+the netlists and parasitics instead.
 
 Supply and bumps
 ----------------

@@ -225,6 +225,14 @@ conditions: 4 of 35,424 top instances changed without filler, decap and tap
 cells (20 of 725,961 with them), none in the lane, and the rest as for
 release 1.2, against release 2.0's bench runs.
 
+From a clean clone of commit ``3ad9e3a``, with an empty build folder,
+``make release-2.1-signoff`` rebuilt releases 1.0, 1.1 and 2.0 and the patch,
+proved both levels, signed off the lane and the top (SIGNOFF PASS, the record
+check included), ran the bench of release 2.0's configurations and passed
+``make checks CHECK_STAGE=release_2_1``, in 67 minutes on 15 cores at 8
+threads. Release 2.1's top ``final.def`` and release 2.0's lane
+``17_final.def`` came out byte for byte as in the recorded runs.
+
 Not run
 -------
 

@@ -231,7 +231,10 @@ proved both levels, signed off the lane and the top (SIGNOFF PASS, the record
 check included), ran the bench of release 2.0's configurations and passed
 ``make checks CHECK_STAGE=release_2_1``, in 67 minutes on 15 cores at 8
 threads. Release 2.1's top ``final.def`` and release 2.0's lane
-``17_final.def`` came out byte for byte as in the recorded runs.
+``17_final.def`` came out byte for byte as in the recorded runs. Likewise,
+from a clean clone of commit ``b79558d``, ``make release-1.2-signoff`` passed
+in 62 minutes, with release 1.2's top and release 1.1's lane byte for byte as
+recorded.
 
 Not run
 -------

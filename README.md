@@ -372,9 +372,10 @@ of releases 1.1 and 2.0 (rebuilding them when absent), prove both levels,
 sign off the lane and then the top, and run the project's checks with the
 ECO's conditions; `make release-1.2` and `make release-2.1` build the
 layouts alone, and `make handoff` collects release 1.2's views
-(`HANDOFF_RELEASE=2.1` those of release 2.1). From a clean clone of commit
-`3ad9e3a`, `make release-2.1-signoff` passed in 67 minutes on 15 cores, with
-layouts byte for byte those of the recorded runs.
+(`HANDOFF_RELEASE=2.1` those of release 2.1). From clean clones,
+`make release-2.1-signoff` (commit `3ad9e3a`) and `make release-1.2-signoff`
+(commit `b79558d`) passed in 67 and 62 minutes on 15 cores, with layouts byte
+for byte those of the recorded runs.
 `make lane top-final` builds the layouts alone, `make eco` the kit update's
 layouts and `make release-1.1` those of release 1.1 (each rebuilding what it
 starts from when it is absent), `make handoff HANDOFF_RELEASE=1.1` collects
